@@ -1,0 +1,262 @@
+// Load port buffer and steering of bank and offset beats to the tiles.
+module hb_load_path (
+    input  wire         clk,
+    input  wire         reset,
+    input  wire         scan_en,
+
+    input  wire         ld_valid,
+    output reg          ld_ready,
+    input  wire [10:0]  ld_addr,
+    input  wire [255:0] ld_data,
+
+    input  wire         run_armed,
+    input  wire         run_active,
+    input  wire         run_start,      // the edge after a START is accepted
+    input  wire [12:0]  offset_beats,   // offset beats the run needs
+    input  wire         offset_beats_known,
+    input  wire         offset_open,    // a run is armed or active and the tiles have taken cfg_start
+    output wire         offset_taken,
+
+    output reg  [7:0]   tile_valid,
+    input  wire [7:0]   tile_ready,
+    output reg  [7:0]   tile_offset,
+    output reg  [7:0]   tile_bank,
+    output reg  [15:0]  tile_lane,      // tile t in [2t+1:2t]
+    output reg  [63:0]  tile_waddr,     // tile t in [8t+7:8t]
+    output reg  [255:0] west_data,      // tiles 0, 1, 4 and 5
+    output reg  [255:0] east_data       // tiles 2, 3, 6 and 7
+);
+
+    localparam [7:0] WEST_TILES = 8'b0011_0011;
+    localparam [7:0] EAST_TILES = 8'b1100_1100;
+
+    reg          port_valid;
+    reg  [10:0]  port_addr;
+    reg  [255:0] port_data;
+    wire         port_clk;
+    wire         port_offset;
+    wire [1:0]   port_bank;
+    wire [7:0]   port_waddr;
+    wire [7:0]   port_target;
+    wire [15:0]  port_group;
+
+    reg          skid_valid;
+    reg          skid_offset;
+    reg  [7:0]   skid_target;
+    reg  [15:0]  skid_group;
+    reg  [7:0]   skid_waddr;
+    reg  [255:0] skid_data;
+    wire         skid_clk;
+    wire         skid_load;
+    wire         skid_valid_next;
+
+    reg  [12:0]  offset_count;      // offset beats taken at the pins in this run
+    wire         offset_fire;
+    wire         offsets_left;
+    wire         armed_after;
+    wire         active_after;
+    wire         port_open;
+    wire         waiting_fits;
+
+    wire         head_valid;
+    wire         head_offset;
+    wire [7:0]   head_target;
+    wire [15:0]  head_group;
+    wire [7:0]   head_waddr;
+    wire [255:0] head_data;
+
+    wire [7:0]   pending;
+    wire         west_busy;
+    wire         east_busy;
+    wire         target_ready;
+    wire         target_busy;
+    wire         bank_go;
+    wire         offset_go;
+    wire         take;
+    wire [7:0]   issue;
+    wire         west_clk;
+    wire         east_clk;
+    integer      i;
+
+    genvar t;
+
+    // PORT REGISTER
+
+    // The port inputs arrive late in the cycle, so they go straight into this
+    // register, which holds by stopping its clock while ld_ready is low.
+    hb_clock_gate u_port_gate (
+        .clk         (clk),
+        .enable      (ld_ready | reset),
+        .test_enable (scan_en),
+        .gated_clk   (port_clk)
+    );
+
+    always @(posedge port_clk) begin
+        if (reset) begin
+            port_valid <= 1'b0;
+        end else begin
+            port_valid <= ld_valid;
+        end
+    end
+
+    always @(posedge port_clk) begin
+        port_addr <= ld_addr;
+        port_data <= ld_data;
+    end
+
+    // BEAT DECODE
+
+    // A bank beat at quad (X, Y) = (ld_addr[4:0], ld_addr[9:5]) writes bank
+    // b = (X + Y) mod 4 of every group, at word {Y, X[4:2]}. An offset beat
+    // targets tile ld_addr[2:0].
+    assign port_offset = port_addr[10];
+    assign port_bank = port_addr[1:0] + port_addr[6:5];
+    assign port_waddr = {port_addr[9:5], port_addr[4:2]};
+
+    generate
+        for (t = 0; t < 8; t = t + 1) begin : tile
+            localparam [2:0] TILE = t;
+            localparam [1:0] QUADRANT = TILE[2:1];
+            localparam [0:0] INNER = TILE[0] ^ TILE[1];
+
+            // Group g of bank b sits in quadrant (g + b) mod 4, and an inner
+            // tile stores groups 2 and 3.
+            assign port_group[2*t+1:2*t] = QUADRANT - port_bank;
+            assign port_target[t] = port_offset ? (port_addr[2:0] == TILE) : (port_group[2*t+1] == INNER);
+        end
+    endgenerate
+
+    // SKID REGISTER
+
+    // ld_ready is high only while the skid register is empty. A port beat that
+    // is not taken moves there, decoded, and the port register is free for the
+    // next one.
+    assign skid_load = ld_ready & port_valid & ~take;
+    assign skid_valid_next = skid_valid ? ~take : skid_load;
+
+    hb_clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (skid_load | reset),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk)
+    );
+
+    always @(posedge skid_clk) begin
+        skid_offset <= port_offset;
+        skid_target <= port_target;
+        skid_group <= port_group;
+        skid_waddr <= port_waddr;
+        skid_data <= port_data;
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            skid_valid <= 1'b0;
+        end else begin
+            skid_valid <= skid_valid_next;
+        end
+    end
+
+    // PORT ACCEPTANCE
+
+    // ld_ready is a register and cannot look at the beat it is offered, so it
+    // opens blind only while any beat would be accepted: a run is armed, or an
+    // active run still needs offset beats, which the producer sends before
+    // any bank beat. Otherwise a beat waits at the pins for a cycle, and
+    // ld_ready rises only if its kind can be accepted, because a waiting beat
+    // stays unchanged until its transfer.
+    assign offset_fire = ld_valid & ld_ready & ld_addr[10];
+    assign offsets_left = offset_beats_known
+                        & (offset_fire ? ((offset_count + 13'd1) < offset_beats) : (offset_count < offset_beats));
+    assign armed_after = run_armed & ~offset_go;
+    assign active_after = run_active | (run_armed & offset_go);
+    assign port_open = armed_after | (active_after & offsets_left);
+    assign waiting_fits = ld_valid & ~ld_ready & (ld_addr[10] ? (armed_after | active_after) : ~active_after);
+
+    always @(posedge clk) begin
+        if (reset | run_start) begin
+            offset_count <= 13'd0;
+        end else if (offset_fire) begin
+            offset_count <= offset_count + 13'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            ld_ready <= 1'b0;
+        end else begin
+            ld_ready <= ~skid_valid_next & (port_open | waiting_fits);
+        end
+    end
+
+    // HEAD OF THE PORT
+
+    assign head_valid = skid_valid | port_valid;
+    assign head_offset = skid_valid ? skid_offset : port_offset;
+    assign head_target = skid_valid ? skid_target : port_target;
+    assign head_group = skid_valid ? skid_group : port_group;
+    assign head_waddr = skid_valid ? skid_waddr : port_waddr;
+    assign head_data = skid_valid ? skid_data : port_data;
+
+    // ACCEPTANCE
+
+    // An offset beat holds its side's data bus until its tile takes it.
+    assign pending = tile_valid & tile_offset & ~tile_ready;
+    assign west_busy = ((pending & WEST_TILES) != 8'd0);
+    assign east_busy = ((pending & EAST_TILES) != 8'd0);
+    assign target_ready = ((head_target & tile_ready) != 8'd0);
+    assign target_busy = (((head_target & WEST_TILES) != 8'd0) & west_busy)
+                       | (((head_target & EAST_TILES) != 8'd0) & east_busy);
+
+    assign bank_go = head_valid & ~head_offset & ~run_active & ~west_busy & ~east_busy;
+    assign offset_go = head_valid & head_offset & offset_open & target_ready & ~target_busy;
+    assign take = bank_go | offset_go;
+    assign offset_taken = offset_go;
+    assign issue = head_target & {8{take}};
+
+    // TILE CONTROL
+
+    always @(posedge clk) begin
+        if (reset) begin
+            tile_valid <= 8'd0;
+        end else begin
+            tile_valid <= issue | pending;
+        end
+    end
+
+    always @(posedge clk) begin
+        for (i = 0; i < 8; i = i + 1) begin
+            if (issue[i]) begin
+                tile_offset[i] <= head_offset;
+                tile_bank[i] <= head_group[2*i];
+                tile_lane[2*i +: 2] <= head_group[2*i +: 2];
+                tile_waddr[8*i +: 8] <= head_waddr;
+            end
+        end
+    end
+
+    // SIDE DATA BUSES
+
+    hb_clock_gate u_west_gate (
+        .clk         (clk),
+        .enable      ((take & ((head_target & WEST_TILES) != 8'd0)) | reset),
+        .test_enable (scan_en),
+        .gated_clk   (west_clk)
+    );
+
+    hb_clock_gate u_east_gate (
+        .clk         (clk),
+        .enable      ((take & ((head_target & EAST_TILES) != 8'd0)) | reset),
+        .test_enable (scan_en),
+        .gated_clk   (east_clk)
+    );
+
+    always @(posedge west_clk) begin
+        west_data <= head_data;
+    end
+
+    always @(posedge east_clk) begin
+        east_data <= head_data;
+    end
+
+endmodule
