@@ -138,9 +138,11 @@ scan shift (``scan_en`` high) every clock gate is open and ``axi_clk`` equals
 
 Crossings between the domains are synchronous. A command from the AXI side
 (start, clear) is a register level that lasts one ``axi_clk`` cycle. The core
-takes it at the first edge after the ``axi_clk`` edge that set it, which is
-the edge at which ``axi_phase`` is sampled low, so every command is taken
-exactly once. A core event (done, start rejected) is a level that stays set
+takes it at the first edge after the ``axi_clk`` edge that set it. At that
+edge the core's phase register still holds the low sample taken at the
+``axi_clk`` edge, and the level is ignored at the second edge, where the
+phase register holds a high sample. Every command is therefore taken exactly
+once. A core event (done, start rejected) is a level that stays set
 until the AXI side clears it, so the AXI side never misses it.
 
 Resets
@@ -197,8 +199,9 @@ Registers
 ---------
 
 AXI4-Lite, 32-bit data, byte addresses, 8-bit address. Accesses to addresses
-that are not listed get SLVERR; a write there has no effect and a read
-returns 0. Bytes whose ``wstrb`` bit is low are not written. Reserved bits
+that are not listed, unaligned ones included, get SLVERR; a write there has
+no effect and a read returns 0. A write to a read-only register and a read of
+CTRL get OKAY, with no effect and a value of 0. Bytes whose ``wstrb`` bit is low are not written. Reserved bits
 read 0.
 
 .. list-table::
@@ -351,8 +354,8 @@ Classification, per tap, in tap order:
 
 * integer: fx = 0 and fy = 0. One read, of pixel (x0, y0).
 * shared: integer, and (x0, y0) equals the position of an integer tap of the
-  same tile whose read has been sent and whose response has not yet been
-  written into the tile. A response that arrives in the same cycle as the
+  same tile whose read has been queued in the tile and whose response has not
+  yet been written into the tile. A response that arrives in the same cycle as the
   shared tap is classified counts as outstanding and is forwarded to it. No
   read.
 * fractional: every other tap. Four reads, of (x0, y0), (x0+1, y0),
@@ -422,13 +425,51 @@ beats over the tiles: beat b of tile 0, beat b of tile 1, ... beat b of tile
 sustains one tap per cycle in every tile. Any other order gives the same
 samples more slowly.
 
-Acceptance:
+A beat is applied (written to its banks, or handed to its tile) under these
+rules:
 
-* bank beats are accepted while no run is active (idle or armed);
-* offset beats are accepted while a run is armed or active, as far as the
+* a bank beat is applied while no run is active (idle or armed);
+* an offset beat is applied while a run is armed or active, as far as the
   addressed tile has room in its two-beat buffer and its offset SRAM;
-* a beat that cannot be accepted waits at the head of the port and holds
-  the beats behind it.
+* a beat that cannot be applied waits at the head of the port and holds the
+  beats of its side (west tiles 0, 1, 4, 5 or east tiles 2, 3, 6, 7) behind
+  it. Beats of one tile are always applied in port order.
+
+``ld_ready`` comes from a register and cannot look at the beat offered in the
+same cycle, so the port works in two modes:
+
+* open: ``ld_ready`` stays high while any beat could be applied, which is
+  while a run is armed and while an active run still needs offset beats (the
+  block counts ceil(9 P_t / 8) beats per tile). Up to two beats can then wait
+  inside the block for tile room.
+* exact: otherwise an offered beat waits at the pins for one cycle, and
+  ``ld_ready`` rises only if that beat's kind can be applied. Bank beats
+  while no run is armed go at one per two cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beats
+     - run state
+     - port rate
+   * - bank
+     - armed
+     - one per cycle
+   * - bank
+     - idle
+     - one per two cycles
+   * - offset, still needed by the run
+     - armed or active
+     - one per cycle
+   * - offset beyond the run's need
+     - armed or active
+     - one per two cycles, then discarded by the tile
+   * - offset before START
+     - idle
+     - held at the pins until START is taken
+   * - bank during an active run
+     - active
+     - held at the pins until the run ends
 
 So the producer sends a run's bank beats before its offset beats, and writes
 START before the offset beats arrive. A bank beat sent during an active run

@@ -92,16 +92,19 @@ module hb_load_path (
     );
 
     always @(posedge port_clk) begin
-        if (reset) begin
-            port_valid <= 1'b0;
-        end else begin
-            port_valid <= ld_valid;
-        end
-    end
-
-    always @(posedge port_clk) begin
         port_addr <= ld_addr;
         port_data <= ld_data;
+    end
+
+    // The valid bit also clears when its beat leaves while the gate is shut.
+    always @(posedge clk) begin
+        if (reset) begin
+            port_valid <= 1'b0;
+        end else if (ld_ready) begin
+            port_valid <= ld_valid;
+        end else if (take & ~skid_valid) begin
+            port_valid <= 1'b0;
+        end
     end
 
     // BEAT DECODE
@@ -128,9 +131,9 @@ module hb_load_path (
 
     // SKID REGISTER
 
-    // ld_ready is high only while the skid register is empty. A port beat that
-    // is not taken moves there, decoded, and the port register is free for the
-    // next one.
+    // ld_ready can be high only while the skid register is empty. A port beat
+    // that is not taken moves there, decoded, and the port register is free
+    // for the next one.
     assign skid_load = ld_ready & port_valid & ~take;
     assign skid_valid_next = skid_valid ? ~take : skid_load;
 
@@ -159,12 +162,12 @@ module hb_load_path (
 
     // PORT ACCEPTANCE
 
-    // ld_ready is a register and cannot look at the beat it is offered, so it
-    // opens blind only while any beat would be accepted: a run is armed, or an
-    // active run still needs offset beats, which the producer sends before
-    // any bank beat. Otherwise a beat waits at the pins for a cycle, and
-    // ld_ready rises only if its kind can be accepted, because a waiting beat
-    // stays unchanged until its transfer.
+    // ld_ready is a register and cannot see the beat it is offered. It stays
+    // open only while any beat would be accepted, which is while a run is
+    // armed or while an active run still needs offset beats (the producer
+    // sends those before any bank beat). Otherwise a beat waits at the pins for
+    // a cycle, and ld_ready rises only if its kind can be accepted, because a
+    // waiting beat stays unchanged until its transfer.
     assign offset_fire = ld_valid & ld_ready & ld_addr[10];
     assign offsets_left = offset_beats_known
                         & (offset_fire ? ((offset_count + 13'd1) < offset_beats) : (offset_count < offset_beats));

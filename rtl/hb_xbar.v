@@ -55,6 +55,7 @@ module hb_xbar (
             wire [7:0] request;
             wire [7:0] masked;
             wire [7:0] chosen;
+            wire [7:0] chosen_below;    // a lower tile is chosen too
             wire [7:0] granted;
             reg  [7:0] granted_word;
             reg  [7:0] priority_mask;   // tiles at or after the round-robin pointer
@@ -74,7 +75,11 @@ module hb_xbar (
             // Lowest requesting tile at or after the pointer, else the lowest one.
             assign masked = request & priority_mask;
             assign chosen = (masked != 8'd0) ? masked : request;
-            assign granted = chosen & (~chosen + 8'd1);
+            assign chosen_below[0] = 1'b0;
+            for (t = 1; t < 8; t = t + 1) begin : prefix
+                assign chosen_below[t] = chosen_below[t-1] | chosen[t-1];
+            end
+            assign granted = chosen & ~chosen_below;
             assign grant[8*b+7:8*b] = granted;
 
             always @(*) begin
@@ -88,7 +93,7 @@ module hb_xbar (
                 if (reset) begin
                     priority_mask <= 8'hff;
                 end else if (request != 8'd0) begin
-                    priority_mask <= ~(granted | (granted - 8'd1));
+                    priority_mask <= chosen_below;
                 end
             end
 

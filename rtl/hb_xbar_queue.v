@@ -24,13 +24,14 @@ module hb_xbar_queue (
     reg  [9:0] stored_addr_2;
     reg  [2:0] write_select;            // one-hot
     reg  [2:0] read_select;             // one-hot
-    reg  [1:0] stored_count;
+    reg  [2:0] occupied;                // thermometer, bit i set for more than i stored entries
 
     wire       stored_empty;
     wire       stored_full;
     wire [9:0] stored_head;
     wire       pop_stored;
     wire       push;
+    wire       slot_write;
 
     // LANDING ENTRY
 
@@ -38,8 +39,8 @@ module hb_xbar_queue (
     // landing entry has no mux in front of it and holds by stopping its clock.
     // It holds only while the three stored entries are full, and the tile has
     // no credit left then, so nothing arrives to overwrite it.
-    assign stored_empty = (stored_count == 2'd0);
-    assign stored_full = (stored_count == 2'd3);
+    assign stored_empty = ~occupied[0];
+    assign stored_full = occupied[2];
     assign landing_hold = landing_valid & stored_full;
 
     hb_clock_gate u_landing_gate (
@@ -80,7 +81,7 @@ module hb_xbar_queue (
         if (reset) begin
             write_select <= 3'b001;
             read_select <= 3'b001;
-            stored_count <= 2'd0;
+            occupied <= 3'b000;
         end else begin
             if (push) begin
                 write_select <= {write_select[1:0], write_select[2]};
@@ -89,22 +90,26 @@ module hb_xbar_queue (
                 read_select <= {read_select[1:0], read_select[2]};
             end
             if (push & ~pop_stored) begin
-                stored_count <= stored_count + 2'd1;
+                occupied <= {occupied[1:0], 1'b1};
             end
             if (pop_stored & ~push) begin
-                stored_count <= stored_count - 2'd1;
+                occupied <= {1'b0, occupied[2:1]};
             end
         end
     end
 
+    // The free slot under write_select takes the landing entry even when that
+    // entry is granted at once, which keeps the grant out of these enables.
+    assign slot_write = landing_valid & ~stored_full;
+
     always @(posedge clk) begin
-        if (push & write_select[0]) begin
+        if (slot_write & write_select[0]) begin
             stored_addr_0 <= landing_addr;
         end
-        if (push & write_select[1]) begin
+        if (slot_write & write_select[1]) begin
             stored_addr_1 <= landing_addr;
         end
-        if (push & write_select[2]) begin
+        if (slot_write & write_select[2]) begin
             stored_addr_2 <= landing_addr;
         end
     end

@@ -1,0 +1,268 @@
+Honeybee-DCE implementation plan
+================================
+
+Honeybee-DCE is the deformable-convolution sampler of one NPU core. For every
+output pixel and 3x3 kernel tap it reads a learned offset and modulation
+scalar, interpolates the eight INT8 channels of the input tile bilinearly at
+the shifted position, scales the result and hands a 64-bit sample to the
+matrix engine. The block is built in ASAP7 for 1.067 GHz at SS 0.63 V 100 C
+as eight copies of one hardened tile (``hb_tile``) around a top level
+(``hb_dce``) that holds four bank crossbars, the load path and the AXI4-Lite
+registers. What is seen at the ports and registers is specified in
+``interface.rst``; this document gives the structure, the floorplan, the
+clocking and the sizes behind them.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - copies
+     - planned cells
+     - contents
+   * - top
+     - ``hb_dce``
+     - 1
+     - 15,000
+     - four crossbars (``hb_xbar``), load path (``hb_load_path``), AXI4-Lite
+       registers and run control (``hb_regs``), clock divider
+       (``hb_clock_div2``), reset synchronizers (``hb_reset_sync``)
+   * - tile
+     - ``hb_tile``
+     - 8
+     - 24,000
+     - offset front end (``hb_offset_fe``), tap classifier
+       (``hb_tap_class``), compaction and reorder (``hb_reorder``),
+       interpolator and modulation (``hb_interp``), bank side
+       (``hb_bank_side``), sample output (``hb_sample_out``), three SRAMs
+
+SRAMs, clock gates and synchronizers sit behind wrappers
+(``hb_sram_256x64`` around fakeram_256x64, ``hb_clock_gate`` around the ICG,
+``hb_reset_sync``). The tile's microarchitecture is described in
+``tile_microarchitecture.rst`` and the top's in ``top_microarchitecture.rst``.
+
+Data flow
+---------
+
+Each tile streams its offsets from its own SRAM, one tap per cycle, and turns
+each tap into a clamped position with 4-bit fractions. The classifier sends
+one read for an integer tap, none for a tap that shares a read already in
+flight, and four for a fractional tap, one to each parity group. Reads go
+through the crossbar of their group to one of its four banks, which are
+spread over the eight tiles. Responses come back in request order per tile
+and group and fill the reorder ring. The head of the ring leaves in tap order
+through the interpolator, which applies the weights, the modulation and one
+rounding.
+
+Round trip
+----------
+
+The read round trip is counted from the edge that launches the tile's
+request register to the edge that captures the pixel in the tile's response
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - level
+   * - 0
+     - request register (``xreq_*``)
+     - requesting tile
+   * - 1
+     - crossbar input queue, four entries per tile and group
+     - top
+   * - 2
+     - bank request register after round-robin arbitration
+     - top
+   * - 3
+     - bank-side address register
+     - bank's tile
+   * - 4
+     - SRAM captures the address
+     - bank's tile
+   * - 5
+     - bank-side read-data register
+     - bank's tile
+   * - 6
+     - response register per tile, after the group's 4:1 steering mux
+     - top
+   * - 7
+     - response input register (``xrsp_*``)
+     - requesting tile
+
+The bound is 8 cycles, so one cycle stays free for a repeater register if
+the routed top needs one. The SRAM's clock-to-output of 218 ps plus the 10%
+derate of its typical-only view leaves about 650 ps for the wire from the
+SRAM to the bank-side read-data register, which sits beside it.
+
+Each hop between the center column and a tile crosses at most half the strip,
+about 350 um. With buffered M6 and M7 wiring at roughly 45 ps per 100 um
+(an estimate from the kit's wire resistance and repeater delay), a hop costs
+about 160 ps of wire, well inside a cycle with only a register at each end.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - notes
+   * - ``core_clk``
+     - port, west edge
+     - 937 ps
+     - every tile and top register
+   * - ``axi_clk``
+     - clock gate in ``hb_clock_div2``, enable from ``axi_phase``
+     - 1874 ps
+     - generated clock on the gate output, AXI4-Lite and ``irq``
+   * - shift
+     - ``core_clk`` port
+     - 10 ns
+     - mode ``shift``, ``scan_en`` high, every clock gate open
+
+The fabric divides its AXI clock from the same core clock, so ``axi_clk`` must
+rise on the fabric's core edges. The ``axi_phase`` input is registered on
+``core_clk`` and drives the enable of the divider's gate. A block edge then
+follows each high sample by exactly one core cycle, and no reset can move or
+stop it. The uncertainty is 28 ps for setup and 8 ps for hold on every clock.
+
+Paths between ``core_clk`` and ``axi_clk`` are synchronous and timed. Because
+``axi_clk`` samples only every second core edge, events from the core are held
+levels and commands from the AXI side last one AXI cycle and are taken at the
+one core edge that follows the ``axi_clk`` edge. The crossing check sees a
+single clock here, so the testbench checks these crossings at every
+core-cycle phase.
+
+Each reset enters through a two-flop synchronizer in its own domain, and every
+register has a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. Core reset opens every functional clock gate, except the
+divider's, so that gated registers see it. The reset inputs are asynchronous
+and bounded by ``set_max_delay``.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - outside delay
+     - left inside
+   * - ``ld_`` (load port)
+     - south, under the center column
+     - 375 ps in and out
+     - 534 ps
+   * - ``smp_`` (samples)
+     - north, above each tile
+     - 330 ps in and out
+     - 579 ps
+   * - ``s_axi_``, ``irq``
+     - west
+     - 940 ps in and out, on ``axi_clk``
+     - 906 ps
+   * - ``axi_phase``
+     - west
+     - 470 ps on ``core_clk`` (half a period)
+     - 439 ps
+
+The inside figures are the period less the outside delay and the 28 ps setup
+uncertainty (``ld_``: 937 - 375 - 28 = 534 ps). They hold only because every
+one of these ports goes straight into, or comes straight from, a register
+beside the pin. The AXI outputs come from registers because 940 ps in and
+940 ps out leave no time for a path from an input to an output within the
+1874 ps AXI period.
+
+The tile's ports are all registered inside the tile, so one set of budgets
+serves all eight placements, mirrored ones included. The tile budgets and
+their derivation are in ``integration.rst``.
+
+Floorplan
+---------
+
+The block is a strip between the matrix engine (north) and the activation
+buffer (south). The tiles stand in two rows of four, with a center column for
+the top logic and a middle channel between the rows:
+
+.. code-block:: text
+
+    north edge: smp_ ports above their tiles
+    +--------+--------+--------+--------+--------+
+    | tile0  | tile1  | center | tile2  | tile3  |   R0 R0 | MY MY
+    +--------+--------+ xbars  +--------+--------+   middle channel: load buses
+    | tile4  | tile5  | load   | tile6  | tile7  |   MX MX | R180 R180
+    +--------+--------+ regs   +--------+--------+
+    south edge: ld_ port under the center column
+    west edge: core_clk, axi_phase, resets, s_axi_, irq, scan
+
+Tile size. The tile core holds its cells, taps and three SRAMs at a starting
+utilization of 54%. Each fakeram_256x64 is 16.72 x 42.0 um (702 um2), so the
+three take 2,107 um2. The first estimate of 24,000 cells at about
+0.17 um2 each adds 4,080 um2, and (2,107 + 4,080) / 0.54 = 11,457 um2, or about
+170 x 68 um. The synthesized figures and the outline fixed from them are in
+the section on sizes below.
+
+Grid rule. M4 and M5 tracks start at 0.012 um on a 0.048 um pitch at both
+levels. A tile placed MY or R180 is mirrored about its own width, so its pins
+stay on the top's tracks only if the width is 0.024 um more than a multiple of
+0.048 um. The same holds for the height under MX, which must also be a
+multiple of two 0.27 um rows (0.54 um). 68.04 um meets both rules (1,417
+pitches plus 0.024, 126 double rows); 67.5 um meets neither.
+
+Block size. Four tiles, two plain channels of at most 10 um and a center
+column of about 60 um give 4 x 170 + 2 x 10 + 60 = 760 um, plus the ring
+margin, about 770 um. Two rows and a 10 um middle channel give
+2 x 68 + 10 = 146 um. The strip is 770 / 146 = 5.3 : 1.
+
+SRAMs. In each tile the three SRAMs stand unrotated (R0 or MY) along the edge
+away from the middle channel, flush with it, with their M4 pin edge facing
+logic beside them. Rotating one would put its M4 pins on a horizontal edge,
+which M4 cannot enter, and turn its supply rails parallel to the M5 straps.
+The offset SRAM sits at the outer end and the banks are set back from the
+east edge, so the east-edge pins keep their M4 tracks. Gaps between SRAMs are
+at least 14 um, for the tap reach, or blocked, and each pin edge leaves room
+for about five hold buffers per input.
+
+Wiring. M6 is the only horizontal layer over a tile. Each row's outer tile
+sends about 490 wires (crossbar buses, configuration, status, scan, reset) over
+its inner tile, against 1,062 M6 tracks in a 68 um row. The load buses and the
+west-edge AXI, reset and scan wires therefore run in the middle channel on
+M2, M4 and M6 (about 640 tracks) with repeater rows, and the M8 straps over
+tiles stay narrow so that their via stacks block few M6 tracks. The first
+global route of the top decides whether the rows grow.
+
+Layers. Tiles route M1 to M5 and bring their supply out on M5 straps. The
+top routes signals up to M7. M8 and M9 carry power only.
+
+Power
+-----
+
+M8 and M9 meshes cover the whole block and reach the tiles' M5 straps through
+via stacks that leave M6 tracks free between them. The static IR-drop limit
+of 3% of the supply is shared between the levels, because their drops add:
+1% inside a tile and 2% at the top. At the typical corner's 0.7 V that is
+7 mV and 14 mV.
+
+Each SRAM is assumed to draw 5 mW at its full read rate, 7.1 mA at 0.7 V. A
+0.12 um M5 strap (about 3.8 ohm/um) fed only at the top's via stacks would
+drop up to 14 mV along its length, twice the tile's share. The SRAM rails
+therefore get wide M5 straps, and the tile's own analysis feeds its straps
+only at the planned via-stack points, so that the drop along them is counted.
+
+Scan
+----
+
+Full scan uses mux-D scan flops (SDFH) swapped in after synthesis and stitched
+by placement. SDFH has only an inverted output, so chains invert. Each tile
+has one chain; the top stitches each tile's chain and a share of its own
+registers into one of eight block chains (``scan_in[7:0]``,
+``scan_out[7:0]``), balanced within 10%. Clock-gate test enables are driven by
+``scan_en``.
