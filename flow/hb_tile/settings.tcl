@@ -1,0 +1,46 @@
+# FLOORPLAN
+set tile_height 68.04
+set tile_width ""                       ;# empty: sized from the synthesized area
+set target_utilization 0.54
+set core_margin_y 0.27
+set sram_master fakeram_256x64
+set sram_halo 2.0
+set sram_east_setback 30.0
+set pin_edge_strip 3.0
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# POWER GRID
+set rail_width 0.018
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 2.16
+set strap_offset 0.3
+set sram_strap_width 0.504
+set sram_strap_spacing 0.096
+set sram_strap_pitch 2.88
+set supply_pin_rows 6
+set supply_pin_length 0.576
+
+# PINS
+set east_pins {xreq_* xrsp_* bank_* cfg_* sts_* core_clk rst_n scan_*}
+set south_pins {ld_* smp_*}
+set pin_corner_avoidance 2.0
+
+# SCAN
+set scan_enable scan_en
+set scan_in scan_in
+set scan_out scan_out
+
+# ROUTING LAYERS
+set signal_layers M2-M5
+set clock_layers M4-M5
+
+# PLACEMENT
+set place_density 0.62
+set fanout_tree_threshold 200
+set fanout_tree_buffer BUFx12f_ASAP7_75t_L
+set fanout_group_size 24
+set setup_slack_margin 0.0

@@ -1,0 +1,47 @@
+include = "signoff/hb_tile.limits.toml"
+design = "designs/hb_tile.json"
+
+[files]
+synth = "build/hb_tile/1_synth.v"
+odb = "build/hb_tile/3_3_detail_place.odb"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hb_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hb_tile_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops replace the flops after floorplan and are stitched into one chain after global placement"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# PORT BUDGETS
+# Entries bind in order, so ports with a budget of their own come first.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.509]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 0.52
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 0.52
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 0.52
