@@ -14,3 +14,4 @@ bench:
 
 include model/model.mk
 include flow/hb_tile/tile.mk
+include flow/hb_dce/top.mk

@@ -18,7 +18,7 @@ TILE_COMMON  = flow/hb_tile/load.tcl flow/hb_tile/settings.tcl constraints/hb_ti
 TILE_PLACED  = $(TILE_BUILD)/3_3_detail_place.odb
 TILE_VIEWS   = $(addprefix $(TILE_BUILD)/views/,hb_tile.lef hb_tile_slow.lib hb_tile_fast.lib hb_tile_typical.lib)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-views tile-check tile-clean FORCE
+.PHONY: tile-synth tile-floorplan tile-place tile-views tile-check tile-check-bad tile-clean FORCE
 
 tile-synth: $(TILE_BUILD)/1_synth.odb
 tile-floorplan: $(TILE_BUILD)/2_5_pins.odb
@@ -110,3 +110,12 @@ tile-check: $(TILE_PLACED)
 
 tile-clean:
 	rm -rf $(TILE_BUILD)
+
+# The check must reject a tile whose bank SRAM is turned R90.
+tile-check-bad: $(TILE_PLACED)
+	TILE_BUILD=$(TILE_BUILD) $(OPENROAD) -no_init -no_splash -exit tests/cases/rotated_sram.tcl \
+	    > $(TILE_BUILD)/logs/check_bad.log 2>&1
+	! CHECK_DB=$(TILE_BUILD)/bad_rotated_sram.odb CHECK_RULES=flow/hb_tile/floorplan_rules.tcl \
+	    $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl >> $(TILE_BUILD)/logs/check_bad.log 2>&1
+	grep -q "^FAIL macros: .* is R90, not one of R0 MY" $(TILE_BUILD)/logs/check_bad.log
+	grep "^FAIL\|FAILED" $(TILE_BUILD)/logs/check_bad.log

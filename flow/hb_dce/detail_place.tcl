@@ -1,0 +1,38 @@
+source flow/hb_dce/load.tcl
+open_stage 3_4_resize
+
+# LEGALIZATION
+detailed_placement
+improve_placement -max_displacement {5 1}
+
+# SETUP REPAIR AFTER LEGALIZATION
+# Repair buffers on wires that cross a tile first stand over the tile, where
+# there are no rows, and legalization moves them to the nearest channel.
+# Timing is repaired again on the legal placement, and the new buffers are
+# legalized in turn.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# SUPPLY
+global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# REPORTS
+estimate_parasitics -placement
+file mkdir $build/reports
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $build/reports/placed_setup.txt
+report_checks -path_delay max -group_path_count 200 -format end >> $build/reports/placed_setup.txt
+
+set cells [get_cells -filter "is_hierarchical == 0"]
+set slvt [llength [lsearch -all [lmap cell $cells { get_property $cell ref_name }] *_SL]]
+utl::report "SLVT cells: $slvt of [llength $cells] ([format %.1f [expr {100.0 * $slvt / [llength $cells]}]]%)."
+
+save_stage 3_5_detail_place

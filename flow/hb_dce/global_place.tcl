@@ -1,0 +1,51 @@
+source flow/hb_dce/load.tcl
+open_stage 3_1_pins
+
+# PORT BUFFERS
+# The north ports stand over the tiles, where there are no rows. Their
+# buffers are added before placement, which moves them to the rows nearest
+# the tile pins.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+
+# CENTER COLUMN REGION
+# Three loops read registers that also feed the tiles: each crossbar's
+# arbiters pop its eight input queues in the cycle that they grant, the load
+# path picks the tiles for a beat from all eight ld_ready inputs, and run
+# control sums the eight tiles' pixel counts through one multiplexer. Left
+# free, the placer pulls those registers toward their tiles and the loops
+# cross the strip twice, so the three units are fenced into the center column
+# for global placement. The fence reaches 45 um either side of the middle
+# channel, which keeps each loop inside a box of about 58 by 90 um.
+set block [ord::get_db_block]
+set tile_boxes [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}
+}]
+set west_edge [lindex [lsort -integer [lmap box $tile_boxes { $box xMax }]] 3]
+set east_edge [lindex [lsort -integer [lmap box $tile_boxes { $box xMin }]] 4]
+set south_top [lindex [lsort -integer [lmap box $tile_boxes { $box yMax }]] 0]
+set north_bottom [lindex [lsort -integer [lmap box $tile_boxes { $box yMin }]] end]
+set middle [expr {($south_top + $north_bottom) / 2}]
+set halo [ord::microns_to_dbu 1.08]
+set reach [ord::microns_to_dbu 45.0]
+
+set region [odb::dbRegion_create $block center_column]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {$west_edge + $halo}] [expr {$middle - $reach}] \
+    [expr {$east_edge - $halo}] [expr {$middle + $reach}]
+set group [odb::dbGroup_create $region center_column]
+foreach inst [$block getInsts] {
+    if {[regexp {^(u_xbar\d|u_load_path|u_run_control)/} [$inst getName]]} {
+        $group addInst $inst
+    }
+}
+utl::report "[llength [$group getInsts]] crossbar, load path and run control cells fenced into the center column."
+
+# GLOBAL PLACEMENT
+# A target density of 0.6 leaves room in the fence for the buffers that
+# timing-driven placement adds.
+global_placement -density 0.6 -pad_left 1 -pad_right 1 -timing_driven
+
+estimate_parasitics -placement
+report_design_area
+
+save_stage 3_2_global_place

@@ -1,0 +1,56 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(HB_BUILD)
+
+# Synthesis maps to LVT only. SLVT is there for repair to swap in on critical
+# paths, and detail placement reports its share of the cells.
+set flavours {LVT SLVT}
+
+proc read_libraries {} {
+    global platform flavours
+    source $platform/liberty_suppressions.tcl
+    foreach flavour $flavours {
+        foreach group [list AO_${flavour}_SS_nldm_211120.lib.gz INVBUF_${flavour}_SS_nldm_220122.lib.gz \
+                           OA_${flavour}_SS_nldm_211120.lib.gz SEQ_${flavour}_SS_nldm_220123.lib \
+                           SIMPLE_${flavour}_SS_nldm_211120.lib.gz] {
+            read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
+        }
+    }
+    read_liberty $::env(HB_TILE_LIB)
+}
+
+proc read_technology {} {
+    global platform
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+    read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+    read_lef $::env(HB_TILE_LEF)
+}
+
+proc set_parasitics {} {
+    global platform
+    source $platform/setRC.tcl
+    # The platform gives M8 and M9 no resistance, which stops any grid
+    # analysis (PSM-0021). These are the extraction rules' values.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc open_stage {stage} {
+    global build
+    read_libraries
+    read_db $build/$stage.odb
+    read_sdc constraints/hb_dce.sdc
+    # The flow leaves scan_en free, so that repair buffers its tree and sees
+    # the shift paths. Sign-off holds it in each mode.
+    unset_case_analysis [get_ports scan_en]
+    set_parasitics
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+}
+
+proc save_stage {stage} {
+    global build
+    write_db $build/$stage.odb
+}
+
+set_thread_count $::env(THREADS)

@@ -1,0 +1,83 @@
+source flow/hb_dce/load.tcl
+open_stage 2_3_taps
+
+set block [ord::get_db_block]
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STANDARD CELL GRID
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.5
+
+# M8 STRAPS
+# The tiles take their supply at M5 pin patches in rows across their width.
+# Each row gets one M8 strap of the patch's net, found from the placed
+# tiles, so mirrored rows get their own order of VDD and VSS. The straps are
+# 0.48 um wide, within the 0.576 um patches, and their via stacks land on
+# the patches alone.
+proc add_m8_strap {net y} {
+    add_pdn_stripe -grid top -layer M8 -width 0.48 -offset [expr {$y - 0.24}] \
+        -pitch 1000 -number_of_straps 1 -nets $net
+}
+
+set strap_rows {}
+set tile_bottoms {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set tile_box [$inst getBBox]
+    lappend tile_bottoms [$tile_box yMin]
+    set mirrored [expr {[$inst getOrient] in {MX R180}}]
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set center [expr {([$box yMin] + [$box yMax]) / 2}]
+                set y [expr {$mirrored ? [$tile_box yMax] - $center : [$tile_box yMin] + $center}]
+                dict set strap_rows $y [$mterm getName]
+            }
+        }
+    }
+}
+dict for {y net} $strap_rows {
+    add_m8_strap $net [ord::dbu_to_microns $y]
+}
+utl::report "[dict size $strap_rows] M8 straps over the tile rows."
+
+# The middle channel's rows reach M8 only through a strap pair of their own.
+set tile_height [[[ord::get_db] findMaster hb_tile] getHeight]
+set tile_bottoms [lsort -integer -unique $tile_bottoms]
+set channel_center [ord::dbu_to_microns [expr {([lindex $tile_bottoms 0] + $tile_height + [lindex $tile_bottoms end]) / 2}]]
+add_m8_strap VDD [expr {$channel_center - 1.5}]
+add_m8_strap VSS [expr {$channel_center + 1.5}]
+
+# M9 MESH
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.0
+
+# CONNECTIONS
+# Stacks from M5 to M8 keep at most two rows of cuts, so each blocks only a
+# few M6 tracks under its strap. pdngen's own V6 and V8 arrays stand closer
+# than the DRC deck allows, hence the cut pitches.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -max_rows 2 -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# TILE CONNECTIONS
+define_pdn_grid -name tiles -macro -cells hb_tile -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid tiles -layers {M5 M8} -max_rows 2 -cut_pitch {0.078 0.078}
+
+pdngen
+
+# CHECKS
+# Cells are not placed yet, so only the grid itself is checked here.
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning
+}
+
+save_stage 2_4_pdn

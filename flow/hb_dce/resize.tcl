@@ -1,0 +1,28 @@
+source flow/hb_dce/load.tcl
+open_stage 3_3_scan_stitch
+
+# CENTER COLUMN REGION
+# The region has placed the crossbars, the load path and run control in
+# global placement.
+# It goes now, so that repair can put buffers where the wires need them and
+# the legalizer does not keep taps and repair buffers out of the column.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
+
+estimate_parasitics -placement
+
+# ELECTRICAL REPAIR
+repair_design -slew_margin 20 -cap_margin 20
+
+# SETUP REPAIR
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+
+report_design_area
+report_worst_slack -max
+report_tns
+
+save_stage 3_4_resize

@@ -1,0 +1,123 @@
+TOP_BUILD      ?= build/hb_dce
+TOP_TILE_VIEWS ?= build/hb_tile/views
+THREADS        ?= 4
+PYTHON_EXE     ?= python3
+OPENROAD       ?= openroad
+KLAYOUT        ?= klayout
+
+TOP_RTL := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(name for name in json.load(open("design.json"))["files"] if name.startswith("rtl/")))' 2>/dev/null)
+TOP_TILE_LEF = $(TOP_TILE_VIEWS)/hb_tile.lef
+TOP_TILE_LIB = $(TOP_TILE_VIEWS)/hb_tile_slow.lib
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath flow/hb_dce/config.mk) WORK_HOME=$(abspath $(TOP_BUILD))/orfs NUM_CORES=$(THREADS) \
+    VERILOG_FILES="$(abspath $(TOP_RTL))" HB_TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS))
+TOP_ORFS_RESULTS = $(TOP_BUILD)/orfs/results/asap7/hb_dce/base
+
+TOP_COMMON  = flow/hb_dce/load.tcl constraints/hb_dce.sdc $(TOP_TILE_LEF) $(TOP_TILE_LIB)
+TOP_PLACED  = $(TOP_BUILD)/3_5_detail_place.odb
+TOP_PICTURE = $(TOP_BUILD)/hb_dce_placed.png
+
+.PHONY: top-synth top-floorplan top-place top-route-trial top-picture top-early top-clean FORCE
+
+top-synth: $(TOP_BUILD)/1_synth.v
+top-floorplan: $(TOP_BUILD)/3_1_pins.odb
+top-place: $(TOP_PLACED)
+top-route-trial: $(TOP_BUILD)/4_1_trial_route.odb
+top-picture: $(TOP_PICTURE)
+
+# INPUT HASHES
+# A stage reruns only when the content of one of its inputs changes: its
+# hash file is rewritten only then, and the stage's result depends on it.
+TOP_INPUTS_1_synth          = $(TOP_RTL) constraints/hb_dce.sdc flow/hb_dce/config.mk \
+                              $(TOP_TILE_LEF) $(TOP_TILE_LIB)
+TOP_INPUTS_2_1_floorplan    = $(TOP_BUILD)/1_synth.v flow/hb_dce/floorplan.tcl $(TOP_COMMON)
+TOP_INPUTS_2_2_scan_swap    = $(TOP_BUILD)/2_1_floorplan.odb flow/hb_dce/scan_swap.tcl flow/common/scan_swap.tcl $(TOP_COMMON)
+TOP_INPUTS_2_3_taps         = $(TOP_BUILD)/2_2_scan_swap.odb flow/hb_dce/taps.tcl $(TOP_COMMON)
+TOP_INPUTS_2_4_pdn          = $(TOP_BUILD)/2_3_taps.odb flow/hb_dce/pdn.tcl $(TOP_COMMON)
+TOP_INPUTS_3_1_pins         = $(TOP_BUILD)/2_4_pdn.odb flow/hb_dce/pins.tcl $(TOP_COMMON)
+TOP_INPUTS_3_2_global_place = $(TOP_BUILD)/3_1_pins.odb flow/hb_dce/global_place.tcl $(TOP_COMMON)
+TOP_INPUTS_3_3_scan_stitch  = $(TOP_BUILD)/3_2_global_place.odb flow/hb_dce/scan_stitch.tcl flow/common/scan_stitch.tcl \
+                              $(TOP_COMMON)
+TOP_INPUTS_3_4_resize       = $(TOP_BUILD)/3_3_scan_stitch.odb flow/hb_dce/resize.tcl $(TOP_COMMON)
+TOP_INPUTS_3_5_detail_place = $(TOP_BUILD)/3_4_resize.odb flow/hb_dce/detail_place.tcl $(TOP_COMMON)
+TOP_INPUTS_4_1_trial_route  = $(TOP_PLACED) flow/hb_dce/trial_route.tcl $(TOP_COMMON)
+TOP_INPUTS_picture          = $(TOP_PLACED) flow/hb_dce/picture.tcl flow/hb_dce/picture.py $(TOP_COMMON)
+
+top_built = $(filter $(TOP_BUILD)/% $(TOP_TILE_VIEWS)/%,$(1))
+
+.SECONDEXPANSION:
+$(TOP_BUILD)/hash/%.sha1: $$(call top_built,$$(TOP_INPUTS_$$*)) FORCE
+	@mkdir -p $(@D)
+	@sha1sum $(TOP_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# SYNTHESIS
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/hash/1_synth.sha1
+	@test -n "$(TOP_RTL)" || { echo "design.json names no RTL"; exit 1; }
+	@mkdir -p $(TOP_BUILD)/logs
+	@start=$$(date +%s); \
+	{ $(TOP_ORFS) clean_synth && $(TOP_ORFS) $(abspath $(TOP_ORFS_RESULTS))/1_2_yosys.v; } > $(TOP_BUILD)/logs/1_synth.log 2>&1 \
+	    || { tail -30 $(TOP_BUILD)/logs/1_synth.log; exit 1; }; \
+	echo "1_synth $$(( $$(date +%s) - start )) s" >> $(TOP_BUILD)/logs/runtime.txt
+	cp $(TOP_BUILD)/orfs/reports/asap7/hb_dce/base/synth_stat.txt $(TOP_BUILD)/1_synth_stat.txt
+	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
+
+# OWN STAGES
+# A stage fails on its own errors and also on any constraint that matches
+# nothing, which OpenSTA reports only as a warning.
+define top_stage
+	@mkdir -p $(TOP_BUILD)/logs
+	@start=$$(date +%s); \
+	HB_BUILD=$(TOP_BUILD) HB_TILE_LEF=$(TOP_TILE_LEF) HB_TILE_LIB=$(TOP_TILE_LIB) THREADS=$(THREADS) \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/hb_dce/$(1).tcl > $(TOP_BUILD)/logs/$(2).log 2>&1 \
+	    || { tail -30 $(TOP_BUILD)/logs/$(2).log; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(TOP_BUILD)/logs/runtime.txt
+	@! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(TOP_BUILD)/logs/$(2).log
+endef
+
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/hash/2_1_floorplan.sha1
+	$(call top_stage,floorplan,2_1_floorplan)
+
+$(TOP_BUILD)/2_2_scan_swap.odb: $(TOP_BUILD)/hash/2_2_scan_swap.sha1
+	$(call top_stage,scan_swap,2_2_scan_swap)
+
+$(TOP_BUILD)/2_3_taps.odb: $(TOP_BUILD)/hash/2_3_taps.sha1
+	$(call top_stage,taps,2_3_taps)
+
+$(TOP_BUILD)/2_4_pdn.odb: $(TOP_BUILD)/hash/2_4_pdn.sha1
+	$(call top_stage,pdn,2_4_pdn)
+
+$(TOP_BUILD)/3_1_pins.odb: $(TOP_BUILD)/hash/3_1_pins.sha1
+	$(call top_stage,pins,3_1_pins)
+
+$(TOP_BUILD)/3_2_global_place.odb: $(TOP_BUILD)/hash/3_2_global_place.sha1
+	$(call top_stage,global_place,3_2_global_place)
+
+$(TOP_BUILD)/3_3_scan_stitch.odb: $(TOP_BUILD)/hash/3_3_scan_stitch.sha1
+	$(call top_stage,scan_stitch,3_3_scan_stitch)
+
+$(TOP_BUILD)/3_4_resize.odb: $(TOP_BUILD)/hash/3_4_resize.sha1
+	$(call top_stage,resize,3_4_resize)
+
+$(TOP_BUILD)/3_5_detail_place.odb: $(TOP_BUILD)/hash/3_5_detail_place.sha1
+	$(call top_stage,detail_place,3_5_detail_place)
+
+# TRIAL GLOBAL ROUTE
+$(TOP_BUILD)/4_1_trial_route.odb: $(TOP_BUILD)/hash/4_1_trial_route.sha1
+	$(call top_stage,trial_route,4_1_trial_route)
+
+# PICTURE
+$(TOP_PICTURE): $(TOP_BUILD)/hash/picture.sha1
+	@mkdir -p $(TOP_BUILD)/picture
+	$(call top_stage,picture,picture)
+	$(KLAYOUT) -b -r flow/hb_dce/picture.py -rd def_file=$(abspath $(TOP_BUILD))/picture/hb_dce_placed.def -rd png_file=$(abspath $@) \
+	    -rd width=1000 -rd height=200 \
+	    -rd lefs=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(abspath $(TOP_TILE_LEF))
+
+# EARLY SIGN-OFF
+top-early: $(TOP_PLACED)
+	signoff run signoff/hb_dce.toml --early $(TOP_PLACED) --out build/signoff/hb_dce.early
+
+top-clean:
+	rm -rf $(TOP_BUILD)

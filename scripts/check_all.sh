@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# Runs every check that a landing must pass and prints one line per check.
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-6}
+OUT=build/check
+mkdir -p "$OUT"
+passed=0
+failed=0
+failures=()
+
+check() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$OUT/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name  ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $OUT/$name.log:"
+        tail -n 25 "$OUT/$name.log" | sed 's/^/      /'
+    fi
+}
+
+# A signoff run passes here only with its own verdict line, never by exit code alone.
+signoff_check() {
+    local log=$1
+    shift
+    signoff run "$@" > "$log.raw" 2>&1
+    local status=$?
+    cat "$log.raw"
+    [ $status -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log.raw"
+}
+
+
+# SPECIFICATION AND MODEL
+check lock signoff lock
+check model_tests python3 -m unittest discover model
+
+# FUNCTION
+check dce_bench signoff_check "$OUT/dce_bench" signoff/hb_dce.toml --only lock,design,bench,mutants -j "$THREADS" --out "$OUT/so_dce_bench"
+check tile_bench signoff_check "$OUT/tile_bench" signoff/hb_tile.toml --only lock,design,bench,mutants -j "$THREADS" --out "$OUT/so_tile_bench"
+
+# TILE THROUGH PLACEMENT
+check tile_place make tile-place THREADS="$THREADS"
+check tile_early signoff_check "$OUT/tile_early" signoff/hb_tile.toml --early build/hb_tile/3_3_detail_place.odb -j "$THREADS" --out "$OUT/so_tile_early"
+check tile_floorplan_rejects_bad make tile-check-bad THREADS="$THREADS"
+
+# TOP THROUGH PLACEMENT, AGAINST THE PLACED TILE'S VIEWS
+check top_place make top-place THREADS="$THREADS"
+check top_early signoff_check "$OUT/top_early" signoff/hb_dce.toml --early build/hb_dce/3_5_detail_place.odb -j "$THREADS" --out "$OUT/so_top_early"
+
+echo
+if [ $failed -ne 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "checks: $passed passed, $failed failed"
+[ $failed -eq 0 ]
