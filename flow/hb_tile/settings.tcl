@@ -1,5 +1,5 @@
 # FLOORPLAN
-set tile_height 68.04
+set tile_height 76.68
 set tile_width ""                       ;# empty: sized from the synthesized area
 set target_utilization 0.54
 set core_margin_y 0.27
