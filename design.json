@@ -67,7 +67,8 @@
   "spec": "doc/interface.rst",
   "model": "model/hb_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "hb_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -176,13 +176,18 @@ the block every register has a synchronous reset.
      - everything above
      - bank SRAM contents
 
-The internal core reset is asserted from the second edge after the edge that
-samples ``core_rst_n`` low until the second edge after the edge that samples
-it high. The AXI reset behaves the same way on ``axi_clk`` edges. While a
+The core reset passes a two-flop synchronizer and then one register at each
+level, in the top and in every tile, so that the whole core domain enters and
+leaves reset at the same edge. The internal core reset is asserted from the
+third edge after the edge that samples ``core_rst_n`` low until the third edge
+after the edge that samples it high. The AXI reset has no such register: it
+is asserted from the second ``axi_clk`` edge after the one that samples
+``axi_rst_n`` low until the second ``axi_clk`` edge after the one that samples
+it high. While a
 domain is in reset, its ports accept nothing: ``ld_ready``, ``smp_valid``,
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
-``s_axi_rvalid`` are low. A transfer that completes in the two cycles between
-a reset input falling and the internal reset is discarded by that reset.
+``s_axi_rvalid`` are low. A transfer that completes in the cycles between a reset input falling and
+the internal reset is discarded by that reset.
 
 After core reset ends, the load port accepts bank beats at once and offset
 beats once a run is armed. After AXI reset ends, the first AXI transfer may
@@ -560,7 +565,7 @@ one, so one set of budgets serves all placements.
    * - ``core_clk``, ``rst_n``
      - in
      - 1, 1
-     - clock and synchronous reset (already synchronized by the top)
+     - clock and synchronous reset (synchronized by the top)
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 1, 1
@@ -641,7 +646,8 @@ one, so one set of budgets serves all placements.
 
 Tile timing at its ports:
 
-* ``rst_n`` is registered once inside the tile.
+* ``rst_n`` is the last stage of the top's core reset synchronizer and is
+  registered once inside the tile, as the top registers its own copy.
 * ``cfg_start`` is taken at the edge after it is seen high. ``sts_done`` is
   low from the second edge after ``cfg_start`` until the last sample has
   been handed out; a tile with ``cfg_pixels`` = 0 raises it again by the

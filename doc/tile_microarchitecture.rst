@@ -6,8 +6,10 @@ order. It reads two taps per offset word, computes and clamps each tap's
 position, classifies the tap, sends its reads to the four crossbars, collects
 the responses out of order, and retires the taps in order through one
 interpolation and modulation lane. It also serves its two input-tile banks to
-the crossbars. Everything runs on ``core_clk`` (937 ps) and every port is
-registered as doc/interface.rst requires.
+the crossbars. Everything runs on ``core_clk`` (937 ps). Every data output
+comes from a register, and every data input goes straight into one. The one
+exception is ``smp_ready``, which also enables the clock gate of the output
+register (see "Sample output and done").
 
 The sizing parameter is ``REORDER_DEPTH`` (default 16, valid from 8 to 24).
 All figures below are for 16 unless stated.
@@ -32,7 +34,7 @@ Units
    * - ``hb_interp``
      - bilinear sum, modulation, rounding and saturation for 8 channels
    * - ``hb_sample_out``
-     - output register with a two-entry skid buffer, ``sts_done``
+     - output register behind a two-entry queue, ``sts_done``
    * - ``hb_round_trip``
      - round-trip monitor (``sts_round_trip``)
    * - ``hb_bank_side``
@@ -89,7 +91,8 @@ tap register on.
      - y interpolation, ``acc``
      - ``hb_interp``
    * - a+18
-     - modulation product in carry-save form
+     - modulation product, bits 23 to 15 in carry-save form and the carry
+       into bit 15
      - ``hb_interp``
    * - a+19
      - rounded and saturated sample
@@ -118,17 +121,31 @@ edge.
 
 We keep these rules at the load buffer:
 
-* ``ld_data`` goes straight into the buffer entry at the write pointer,
-  behind that entry's clock gate. A bank beat also lands there, without
-  moving the pointer, and is written to its bank from there in the next
-  cycle.
-* ``ld_ready`` is a register. It is low when the buffer holds two beats
-  after the current edge, counting a beat that transfers at that edge.
+* ``ld_valid`` and ``ld_offset`` go straight into two beat registers, and
+  ``ld_data`` goes straight into the free entry at the write pointer. That
+  entry's clock gate is enabled at every edge while the buffer has room,
+  whether or not a beat is offered, so no load input reaches a clock-gate
+  enable or the beat count. The beat registers tell one edge later whether
+  the entry now holds an offset beat, and only then do the pointer and the
+  count move.
+* A bank beat lands in the same entry without moving the pointer and is
+  written to its bank from there in the next cycle.
+* ``ld_ready`` is a register computed from registered state. It counts the
+  beats held after the current edge plus one beat that may land at that
+  edge whenever ``ld_ready`` is high, and it stays high only if one more beat
+  would still fit. With one beat held, ``ld_ready`` is therefore high in
+  every second cycle. A third beat is never offered.
 * Words past ceil(9 P / 2) are dropped at one beat per cycle, and the unused
   words of the run's last beat are dropped with it.
 * The buffer is not cleared by ``cfg_start``. The writer pauses only in the
   cycle that ``cfg_start`` is registered, so a beat that transfers from the
   edge after the top launches ``cfg_start`` is kept for the new run.
+
+Two costs come with the registered load inputs. The free entry is clocked at
+every edge while the buffer has room, which adds clock power on 256
+flip-flops per tile. The count of a beat that may be in flight lowers the
+rate at which a tile takes beats while it holds one. In the workload run the
+block gives 5.27 samples per cycle, against 5.33 with an exact count.
 
 The SRAM's data lasts one cycle, so the word register must be free when the
 data arrives. A word is read only if the word register will be empty, or
@@ -137,9 +154,10 @@ hold is predicted from the free counts as if the waiting tap were
 fractional, which can cost a read slot near a full ring but never drops a
 word.
 
-Positions follow "Tap order and positions" of doc/interface.rst. The tile
-keeps (ox, oy) and their multiples by S for its current pixel and computes
-pixel n+8 over three edges while the nine taps of pixel n go by. The first
+Positions follow "Tap order and positions" of the interface specification.
+The tile keeps (ox, oy) and their multiples by S for its current pixel and
+computes pixel n+8 over three edges while the nine taps of pixel n go by. The
+first
 pixel (t mod OW, t div OW) and the step (8 mod OW, 8 div OW) come from small
 tables for OW up to 8. The clamp compares X >> 4 with W-1 through a
 difference computed one stage earlier, so a clamped coordinate always has a
@@ -222,6 +240,16 @@ one group return in request order, so the head tag gives each response's
 destination. We read the head tag one cycle ahead into a register, which
 keeps the response path to a decode and a clock-gate enable.
 
+The request address is read one cycle ahead in the same way. ``next_addr``
+holds the address at the send pointer: at each edge it takes the entry that
+the send pointer reaches at that edge, or, when no other read waits, the
+address being classified, which is what a push at that edge writes into the
+queue. The request register copies ``next_addr`` when it sends. The 16:1
+read multiplexer therefore ends at ``next_addr``, which can sit beside the
+queue, and each ``xreq_addr`` register has one local source and stays at its
+east-edge pin. A read still launches at a+6, so neither the tap latency nor
+the round trip of 7 changes. This costs 40 flip-flops per tile.
+
 A corner entry stores each pixel by parity group, and the lane swaps the
 roles of p00 and p10 (and of the two rows) by the parity of x0 and y0. A
 response therefore always goes to the same 64 bits of an entry, with no
@@ -235,8 +263,19 @@ pipeline stage can break that loop. Both pointers are one-hot, and a slot's
 write enable is its pointer bit ANDed with the allocation. The allocation
 itself comes from registered signals only::
 
-    tap_hold = tap_valid & (slot_low | (tap_frac & corner_low))
-    slot_low <= (slot_free < 2)        corner_low <= (corner_free < 2)
+    tap_hold   = (tap_valid & slot_low) | (tap_corner & corner_low)
+    slot_low   <= (slot_free < 2)        corner_low <= (corner_free < 2)
+    tap_corner <= tap_valid and tap_frac of the next tap
+
+``tap_corner`` is a register of its own in the offset front end and drives
+only this gate. ``tap_frac`` also reaches the classifier, the slot status,
+the tag multiplexer and the corner allocation, about 70 loads in the first
+placement, and its buffer tree no longer lies in front of the allocation.
+The allocation itself drives the clock-gate enables and the status bits of
+the slots, but not their pixel multiplexers. A free slot can be written only
+by a forward at its allocation, which brings the classified tap's group, so
+the pixel multiplexer of a slot selects on ``slot_valid`` instead of on the
+allocation.
 
 ``slot_free`` is the exact free count after each edge. ``slot_low`` at edge
 e reflects the count after edge e-1. Between those two edges at most one tap
@@ -248,8 +287,8 @@ Integer taps pass a full corner ring.
 Interpolation and modulation
 ----------------------------
 
-The lane computes "Sample arithmetic" of doc/interface.rst without
-rounding until the end. Each row is a linear interpolation::
+The lane computes "Sample arithmetic" of the interface specification
+without rounding until the end. Each row is a linear interpolation::
 
     (16 - f) p + f q = sum over i < 4 of 2^i (f[i] ? q : p)  +  p
 
@@ -265,7 +304,10 @@ same structure on 12-bit rows gives ``acc`` in the next. ``acc`` lies in
 The modulation stage forms eight partial products of ``acc`` by m with the
 Baugh-Wooley sign handling and adds the constant 2^14 - 255 * 2^15, which
 folds in the rounding. Four 3:2 levels reduce the nine rows to carry-save
-form. The last stage adds them, takes bits 23 to 15 and saturates to INT8.
+form. Bits below 15 decide only the carry into bit 15, so the stage adds them
+at once and registers that carry with bits 23 to 15 of the two rows, 19
+flip-flops per channel instead of 48. The last stage adds the two 9-bit rows
+and the carry and saturates to INT8.
 
 Integer and shared taps enter the lane as group 0 with zero fractions, which
 gives acc = 256 p00 through the same multipliers. With a zero select bit the
@@ -274,20 +316,53 @@ other inputs are never chosen, so the weight-0 corners need no masking.
 Sample output and done
 ----------------------
 
-The output register drives ``smp_valid`` and ``smp_data``. ``smp_ready``
-only steers the output register and the two skid entries. The hold for the
-interpolator and the retire is a register::
+The output register drives ``smp_valid`` and ``smp_data``. Every sample
+from the interpolator is written into a two-entry queue, and the output
+register copies the oldest sample that it has not shown, straight from the
+interpolator when that sample is the one arriving. The output register has
+its own clock gate, enabled by ``smp_ready`` or by an empty output register.
 
-    hold <= (held + pushed) >= 3
+``smp_ready`` goes straight into ``ready_seen``, and its only other load is
+that enable, one gate in front of the clock gate. It cannot be registered
+before the output register, because a source must hold or advance its
+output at the edge of the transfer itself. Everything else learns of a
+transfer one edge later from three registers:
 
-where ``held`` counts the output register and both skid entries and
-``pushed`` is a sample entering in this cycle. When the matrix engine stops,
-the two samples already on their way fill the skid entries.
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - holds
+   * - ``ready_seen``
+     - ``smp_ready`` at the last edge
+   * - ``offered``
+     - ``smp_valid`` before the last edge
+   * - ``candidate``
+     - a sample was ready for the output register at the last edge
+
+A transfer took place at the last edge when ``ready_seen`` and ``offered``
+are both high, and the output register took a sample (``popped``) when
+``candidate`` is high and ``ready_seen`` is high or ``offered`` is low. The
+queue entry that was copied is released one edge late, and the output
+register meanwhile reads the entry after it. The hold for the interpolator
+and the retire is a register::
+
+    hold <= (stored + pushed - popped) >= 2
+
+It cannot count on a pop at the next edge, so it rises as soon as two
+samples wait. When the matrix engine stops, the output register and the two
+entries hold the three samples that can still arrive. The hold never looked
+at ``smp_ready``, so registering it costs no extra entry. With ``smp_ready``
+high the port carries one sample per cycle and one entry is in use. A random
+test of the unit against the earlier skid-buffer version gave the same
+``hold``, ``smp_valid``, ``smp_data`` and ``sts_done`` in every cycle.
 
 ``sts_done`` is high after reset. The edge that takes ``cfg_start`` loads the
-run's 9 P samples into a down counter and clears ``sts_done``, and it rises
-one edge after the counter reaches zero. A tile with no pixels is done again
-at the fourth edge after ``cfg_start``.
+run's 9 P samples into a down counter and clears ``sts_done``. The counter
+counts transfers one edge late, and ``sts_done`` compares the counter with
+the transfer still to be counted, so it rises one edge after the last
+transfer. A tile with no pixels is done again at the fourth edge after
+``cfg_start``.
 
 Round-trip monitor
 ------------------
@@ -311,9 +386,11 @@ to meet it.
 Reset and clock gates
 ---------------------
 
-``rst_n`` is registered once, and every other register with a reset uses
-that copy synchronously. The tile's ports therefore reach their reset values
-one edge after the top's own registers. Every clock gate's enable is ORed
+``rst_n`` is the last stage of the top's core reset synchronizer. The tile
+registers it once, as the top registers its own copy, and every other
+register with a reset uses that copy synchronously. The tiles and the top
+therefore enter and leave reset at the same edge, the third after the edge
+that samples ``core_rst_n``. Every clock gate's enable is ORed
 with the internal reset, so gated registers see the reset, and every test
 enable is ``scan_en``. In RTL the scan chain is one register from
 ``scan_in`` to ``scan_out``, and scan insertion places the tile's other
@@ -327,7 +404,7 @@ registers in front of it.
      - enable
    * - load buffer entry, 256 bits
      - 2
-     - beat on the port for that entry
+     - free entry at the write pointer
    * - response register, 64 bits
      - 4
      - ``xrsp_valid[g]``
@@ -349,9 +426,12 @@ registers in front of it.
    * - tap pipeline stages, word register, interpolator stages
      - 8
      - stage advances with a valid tap
-   * - output register and skid entries
-     - 3
-     - load of that register
+   * - output register
+     - 1
+     - ``smp_ready`` or an empty output register
+   * - output queue entries
+     - 2
+     - sample arriving for that entry
    * - bank read data
      - 2
      - read in the previous cycle
@@ -361,105 +441,124 @@ That is 173 clock gates at depth 16.
 Size
 ----
 
-The cell counts come from Yosys 0.69 with the kit's LVT SS Liberty files
-(AO, OA, SIMPLE, INVBUF, SEQ) and ``fakeram_256x64`` as a black box::
-
-    read_liberty -lib asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-    read_verilog <fakeram_256x64 stub> rtl/hb_tile.v rtl/hb_offset_fe.v ...
-    synth -top hb_tile -flatten
-    dfflibmap -liberty asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-    abc -D 937 -liberty <the five Liberty files>
-    stat -liberty <the five Liberty files>
+The counts come from the flow's own synthesis (``make tile-synth``: Yosys
+with the kit's LVT and SLVT libraries, timing-driven ABC at 937 ps and
+``fakeram_256x64`` as a macro) at ``REORDER_DEPTH`` 16. The total includes
+173 clock gates and the three SRAMs.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``REORDER_DEPTH``
-     - cells
-     - flip-flops
-     - clock gates
-   * - 8
-     - 24,553
-     - 5,240
-     - 97
-   * - 16
-     - 32,697
-     - 7,894
-     - 173
-   * - 24
-     - 41,137
-     - 10,618
-     - 249
-
-Cells include the clock gates and the three SRAM macros. At depth 16 flops
-are 24% of the cells. The plan's estimate was 24,000 cells, and the tile is
-36% above it. Most of the difference is storage:
-
-.. list-table::
-   :header-rows: 1
-
-   * - unit (same script, not flattened)
+   * - unit
      - cells
      - flip-flops
    * - ``hb_reorder``
-     - 16,552
-     - 5,684
+     - 19,842
+     - 5,724
    * - ``hb_interp``
-     - 11,628
-     - 705
+     - 12,722
+     - 561
    * - ``hb_offset_fe``
-     - 2,573
-     - 885
+     - 3,058
+     - 888
    * - ``hb_tap_class``
-     - 694
+     - 710
      - 208
    * - ``hb_sample_out``
-     - 648
-     - 210
+     - 708
+     - 214
    * - ``hb_bank_side``
-     - 203
+     - 333
      - 148
    * - ``hb_round_trip``
-     - 132
+     - 161
      - 16
    * - ``hb_tile``
-     - 39
+     - 77
      - 38
+   * - total
+     - 37,787
+     - 7,797
 
-Of the flops in ``hb_reorder``, 2,048 hold corner pixels, 1,024 slot
-pixels, 1,280 the request queues with tags and stamps, 256 the response
+The plan's estimate was 24,000 cells, and the tile is 57% above it, within
+the limit of 48,000. Flip-flops are 21% of the cells. Most of the storage is
+in ``hb_reorder``: 2,048 flip-flops hold corner pixels, 1,024 slot pixels,
+1,280 the request queues with their tags and stamps, 256 the response
 registers and 274 the lane register. The load buffer adds 512 in
-``hb_offset_fe``. Each step of ``REORDER_DEPTH`` costs about 1,030 cells.
+``hb_offset_fe``. Most of the logic is the multiplexing around that storage
+(a 4:1 group select in front of every slot pixel, the 16:1 and 8:1 head
+reads, the queue reads) and the arithmetic of the eight channels in
+``hb_interp``, about 1,500 cells each. Each step of ``REORDER_DEPTH`` costs
+about 1,000 cells.
 
-Timing estimate
----------------
+We looked for storage that the function does not need:
 
-We mapped the same RTL with ABC's buffering and sizing script and timed it
-with OpenSTA at SS, 937 ps, 28 ps uncertainty, ideal clocks and no wire
-load. Every register-to-register path meets. These figures are estimates
-without placement:
+* The modulation stage registered all 24 bits of both carry-save rows,
+  although the bits below 15 decide only one carry. It now registers that
+  carry and the upper nine bits of each row, which saves 152 flip-flops and
+  about 500 cells in ``hb_interp``.
+* The scaled pixel positions (ox S, oy S) were nine bits wide where eight
+  hold 252. Yosys had already removed the constant bit, so this saved
+  nothing.
+* The launch stamps are as narrow as the round-trip monitor allows (five
+  bits for a count that saturates at 31). Sixteen stamps per group are more
+  than the reads in flight, but fewer would tie the tile to the top's
+  latency.
+
+Against these savings stand ``next_addr`` (40 flip-flops), ``tap_corner``
+and a few history registers at the load and sample ports. The tile went from
+38,015 to 37,787 cells.
+
+Timing after placement
+----------------------
+
+We placed the tile through detailed placement with the project's flow and
+timed it at SS with placement parasitics and ideal clocks, before and after
+the changes above, with the same floorplan settings (tile height 76.68 um):
 
 .. list-table::
    :header-rows: 1
 
-   * - endpoint group
-     - worst slack (ps)
-   * - queue entry tags (one 64-load net that placement will buffer)
-     - 118
-   * - x interpolation rows
-     - 142
-   * - y interpolation, ``acc``
-     - 142
-   * - queue counts, slot status, queue clock-gate enables
-     - 217 to 231
+   * - path group
+     - before (ps)
+     - after (ps)
+   * - ``smp_ready`` to any register or clock-gate enable
+     - -23.5
+     - 113.1
+   * - ``ld_valid`` and ``ld_offset`` to any register
+     - 11.3
+     - 154.4
+   * - from ``tap_frac``
+     - 105.6
+     - 360.1
+   * - allocation endpoints (slot and queue enables, slot status and pixels)
+     - 35.2
+     - 127.3
+   * - ``xreq_addr`` outputs
+     - 4.6
+     - 91.9
+   * - worst endpoint without ``scan_en``
+     - -23.5
+     - 21.5
+   * - failing endpoints
+     - 69
+     - 0
+
+Before the change, 7 of the 40 ``xreq_addr`` registers sat more than 30 um
+from their pins (the farthest 129 um). After it, none does, and the farthest
+sits 11.6 um away. The worst endpoints after the change are ``scan_en``
+paths (6.5 ps), which have their own budget in the constraints. The path
+from ``smp_ready`` now ends at the enable of the output register's clock
+gate, and the clock tree will take some of its 113 ps, because that gate sits
+near the root of its branch.
 
 Verification status
 -------------------
 
 We linted the RTL with ``verilator --lint-only -Wall`` at depths 8, 9, 13,
-16 and 24. The waived warnings are the carry-outs and the dropped low
-product bits of the arithmetic, and the unused high bits of the unclamped
-position. The project's testbench is the reference for function. The kit's
-behavioural ``fakeram_256x64`` ORs each write into the old word, and the
-offset SRAM rewrites its words every half, so an RTL simulation of the tile
-needs a model with a plain write.
+16 and 24, and the block with all its tiles. The waived warnings are the
+carry-outs and the low sum of the arithmetic whose carry alone is used, and
+the unused high bits of the unclamped position. The project's testbench is
+the reference for function. The kit's behavioural ``fakeram_256x64`` ORs
+each write into the old word, and the offset SRAM rewrites its words every
+half, so an RTL simulation of the tile needs a model with a plain write.

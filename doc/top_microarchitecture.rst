@@ -39,9 +39,9 @@ Everything runs on ``core_clk`` except the register block, which runs on
      - ``core_clk``
      - phase register and the clock gate that makes ``axi_clk``
    * - ``hb_reset_sync``
-     - 10
+     - ``u_core_reset_sync``, ``u_axi_reset_sync``
      - both
-     - reset synchronizer chains
+     - two-flop reset synchronizers
    * - ``hb_tile``
      - ``u_tile0`` to ``u_tile7``
      - ``core_clk``
@@ -138,11 +138,13 @@ The load path has four register stages:
 * The beat is decoded from the port register. A port beat that is not taken
   moves, decoded, into the skid register, and the skid beat is the head while
   it is valid.
-* Each tile has its own ``ld_valid``, ``ld_offset``, ``ld_bank``, ``ld_lane``
-  and ``ld_waddr`` registers.
-* Two 256-bit data registers, one per side, feed the tiles. The west bus feeds
-  tiles 0, 1, 4 and 5, and the east bus tiles 2, 3, 6 and 7. Each bus has its
-  own clock gate.
+* Each tile has its own ``ld_valid`` and ``ld_lane`` registers. Its
+  ``ld_bank`` is bit 0 of its lane, because group g is stored as local bank
+  g mod 2.
+* Each side has one register set that feeds its tiles: 256 bits of data, the
+  beat kind (``ld_offset``) and the word address (``ld_waddr``). The west
+  side feeds tiles 0, 1, 4 and 5, and the east side tiles 2, 3, 6 and 7. Each
+  side has its own clock gate.
 
 A bank beat at quad (X, Y) writes bank b = (X[1:0] + Y[1:0]) mod 4 of every
 group at word {Y, X[4:2]}. Group g goes to quadrant (g + b) mod 4, to the
@@ -300,35 +302,44 @@ Resets
 .. list-table::
    :header-rows: 1
 
-   * - chain
-     - stages
+   * - register
      - clock
      - resets
-   * - ``u_core_reset_sync``
-     - 2
+   * - ``u_core_reset_sync``, two stages
+     - ``core_clk``
+     - nothing directly, its last stage feeds the nine registers below
+   * - ``core_reset_n`` in ``hb_dce``
      - ``core_clk``
      - crossbars, load path, run control
-   * - ``tile_reset[t].u_sync``
-     - 1, then the tile's own ``rst_n`` register
+   * - ``reset_n`` inside tile t (its ``rst_n`` input register)
      - ``core_clk``
      - tile t
-   * - ``u_axi_reset_sync``
-     - 2
+   * - ``u_axi_reset_sync``, two stages
      - ``axi_clk``
      - register block
 
-Each tile registers ``rst_n`` once more, so it gets only a first stage from the
-top and its input register acts as the second stage. The top and the tiles
-therefore see the core reset at the same edge. When ``core_rst_n`` is sampled
-low at edge n, every core register, the tiles' ``smp_valid`` included, is
-cleared at edge n+2. One first stage per tile keeps the wire between the two
-stages inside the tile's corner of the center column.
+The core reset passes the two-flop synchronizer and then one more register
+at each level, one in the top and one in each tile. The synchronizer's first
+stage feeds only its second stage, and the second stage feeds only these nine
+registers, so the crossing check sees a plain two-flop synchronizer. The
+whole core domain enters and leaves reset at the same edge. When
+``core_rst_n`` is sampled low at edge n, every core register, the tiles'
+``smp_valid`` and ``ld_ready`` included, is cleared at edge n+3, and when it
+is sampled high at edge m, the first edge out of reset is m+3. The AXI reset
+has no extra register and acts at the second ``axi_clk`` edge after its
+sampling edge.
+
+The nine copies sit at their levels' own ends of the wires. The top's copy
+feeds the center column, and each tile's copy sits at its east-edge pin, so
+the long wire from the center to a tile runs between the synchronizer and
+the tile's register with a full cycle for it.
 
 Core reset forces every functional clock gate open (the landing entries, the
 port, skid and side bus registers). The divider's gate is not forced. Payload
 registers that are qualified by a valid bit have no reset. These are the queue
 addresses, the bank request words, the response data, the load path data and
-the tile load control. Every valid, pointer, counter and state bit is reset.
+the tile lanes and side control. Every valid, pointer, counter and state bit
+is reset.
 
 Scan
 ----
@@ -362,7 +373,7 @@ dont-use list:
    stat -liberty lib/SIMPLE_LVT_SS.lib -liberty lib/AO_LVT_SS.lib -liberty lib/OA_LVT_SS.lib -liberty lib/INVBUF_LVT_SS.lib -liberty lib/SEQ_LVT_SS.lib
 
 Here ``hb_tile_stub.v`` holds the tile's ports only. The flat result is
-21,856 cells, of which 5,745 are flops and 37 are clock gates. A second run
+21,617 cells, of which 5,692 are flops and 37 are clock gates. A second run
 without ``-flatten`` gives the split by unit:
 
 .. list-table::
@@ -375,26 +386,33 @@ without ``-flatten`` gives the split by unit:
      - 17,728
      - 4,288
    * - ``hb_load_path``
-     - 2,961
-     - 1,170
+     - 2,702
+     - 1,116
    * - ``hb_run_control``
-     - 1,119
+     - 1,115
      - 198
    * - ``hb_regs``
-     - 470
+     - 475
      - 84
-   * - clock divider, reset chains, clock gates, glue
-     - 73
-     - 13
+   * - clock divider, reset chain and register, clock gates, glue
+     - 57
+     - 6
    * - total without flattening
-     - 22,351
-     - 5,753
+     - 22,077
+     - 5,692
 
-The top is about 45% over the plan's 15,000 cells. Most of the difference is
+The top is about 44% over the plan's 15,000 cells. Most of the difference is
 the response side of the crossbars: 2,048 response flops and their 4:1
 steering take about 8,000 cells, which the stage list fixes. The tile
 interface leaves no smaller arrangement, because each tile has its own
 response port per group.
+
+The load path used to hold the beat kind, the word address and the local
+bank once per tile. The first two are the same for every tile of a side and
+the bank is a bit of the lane, so one register set per side replaced them.
+This saved 54 flops and 259 cells in ``hb_load_path``. The reset structure
+saved seven more flops, eight first stages against one top register. The
+flat count was 21,856 cells before these changes.
 
 Logic depth
 -----------

@@ -40,11 +40,11 @@ module hb_dce (
 
     wire          axi_clk;
     wire          phase;
-    wire          core_reset_n;
+    wire          core_sync_n;          // last stage of the core reset synchronizer
+    reg           core_reset_n;
     wire          core_reset;
     wire          axi_reset_n;
     wire          axi_reset;
-    wire [7:0]    tile_rst_n;
 
     wire          start_command;
     wire          clear_done_command;
@@ -123,8 +123,15 @@ module hb_dce (
     hb_reset_sync u_core_reset_sync (
         .clk        (core_clk),
         .reset_n_in (core_rst_n),
-        .reset_n    (core_reset_n)
+        .reset_n    (core_sync_n)
     );
+
+    // Every tile registers rst_n once at its input, and the top registers
+    // its own copy here, so the whole core domain enters and leaves reset
+    // at the same edge. The synchronizer's last stage feeds these nine
+    // flops and nothing else.
+    always @(posedge core_clk)
+        core_reset_n <= core_sync_n;
 
     hb_reset_sync u_axi_reset_sync (
         .clk        (axi_clk),
@@ -134,22 +141,6 @@ module hb_dce (
 
     assign core_reset = ~core_reset_n;
     assign axi_reset = ~axi_reset_n;
-
-    // A tile registers rst_n once more, so it gets only the first stage here
-    // and its own input register is the second. The tiles then enter and
-    // leave reset at the same edge as the top. One first stage per tile keeps
-    // the wire between the stages short.
-    generate
-        for (t = 0; t < 8; t = t + 1) begin : tile_reset
-            hb_reset_sync #(
-                .STAGES (1)
-            ) u_sync (
-                .clk        (core_clk),
-                .reset_n_in (core_rst_n),
-                .reset_n    (tile_rst_n[t])
-            );
-        end
-    endgenerate
 
     // REGISTERS AND RUN CONTROL
 
@@ -347,7 +338,7 @@ module hb_dce (
 
     hb_tile u_tile0 (
         .core_clk         (core_clk),
-        .rst_n            (tile_rst_n[0]),
+        .rst_n            (core_sync_n),
         .scan_en          (scan_en),
         .scan_in          (scan_in[0]),
         .scan_out         (tile_scan_out[0]),
@@ -383,7 +374,7 @@ module hb_dce (
 
     hb_tile u_tile1 (
         .core_clk         (core_clk),
-        .rst_n            (tile_rst_n[1]),
+        .rst_n            (core_sync_n),
         .scan_en          (scan_en),
         .scan_in          (scan_in[1]),
         .scan_out         (tile_scan_out[1]),
@@ -419,7 +410,7 @@ module hb_dce (
 
     hb_tile u_tile2 (
         .core_clk         (core_clk),
-        .rst_n            (tile_rst_n[2]),
+        .rst_n            (core_sync_n),
         .scan_en          (scan_en),
         .scan_in          (scan_in[2]),
         .scan_out         (tile_scan_out[2]),
@@ -455,7 +446,7 @@ module hb_dce (
 
     hb_tile u_tile3 (
         .core_clk         (core_clk),
-        .rst_n            (tile_rst_n[3]),
+        .rst_n            (core_sync_n),
         .scan_en          (scan_en),
         .scan_in          (scan_in[3]),
         .scan_out         (tile_scan_out[3]),
@@ -491,7 +482,7 @@ module hb_dce (
 
     hb_tile u_tile4 (
         .core_clk         (core_clk),
-        .rst_n            (tile_rst_n[4]),
+        .rst_n            (core_sync_n),
         .scan_en          (scan_en),
         .scan_in          (scan_in[4]),
         .scan_out         (tile_scan_out[4]),
@@ -527,7 +518,7 @@ module hb_dce (
 
     hb_tile u_tile5 (
         .core_clk         (core_clk),
-        .rst_n            (tile_rst_n[5]),
+        .rst_n            (core_sync_n),
         .scan_en          (scan_en),
         .scan_in          (scan_in[5]),
         .scan_out         (tile_scan_out[5]),
@@ -563,7 +554,7 @@ module hb_dce (
 
     hb_tile u_tile6 (
         .core_clk         (core_clk),
-        .rst_n            (tile_rst_n[6]),
+        .rst_n            (core_sync_n),
         .scan_en          (scan_en),
         .scan_in          (scan_in[6]),
         .scan_out         (tile_scan_out[6]),
@@ -599,7 +590,7 @@ module hb_dce (
 
     hb_tile u_tile7 (
         .core_clk         (core_clk),
-        .rst_n            (tile_rst_n[7]),
+        .rst_n            (core_sync_n),
         .scan_en          (scan_en),
         .scan_in          (scan_in[7]),
         .scan_out         (tile_scan_out[7]),

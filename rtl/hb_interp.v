@@ -114,8 +114,9 @@ module hb_interp (
             reg  [11:0] row_even;           // row y0 when y0 is even
             reg  [11:0] row_odd;
             reg  [15:0] acc;                // (16-fy) a + fy b, signed
-            reg  [23:0] product_sum;
-            reg  [23:0] product_carry;
+            reg  [8:0]  product_sum;        // bits 23 to 15 of the carry-save product
+            reg  [8:0]  product_carry;
+            reg         product_low;        // carry into bit 15
             reg  [7:0]  sample;
 
             // x interpolation of both rows
@@ -174,14 +175,18 @@ module hb_interp (
             wire [47:0] m_f    = compress(m_d[23:0], m_d[47:24], m_e[23:0]);
             wire [47:0] m_g    = compress(m_f[23:0], m_f[47:24], m_e[47:24]);
 
+            // The bits below 15 only decide one carry, so that carry is
+            // formed here and the low halves are not registered.
+            wire [15:0] low_sum = {1'b0, m_g[14:0]} + {1'b0, m_g[38:24]};
+
             always @(posedge product_clk) begin
-                product_sum   <= m_g[23:0];
-                product_carry <= m_g[47:24];
+                product_sum   <= m_g[23:15];
+                product_carry <= m_g[47:39];
+                product_low   <= low_sum[15];
             end
 
             // floor((acc m + 2^14) / 2^15), saturated to INT8
-            wire [23:0] product = product_sum + product_carry;
-            wire [8:0]  rounded = product[23:15];
+            wire [8:0]  rounded = product_sum + product_carry + {8'd0, product_low};
 
             always @(posedge out_clk) begin
                 if (rounded[8] != rounded[7])

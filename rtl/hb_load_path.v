@@ -19,10 +19,10 @@ module hb_load_path (
 
     output reg  [7:0]   tile_valid,
     input  wire [7:0]   tile_ready,
-    output reg  [7:0]   tile_offset,
-    output reg  [7:0]   tile_bank,
+    output wire [7:0]   tile_offset,
+    output wire [7:0]   tile_bank,
     output reg  [15:0]  tile_lane,      // tile t in [2t+1:2t]
-    output reg  [63:0]  tile_waddr,     // tile t in [8t+7:8t]
+    output wire [63:0]  tile_waddr,     // tile t in [8t+7:8t]
     output reg  [255:0] west_data,      // tiles 0, 1, 4 and 5
     output reg  [255:0] east_data       // tiles 2, 3, 6 and 7
 );
@@ -76,6 +76,10 @@ module hb_load_path (
     wire [7:0]   issue;
     wire         west_clk;
     wire         east_clk;
+    reg          west_offset;
+    reg          east_offset;
+    reg  [7:0]   west_waddr;
+    reg  [7:0]   east_waddr;
     integer      i;
 
     genvar t;
@@ -230,16 +234,28 @@ module hb_load_path (
     always @(posedge clk) begin
         for (i = 0; i < 8; i = i + 1) begin
             if (issue[i]) begin
-                tile_offset[i] <= head_offset;
-                tile_bank[i] <= head_group[2*i];
                 tile_lane[2*i +: 2] <= head_group[2*i +: 2];
-                tile_waddr[8*i +: 8] <= head_waddr;
             end
         end
     end
 
-    // SIDE DATA BUSES
+    // A tile's local bank is the low bit of its lane (group g goes to bank
+    // g mod 2), and the beat kind and word address are the same for every
+    // tile of a side, so these come from the side registers below.
+    generate
+        for (t = 0; t < 8; t = t + 1) begin : tile_control
+            localparam WEST = WEST_TILES[t];
 
+            assign tile_bank[t] = tile_lane[2*t];
+            assign tile_offset[t] = WEST ? west_offset : east_offset;
+            assign tile_waddr[8*t +: 8] = WEST ? west_waddr : east_waddr;
+        end
+    endgenerate
+
+    // SIDE BUSES
+
+    // A side takes nothing new while one of its tiles still holds an offset
+    // beat, so its control stays with that beat until the tile takes it.
     hb_clock_gate u_west_gate (
         .clk         (clk),
         .enable      ((take & ((head_target & WEST_TILES) != 8'd0)) | reset),
@@ -255,10 +271,14 @@ module hb_load_path (
     );
 
     always @(posedge west_clk) begin
+        west_offset <= head_offset;
+        west_waddr <= head_waddr;
         west_data <= head_data;
     end
 
     always @(posedge east_clk) begin
+        east_offset <= head_offset;
+        east_waddr <= head_waddr;
         east_data <= head_data;
     end
 

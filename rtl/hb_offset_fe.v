@@ -21,7 +21,7 @@ module hb_offset_fe (
     input  wire [7:0]    ld_waddr,
     input  wire [255:0]  ld_data,
 
-    output reg           bank_write,
+    output wire          bank_write,
     output reg           bank_select,
     output reg  [7:0]    bank_waddr,
     output wire [63:0]   load_word,
@@ -34,7 +34,8 @@ module hb_offset_fe (
     output reg  [3:0]    tap_fx,
     output reg  [3:0]    tap_fy,
     output reg  [7:0]    tap_m,
-    output reg           tap_frac
+    output reg           tap_frac,
+    output reg           tap_corner      // a valid fractional tap, the stall decision's own copy
 );
 
     genvar b;
@@ -90,15 +91,16 @@ module hb_offset_fe (
         end
     endfunction
 
-    function [8:0] scaled;
+    // ox S and oy S, at most 252
+    function [7:0] scaled;
         input [5:0] value;
         input [1:0] factor_m1;
         begin
             case (factor_m1)
-                2'd0:    scaled = {3'b000, value};
-                2'd1:    scaled = {2'b00, value, 1'b0};
-                2'd2:    scaled = {3'b000, value} + {2'b00, value, 1'b0};
-                default: scaled = {1'b0, value, 2'b00};
+                2'd0:    scaled = {2'b00, value};
+                2'd1:    scaled = {1'b0, value, 1'b0};
+                2'd2:    scaled = {2'b00, value} + {1'b0, value, 1'b0};
+                default: scaled = {value, 2'b00};
             endcase
         end
     endfunction
@@ -112,8 +114,8 @@ module hb_offset_fe (
     reg  [3:0]  step_y;
     reg  [2:0]  first_x;
     reg  [2:0]  first_y;
-    reg  [8:0]  first_x_scaled;
-    reg  [8:0]  first_y_scaled;
+    reg  [7:0]  first_x_scaled;
+    reg  [7:0]  first_y_scaled;
     reg  [1:0]  start_delay;
     wire        wide_output = out_width_m1[5:3] != 3'd0;
     wire [7:0]  step_pair = step(out_width_m1[2:0]);
@@ -144,27 +146,47 @@ module hb_offset_fe (
 
     // LOAD BUFFER
 
+    reg          beat_valid;        // ld_valid at the last edge
+    reg          beat_offset;       // ld_offset at the last edge
+    reg          ready_shown;       // ld_ready before the last edge
     reg          buffer_write;
     reg          buffer_read;
-    reg  [1:0]   buffer_count;
+    reg  [1:0]   buffer_count;      // offset beats held before the last edge
     reg  [1:0]   word_select;
     reg  [1:0]   bank_lane;
+    reg          write_done;
     wire [511:0] buffer;
-    wire         transfer = ld_valid & ld_offset & ld_ready;
     wire         pop;
-    wire [1:0]   count_next = buffer_count + {1'b0, transfer} - {1'b0, pop};
+    wire         landed     = beat_valid & beat_offset & ready_shown;
+    wire [1:0]   held       = buffer_count + {1'b0, landed};
+    wire [1:0]   count_next = held - {1'b0, pop};
+    wire         entry_next = buffer_write ^ landed;
+    wire         entry_open = (held != 2'd2) | write_done;
 
-    // ld_data goes straight into the entry that the write pointer selects.
-    // A bank beat uses that entry too, but never advances the pointer.
+    assign bank_write = beat_valid & !beat_offset;
+
+    always @(posedge clk) begin
+        beat_valid  <= ld_valid;
+        beat_offset <= ld_offset;
+        bank_select <= ld_bank;
+        bank_waddr  <= ld_waddr;
+        bank_lane   <= ld_lane;
+    end
+
+    // The free entry at the write pointer takes ld_data at every edge, so
+    // ld_valid reaches no clock-gate enable, and the beat registers tell one
+    // edge later whether it now holds a beat. A bank beat lands there too but
+    // never moves the pointer. With both entries full the writing stops,
+    // unless the beats are left over from a finished run and being dropped.
     generate
         for (b = 0; b < 2; b = b + 1) begin : entry
             reg  [255:0] data;
             wire         entry_clk;
-            wire         selected = (b == 1) ? buffer_write : !buffer_write;
+            wire         selected = (b == 1) ? entry_next : !entry_next;
 
             hb_clock_gate u_gate (
                 .clk         (clk),
-                .enable      ((ld_valid & selected & (!ld_offset | ld_ready)) | !reset_n),
+                .enable      ((selected & entry_open) | !reset_n),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
             );
@@ -176,26 +198,22 @@ module hb_offset_fe (
         end
     endgenerate
 
+    // ld_ready counts a beat that may land at this edge, which is not known
+    // until the next one, so the buffer is never offered a third beat.
     always @(posedge clk) begin
         if (!reset_n) begin
             buffer_write <= 1'b0;
             buffer_read  <= 1'b0;
             buffer_count <= 2'd0;
+            ready_shown  <= 1'b0;
             ld_ready     <= 1'b0;
-            bank_write   <= 1'b0;
         end else begin
-            buffer_write <= buffer_write ^ transfer;
+            buffer_write <= entry_next;
             buffer_read  <= buffer_read ^ pop;
             buffer_count <= count_next;
-            ld_ready     <= count_next != 2'd2;
-            bank_write   <= ld_valid & !ld_offset;
+            ready_shown  <= ld_ready;
+            ld_ready     <= ({1'b0, count_next} + {2'b00, ld_ready}) < 3'd2;
         end
-    end
-
-    always @(posedge clk) begin
-        bank_select <= ld_bank;
-        bank_waddr  <= ld_waddr;
-        bank_lane   <= ld_lane;
     end
 
     // Bank writes and offset writes share the word select. They never meet,
@@ -211,7 +229,6 @@ module hb_offset_fe (
     reg  [11:0]  write_count;
     reg  [11:0]  read_count;
     reg  [1:0]   half_ready;
-    reg          write_done;
     reg          read_done;
     reg          read_return;
     reg          read_single;
@@ -219,7 +236,7 @@ module hb_offset_fe (
     reg          word_odd;
     reg          p1_valid;
     wire [63:0]  ram_rdata;
-    wire         buffer_busy = buffer_count != 2'd0;
+    wire         buffer_busy = held != 2'd0;
     wire         write_last  = write_count == last_word;
     wire         read_last   = read_count == last_word;
     wire         write_fire  = phase & !run_clear & buffer_busy & !write_done & !half_ready[write_count[7]] & !bank_write;
@@ -327,14 +344,14 @@ module hb_offset_fe (
 
     reg  [5:0]  pixel_x;
     reg  [5:0]  pixel_y;
-    reg  [8:0]  pixel_x_scaled;
-    reg  [8:0]  pixel_y_scaled;
+    reg  [7:0]  pixel_x_scaled;
+    reg  [7:0]  pixel_y_scaled;
     reg  [6:0]  sum_x;
     reg  [5:0]  sum_y;
     reg  [5:0]  next_x;
     reg  [5:0]  next_y;
-    reg  [8:0]  next_x_scaled;
-    reg  [8:0]  next_y_scaled;
+    reg  [7:0]  next_x_scaled;
+    reg  [7:0]  next_y_scaled;
     reg  [1:0]  kernel_x;
     reg  [1:0]  kernel_y;
     reg  [3:0]  kernel_x_offset;
@@ -416,16 +433,19 @@ module hb_offset_fe (
     wire [9:0]  y_diff   = {1'b0, p0_base_y} + {{2{p0_dy[11]}}, p0_dy[11:4]} - {4'd0, in_height_m1};
     wire        x_inside = !p1_x_high[9] & (p1_x_diff[9] | ((p1_x_diff == 10'd0) & (p1_x_low == 4'd0)));
     wire        y_inside = !p1_y_high[9] & (p1_y_diff[9] | ((p1_y_diff == 10'd0) & (p1_y_low == 4'd0)));
+    wire        p1_frac  = (x_inside & (p1_x_low != 4'd0)) | (y_inside & (p1_y_low != 4'd0));
 
     always @(posedge clk) begin
         if (!reset_n) begin
-            p0_valid  <= 1'b0;
-            p1_valid  <= 1'b0;
-            tap_valid <= 1'b0;
+            p0_valid   <= 1'b0;
+            p1_valid   <= 1'b0;
+            tap_valid  <= 1'b0;
+            tap_corner <= 1'b0;
         end else if (!tap_hold) begin
-            p0_valid  <= word_even | word_odd;
-            p1_valid  <= p0_valid;
-            tap_valid <= p1_valid;
+            p0_valid   <= word_even | word_odd;
+            p1_valid   <= p0_valid;
+            tap_valid  <= p1_valid;
+            tap_corner <= p1_valid & p1_frac;
         end
     end
 
@@ -455,8 +475,8 @@ module hb_offset_fe (
         p0_dx     <= tap_word[11:0];
         p0_dy     <= tap_word[23:12];
         p0_m      <= tap_word[31:24];
-        p0_base_x <= pixel_x_scaled + {5'd0, kernel_x_offset};
-        p0_base_y <= pixel_y_scaled + {5'd0, kernel_y_offset};
+        p0_base_x <= {1'b0, pixel_x_scaled} + {5'd0, kernel_x_offset};
+        p0_base_y <= {1'b0, pixel_y_scaled} + {5'd0, kernel_y_offset};
     end
 
     always @(posedge p1_clk) begin
@@ -476,7 +496,7 @@ module hb_offset_fe (
         tap_fx   <= x_inside ? p1_x_low : 4'd0;
         tap_fy   <= y_inside ? p1_y_low : 4'd0;
         tap_m    <= p1_m;
-        tap_frac <= (x_inside & (p1_x_low != 4'd0)) | (y_inside & (p1_y_low != 4'd0));
+        tap_frac <= p1_frac;
     end
 
 endmodule

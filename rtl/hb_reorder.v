@@ -8,6 +8,7 @@ module hb_reorder #(
 
     input  wire               tap_valid,
     input  wire               tap_frac,
+    input  wire               tap_corner,     // tap_valid and tap_frac, registered apart for the stall
     input  wire [3:0]         tap_fx,
     input  wire [3:0]         tap_fy,
     input  wire               tap_x_odd,
@@ -154,7 +155,7 @@ module hb_reorder #(
     // The fill pointers turn every cycle, so the stall comes from registered
     // free counts with two slots to spare: one for the tap allocated in the
     // cycle the count is registered, one for the tap that follows it.
-    assign tap_hold      = tap_valid & (slot_low | (tap_frac & corner_low));
+    assign tap_hold      = (tap_valid & slot_low) | (tap_corner & corner_low);
     assign alloc         = tap_valid & !tap_hold;
     assign alloc_slot    = slot_tail;
     assign room_low_next = (slot_free < 2) | (corner_free < 2);
@@ -227,6 +228,7 @@ module hb_reorder #(
             reg                   credit_return;
             reg                   request_valid;
             reg  [9:0]            request_addr;
+            reg  [9:0]            next_addr;          // address at the send pointer
             reg  [TAG_BITS-1:0]   head_tag;
             reg  [4:0]            head_stamp;
             reg  [9:0]            send_addr;
@@ -238,6 +240,8 @@ module hb_reorder #(
             wire                  push        = alloc & tap_request[g];
             wire                  consume     = response_valid[g];
             wire                  fire        = (queued != 0) & ((credit != 3'd0) | credit_return);
+            wire                  drained     = queued == {{(COUNT_BITS-1){1'b0}}, fire};
+            wire [DEPTH-1:0]      next_send   = fire ? {send[DEPTH-2:0], send[DEPTH-1]} : send;
             wire [DEPTH-1:0]      next_head   = consume ? {head[DEPTH-2:0], head[DEPTH-1]} : head;
             wire [4:0]            stamp       = now + 5'd1;
             wire [4:0]            age         = now - head_stamp;
@@ -278,7 +282,7 @@ module hb_reorder #(
                 next_tag   = {TAG_BITS{1'b0}};
                 next_stamp = 5'd0;
                 for (j = 0; j < DEPTH; j = j + 1) begin
-                    send_addr  = send_addr | ({10{send[j]}} & entry_addr[10*j +: 10]);
+                    send_addr  = send_addr | ({10{next_send[j]}} & entry_addr[10*j +: 10]);
                     next_tag   = next_tag | ({TAG_BITS{next_head[j]}} & entry_tag[TAG_BITS*j +: TAG_BITS]);
                     next_stamp = next_stamp | ({5{next_head[j]}} & entry_stamp[5*j +: 5]);
                 end
@@ -298,8 +302,7 @@ module hb_reorder #(
                 end else begin
                     if (push)
                         tail <= {tail[DEPTH-2:0], tail[DEPTH-1]};
-                    if (fire)
-                        send <= {send[DEPTH-2:0], send[DEPTH-1]};
+                    send          <= next_send;
                     head          <= next_head;
                     queued        <= queued + {{(COUNT_BITS-1){1'b0}}, push} - {{(COUNT_BITS-1){1'b0}}, fire};
                     outstanding   <= outstanding + {{(COUNT_BITS-1){1'b0}}, fire} - {{(COUNT_BITS-1){1'b0}}, consume};
@@ -309,9 +312,14 @@ module hb_reorder #(
                 end
             end
 
+            // next_addr follows the send pointer one edge ahead, so the
+            // request register copies one local register and can sit at its
+            // pins. When nothing else waits, it takes the address being
+            // classified, which is the entry that a push at this edge writes.
             always @(posedge clk) begin
+                next_addr <= drained ? tap_address[10*g +: 10] : send_addr;
                 if (fire)
-                    request_addr <= send_addr;
+                    request_addr <= next_addr;
             end
 
             // The head tag is read one cycle ahead, so a response finds its
@@ -350,6 +358,9 @@ module hb_reorder #(
     wire [8*DEPTH-1:0]  slot_m;
     wire                forward_now = tap_shared & tap_forward;
 
+    // A free slot is written only by a forward at its allocation, which
+    // brings the classified tap's group. Choosing the group by slot_valid
+    // keeps alloc off the 64 pixel selects of every slot.
     generate
         for (s = 0; s < DEPTH; s = s + 1) begin : slot
             reg  [INDEX_BITS-1:0] source;
@@ -358,7 +369,7 @@ module hb_reorder #(
             reg  [63:0]           pixel;
             wire                  meta_clk;
             wire                  pixel_clk;
-            wire [1:0]            pixel_group = alloc_mask[s] ? tap_group : group;
+            wire [1:0]            pixel_group = slot_valid[s] ? group : tap_group;
 
             hb_clock_gate u_meta_gate (
                 .clk         (clk),

@@ -1,4 +1,4 @@
-// Sample output register with a two-entry skid buffer and the run's done flag.
+// Sample output register behind a two-entry queue, and the run's done flag.
 module hb_sample_out (
     input  wire          clk,
     input  wire          reset_n,
@@ -16,79 +16,101 @@ module hb_sample_out (
     output reg           sts_done
 );
 
-    reg         skid0_valid;
-    reg         skid1_valid;
-    reg  [63:0] skid0;
-    reg  [63:0] skid1;
-    reg  [12:0] remaining;
-    wire        out_clk;
-    wire        skid0_clk;
-    wire        skid1_clk;
-    wire        in_fire  = in_valid & !hold;
-    wire        out_fire = smp_valid & smp_ready;
-    wire        out_load = out_fire | !smp_valid;
-    wire [1:0]  held     = {1'b0, smp_valid} + {1'b0, skid0_valid} + {1'b0, skid1_valid};
+    // PORT HISTORY
 
-    // OUTPUT QUEUE
+    // smp_ready goes straight into ready_seen. Its only other load is the
+    // output register's clock-gate enable, because the register must hold
+    // or advance at the very edge of a transfer. Everything else learns of a
+    // transfer one cycle later from these three registers.
+    reg          ready_seen;        // smp_ready at the last edge
+    reg          offered;           // smp_valid before the last edge
+    reg          candidate;         // a sample was ready for the output register at the last edge
+    wire         taken  = ready_seen & offered;
+    wire         popped = candidate & (ready_seen | !offered);
 
-    // smp_ready only steers the output queue. The upstream hold is
-    // registered without it, so the two skid entries take the samples
-    // already on their way when the matrix engine stops.
-    wire skid0_load = out_fire ? (skid1_valid | (skid0_valid & in_fire)) : (!skid0_valid & smp_valid & in_fire);
-    wire skid1_load = in_fire & (out_fire ? skid1_valid : (skid0_valid & !skid1_valid));
+    always @(posedge clk)
+        ready_seen <= smp_ready;
 
+    // QUEUE
+
+    // Every sample is written into the queue. The output register copies the
+    // oldest sample it has not shown, from in_data when that is the arriving
+    // one, and the entry is released one edge later, when popped is known.
+    reg  [1:0]   stored;
+    reg          write_select;
+    reg          read_select;
+    wire [127:0] entries;
+    wire         in_fire     = in_valid & !hold;
+    wire [1:0]   waiting     = stored - {1'b0, popped};
+    wire [1:0]   stored_next = waiting + {1'b0, in_fire};
+    wire         head_select = read_select ^ popped;
+    wire         next_valid  = (waiting != 2'd0) | in_fire;
+    wire [63:0]  next_data   = (waiting != 2'd0) ? entries[64*head_select +: 64] : in_data;
+
+    genvar e;
+
+    generate
+        for (e = 0; e < 2; e = e + 1) begin : entry
+            reg  [63:0] data;
+            wire        entry_clk;
+            wire        selected = (e == 1) ? write_select : !write_select;
+
+            hb_clock_gate u_gate (
+                .clk         (clk),
+                .enable      ((in_fire & selected) | !reset_n),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk)
+                data <= in_data;
+
+            assign entries[64*e +: 64] = data;
+        end
+    endgenerate
+
+    // The hold is a register and cannot count on a pop at the next edge, so
+    // it rises as soon as two samples wait.
     always @(posedge clk) begin
         if (!reset_n) begin
-            smp_valid   <= 1'b0;
-            skid0_valid <= 1'b0;
-            skid1_valid <= 1'b0;
-            hold        <= 1'b0;
+            stored       <= 2'd0;
+            write_select <= 1'b0;
+            read_select  <= 1'b0;
+            offered      <= 1'b0;
+            candidate    <= 1'b0;
+            hold         <= 1'b0;
         end else begin
-            if (out_load)
-                smp_valid <= skid0_valid | in_fire;
-            if (out_fire)
-                skid0_valid <= skid1_valid | (skid0_valid & in_fire);
-            else
-                skid0_valid <= skid0_valid | (smp_valid & in_fire);
-            if (out_fire)
-                skid1_valid <= skid1_valid & in_fire;
-            else
-                skid1_valid <= skid1_valid | (skid0_valid & in_fire);
-            hold <= ({1'b0, held} + {2'b00, in_fire}) >= 3'd3;
+            stored       <= stored_next;
+            write_select <= write_select ^ in_fire;
+            read_select  <= head_select;
+            offered      <= smp_valid;
+            candidate    <= next_valid;
+            hold         <= stored_next[1];
         end
     end
 
+    // OUTPUT REGISTER
+
+    wire out_clk;
+
     hb_clock_gate u_out_gate (
         .clk         (clk),
-        .enable      ((out_load & (skid0_valid | in_fire)) | !reset_n),
+        .enable      (smp_ready | !smp_valid | !reset_n),
         .test_enable (scan_en),
         .gated_clk   (out_clk)
     );
 
-    always @(posedge out_clk)
-        smp_data <= skid0_valid ? skid0 : in_data;
-
-    hb_clock_gate u_skid0_gate (
-        .clk         (clk),
-        .enable      (skid0_load | !reset_n),
-        .test_enable (scan_en),
-        .gated_clk   (skid0_clk)
-    );
-
-    always @(posedge skid0_clk)
-        skid0 <= (out_fire & skid1_valid) ? skid1 : in_data;
-
-    hb_clock_gate u_skid1_gate (
-        .clk         (clk),
-        .enable      (skid1_load | !reset_n),
-        .test_enable (scan_en),
-        .gated_clk   (skid1_clk)
-    );
-
-    always @(posedge skid1_clk)
-        skid1 <= in_data;
+    always @(posedge out_clk) begin
+        if (!reset_n)
+            smp_valid <= 1'b0;
+        else
+            smp_valid <= next_valid;
+        smp_data <= next_data;
+    end
 
     // DONE
+
+    reg  [12:0] remaining;
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -98,9 +120,9 @@ module hb_sample_out (
             remaining <= {pixels, 3'b000} + {3'b000, pixels};
             sts_done  <= 1'b0;
         end else begin
-            if (out_fire)
+            if (taken)
                 remaining <= remaining - 13'd1;
-            sts_done <= remaining == 13'd0;
+            sts_done <= remaining == {12'd0, taken};
         end
     end
 

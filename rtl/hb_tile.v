@@ -96,6 +96,7 @@ module hb_tile #(
     wire [3:0]               tap_fy;
     wire [7:0]               tap_m;
     wire                     tap_frac;
+    wire                     tap_corner;
     wire                     tap_shared;
     wire                     tap_forward;
     wire [REORDER_DEPTH-1:0] tap_source;
@@ -150,7 +151,8 @@ module hb_tile #(
         .tap_fx        (tap_fx),
         .tap_fy        (tap_fy),
         .tap_m         (tap_m),
-        .tap_frac      (tap_frac)
+        .tap_frac      (tap_frac),
+        .tap_corner    (tap_corner)
     );
 
     hb_tap_class #(
@@ -181,6 +183,7 @@ module hb_tile #(
         .scan_en       (scan_en),
         .tap_valid     (tap_valid),
         .tap_frac      (tap_frac),
+        .tap_corner    (tap_corner),
         .tap_fx        (tap_fx),
         .tap_fy        (tap_fy),
         .tap_x_odd     (tap_x[0]),

@@ -40,7 +40,7 @@ reason = "in shift every synchronizer flop is a link of a scan chain, and both r
 scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets from the NPU, each through a two-flop synchronizer in its own clock domain; a tile's reset takes one stage at the top and its second in the tile's input register"
+reason = "asynchronous resets from the NPU, each through a two-flop synchronizer in its own clock domain; the core synchronizer's last stage feeds one register in the top and the reset input register of each tile, so that the core domain leaves reset at one edge"
 
 [[timing.port]]
 name = ["axi_phase"]

@@ -160,7 +160,7 @@ package hb_dce_tb_pkg;
     logic [1:0]   seen_rresp     = '0;
     logic         seen_irq       = 1'b0;
 
-    logic [2:0] core_reset_history = 3'b111;   // [0] sampled at the last core edge
+    logic [3:0] core_reset_history = 4'b1111;   // [0] sampled at the last core edge
     logic [2:0] axi_reset_history  = 3'b111;   // [0] sampled at the last fabric edge
     bit     core_in_reset    = 1'b0;
     bit     axi_in_reset     = 1'b0;
@@ -284,8 +284,8 @@ package hb_dce_tb_pkg;
     function void monitor_core_edge();
       bit was_in_reset = core_in_reset;
 
-      core_reset_history = {core_reset_history[1:0], port.core_rst_n};
-      core_in_reset = !core_reset_history[2];
+      core_reset_history = {core_reset_history[2:0], port.core_rst_n};
+      core_in_reset = !core_reset_history[3];
 
       // outputs seen before the first reset has acted are not judged
       if (!core_reset_acted) begin
@@ -698,7 +698,7 @@ package hb_dce_tb_pkg;
 
     task wait_resets_over();
       while (!(port.core_rst_n && port.axi_rst_n)) step();
-      do step(); while (core_in_reset || axi_in_reset || core_reset_history != 3'b111 || axi_reset_history != 3'b111);
+      do step(); while (core_in_reset || axi_in_reset || core_reset_history != 4'b1111 || axi_reset_history != 3'b111);
       fabric_step();
       fabric_step();
     endtask
@@ -1840,7 +1840,7 @@ package hb_dce_tb_pkg;
       start_busy_run(g, 100);
       step_to_phase(phase[0]);
       port.core_rst_n = 1'b0;
-      step(3);
+      step(4);
       if (!core_in_reset)
         report_error({note, ": internal reset not seen two edges after the sampling edge"});
 
@@ -1851,7 +1851,7 @@ package hb_dce_tb_pkg;
       beat = bank_beat(quad);
       bank_accept_cycle[quad] = -1;
       load_queue.push_back(beat);
-      step(edges - 3);
+      step(edges - 4);
       port.core_rst_n = 1'b1;
       deadline = port.cycle + 20;
       while (bank_accept_cycle[quad] < 0 && port.cycle < deadline)
