@@ -1,0 +1,53 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS with ideal clocks
+and estimated wires unless stated, and rests on the SRAM's typical-only view,
+so every slack here is an estimate. Areas are die areas.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - tile-place-1
+     - ba4bdd6
+     - hb_tile
+     - detailed placement
+     - -39.2
+     - -2.30
+     - -0.8 (FF, not repaired)
+     - not routed
+     - not routed
+     - 14,280 (209.88 x 68.04)
+   * - tile-place-2
+     - ba4bdd6, tile height 76.68 um
+     - hb_tile
+     - detailed placement
+     - -23.5
+     - -0.78
+     - not measured
+     - not routed
+     - not routed
+     - 14,272 (186.12 x 76.68)
+   * - top-place-1
+     - 61453cc
+     - hb_dce
+     - detailed placement, trial global route
+     - +9.4
+     - 0.00
+     - not measured
+     - see record
+     - not routed
+     - 133,970 (918.86 x 145.80)
+
+Records: ``tile_place.rst`` (tile outline and the first placement paths),
+``top_place.rst`` (top floorplan and trial route).
