@@ -205,22 +205,43 @@ the top logic and a middle channel between the rows:
 
 Tile size. The tile core holds its cells, taps and three SRAMs at a starting
 utilization of 54%. Each fakeram_256x64 is 16.72 x 42.0 um (702 um2), so the
-three take 2,107 um2. The first estimate of 24,000 cells at about
-0.17 um2 each adds 4,080 um2, and (2,107 + 4,080) / 0.54 = 11,457 um2, or about
-170 x 68 um. The synthesized figures and the outline fixed from them are in
-the section on sizes below.
+three take 2,107 um2. The plan's first estimate of 24,000 cells at about
+0.17 um2 each gave (2,107 + 4,080) / 0.54 = 11,457 um2, or about 170 x 68 um.
+
+The first synthesis gave 38,015 cells (run tile-synth-1 in ``runs/``), of
+which 7,902 are flops, a fifth as planned. The cells are many because the
+storage is large: the corner ring alone holds 2,048 pixel flops and the
+reorder slots 1,024. REORDER_DEPTH moves the size most, but at depth 8 the
+tile would be about 24,500 cells and the throughput model gives only 3.85
+samples per cycle, under the required 5 (``model.rst``). Depth 12 is the
+lowest that reaches 5 in steady state, and only 16 has margin over a whole
+run, so REORDER_DEPTH stays 16 and the tile is larger than planned. The cell
+area is 5,468 um2 and the taps add 75 um2, so the core needs
+(5,468 + 75 + 2,107) / 0.54 = 14,167 um2.
+
+Tile outline. At the planned height of 68.04 um this core would be 209.88 um
+wide and the block 920 um long, 6.3 : 1. The height rule below allows
+68.04 + k x 2.16 um, so we take 76.68 um (142 rows). The core is then
+76.14 um high (a 0.27 um margin top and bottom keeps the rails inside the
+die) and 14,167 / 76.14 = 186.07 um wide, rounded up on the grid rule to
+186.12 um. After the RTL changes that placement called for, synthesis gave
+37,787 cells and 5,409 um2, and the same rule gives 184.68 um (run
+tile-place-3).
 
 Grid rule. M4 and M5 tracks start at 0.012 um on a 0.048 um pitch at both
 levels. A tile placed MY or R180 is mirrored about its own width, so its pins
 stay on the top's tracks only if the width is 0.024 um more than a multiple of
 0.048 um. The same holds for the height under MX, which must also be a
-multiple of two 0.27 um rows (0.54 um). 68.04 um meets both rules (1,417
-pitches plus 0.024, 126 double rows); 67.5 um meets neither.
+multiple of two 0.27 um rows (0.54 um). 76.68 um meets both rules (1,597
+pitches plus 0.024, 142 rows) and so does 186.12 um (3,877 pitches plus
+0.024) and so does 184.68 um; 67.5 um meets neither.
 
 Block size. Four tiles, two plain channels of at most 10 um and a center
-column of about 60 um give 4 x 170 + 2 x 10 + 60 = 760 um, plus the ring
-margin, about 770 um. Two rows and a 10 um middle channel give
-2 x 68 + 10 = 146 um. The strip is 770 / 146 = 5.3 : 1.
+column of about 60 um give about 4 x 184.68 + 2 x 10 + 60 = 819 um; the
+placed die is 818.64 um. Two rows and a 10 um middle channel give
+2 x 76.68 + 10 = 163.4 um; the die is 163.08 um. The strip is
+818.64 / 163.08 = 5.0 : 1. The outline is fixed at RTL freeze from the tile's
+synthesized area then.
 
 SRAMs. In each tile the three SRAMs stand unrotated (R0 or MY) along the edge
 away from the middle channel, flush with it, with their M4 pin edge facing
@@ -233,7 +254,7 @@ for about five hold buffers per input.
 
 Wiring. M6 is the only horizontal layer over a tile. Each row's outer tile
 sends about 490 wires (crossbar buses, configuration, status, scan, reset) over
-its inner tile, against 1,062 M6 tracks in a 68 um row. The load buses and the
+its inner tile, against about 1,198 M6 tracks over a 76.68 um row (64 nm pitch). The load buses and the
 west-edge AXI, reset and scan wires therefore run in the middle channel on
 M2, M4 and M6 (about 640 tracks) with repeater rows, and the M8 straps over
 tiles stay narrow so that their via stacks block few M6 tracks. The first

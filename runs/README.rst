@@ -48,6 +48,29 @@ so every slack here is an estimate. Areas are die areas.
      - see record
      - not routed
      - 133,970 (918.86 x 145.80)
+   * - tile-place-3
+     - 5eb7863 (ci-1)
+     - hb_tile
+     - detailed placement
+     - +6.5
+     - 0.00
+     - not measured
+     - not routed
+     - not routed
+     - 14,161 (184.68 x 76.68)
+   * - top-place-2
+     - 5eb7863 (ci-1)
+     - hb_dce
+     - detailed placement
+     - +5.3
+     - 0.00
+     - not measured
+     - not routed
+     - not routed
+     - 133,502 (818.64 x 163.08)
+
+ci-1 is the landing check (``make test``) run on a clean clone of the
+commit named.
 
 Records: ``tile_place.rst`` (tile outline and the first placement paths),
 ``top_place.rst`` (top floorplan and trial route).

@@ -35,8 +35,8 @@ At 209.88 um the block strip would be about 4 x 210 + 80 = 920 um long and
 6.3:1, against the specification's 5:1. The height rule allows 68.04 + k x
 2.16 um, so we set 76.68 um (142 rows, 1,597 pitches plus 0.024 um). The same
 area then gives 186.12 um, and the block 4 x 186.12 + 2 x 10 + 60 = 824 um by
-2 x 76.68 + 10 = 163 um, 5.0:1. The taller tile also leaves 1,597 M6 tracks
-per row over the inner tiles instead of 1,417.
+2 x 76.68 + 10 = 163 um, 5.0:1. The taller tile also leaves about 1,198 M6
+tracks per row over the inner tiles instead of 1,062.
 
 .. list-table::
    :header-rows: 1
@@ -60,3 +60,37 @@ per row over the inner tiles instead of 1,417.
 The worst path is still ``smp_ready`` into the skid buffer; the RTL now
 registers it at the pin (next run). Not run yet: clock tree, hold repair,
 routing.
+
+tile-place-3
+------------
+
+The RTL then registered ``smp_ready``, ``ld_valid`` and ``ld_offset`` at the
+pins, gave the allocation stall its own register and fed ``xreq_addr`` from a
+register that follows the send pointer. Synthesis gave 37,787 cells (7,797
+flops), the tile shrank to 184.68 x 76.68 um, and placement met timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile-place-2
+     - tile-place-3
+   * - cells at synthesis
+     - 38,015
+     - 37,787
+   * - die (um)
+     - 186.12 x 76.68
+     - 184.68 x 76.68
+   * - WNS at SS (ps)
+     - -23.5
+     - +6.5
+   * - TNS at SS (ns)
+     - -0.78
+     - 0.00
+   * - SLVT share of cells
+     - not measured
+     - 14.3%
+
+The top placed against this tile's views (top-place-2) has WNS +5.3 ps at SS
+on a die of 818.64 x 163.08 um. Not run yet: clock trees, hold repair,
+routing, and the top's global route at this tile size.

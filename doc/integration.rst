@@ -1,0 +1,102 @@
+Integration notes
+=================
+
+These notes are for the NPU top that places ``hb_dce`` between the
+activation buffer and the matrix engine. Ports, registers and protocols are
+specified in ``interface.rst``.
+
+Hand-off views
+--------------
+
+``make tile-views`` writes the tile's LEF abstract and Liberty views at SS, TT
+and FF, each corner in an openroad session of its own, from an SDC without
+``set_driving_cell``. The views written so far come from the placed tile
+before its clock tree, so their clock latencies are estimates and the top
+must not balance its tree to them. Views of the routed tile, and the block's
+GDS, netlist, SPEF and flat timing, are not built yet.
+
+Block port budgets
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside delay, in and out
+     - structure inside
+   * - ``ld_``
+     - ``core_clk``
+     - 375 ps
+     - input register beside the pin, ``ld_ready`` from a register
+   * - ``smp_``
+     - ``core_clk``
+     - 330 ps
+     - the tile's registers, on the middle-channel edge of each tile
+   * - ``s_axi_``, ``irq``
+     - ``axi_clk``
+     - 940 ps
+     - registers on ``axi_clk`` at both ends
+   * - ``axi_phase``
+     - ``core_clk``
+     - 468 ps
+     - the divider's phase register
+   * - ``core_rst_n``, ``axi_rst_n``
+     - asynchronous
+     - bounded by ``set_max_delay``
+     - two-flop synchronizers
+
+Tile port budgets
+-----------------
+
+Every data port of ``hb_tile`` meets a register beside its pin, so one set of
+budgets holds in all eight placements, mirrored ones included. Of the 937 ps
+period less 28 ps of setup uncertainty, the tile keeps 209 ps for a port
+buffer, up to about 60 um of wire and its flop, and the top gets 700 ps for
+its own register and a hop of up to 350 um to the center column (about
+160 ps of buffered wire).
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile ports
+     - direction
+     - outside delay (max)
+     - min delay
+   * - ``ld_*``, ``xreq_credit``, ``xrsp_*``, ``bank_req_*``, ``smp_ready``,
+       ``cfg_*``, ``rst_n``, ``scan_in``
+     - in
+     - 700 ps
+     - 0
+   * - ``ld_ready``, ``xreq_*``, ``bank_rdata``, ``smp_valid``,
+       ``smp_data``, ``sts_*``, ``scan_out``
+     - out
+     - 700 ps
+     - 0
+   * - ``scan_en``
+     - in
+     - 509 ps (400 ps inside for its tree across the tile)
+     - 0
+
+In shift mode every scan port has 5 ns on each side of the 10 ns shift
+period.
+
+Clocks and resets
+-----------------
+
+* ``axi_phase`` must come from the NPU clock controller that divides the
+  fabric's AXI clock, sampled high one core edge ahead of each fabric AXI
+  edge, and must alternate in functional mode.
+* ``scan_en`` must be low in functional mode. In shift mode every clock gate
+  is open and ``axi_clk`` equals ``core_clk``.
+* Each reset must be held low for its minimum time (``interface.rst``,
+  Resets). Either can be asserted alone.
+
+Load producer
+-------------
+
+The producer sends a run's bank beats before its offset beats, writes START
+before the offset beats, and rotates offset beats over the tiles. A different
+rotation gives the same samples more slowly. A bank beat sent before the
+last offset beat of an active run is held until the run ends, and so are the
+offsets behind it, so that run never ends: the producer must not do this.

@@ -24,20 +24,20 @@ every timing figure here is an estimate.
 
 | target | specification | result | run (commit) |
 |---|---|---|---|
-| sustained rate, 40/50/10 mix | at least 5 samples/cycle | 5.32 on RTL (model: 5.60 steady, 5.37 whole run) | bench `test=workload` (9d34bea) |
-| read round trip, no contention | at most 8 cycles | 7 on RTL, every tile and bank | bench `test=latency` (9d34bea) |
-| all-fractional rate | bank bound 4 | 2.94 on RTL (model: 3.08) | bench `test=all_fractional` (9d34bea) |
-| core clock at SS, placed tile | 937 ps, WNS at least -47 ps at placement | WNS -23.5 ps, TNS -0.78 ns | tile-place-2 (ba4bdd6 with tile height 76.68) |
-| core clock at SS, placed top | 937 ps, WNS at least -47 ps at placement | WNS +9.4 ps against the tile's views | top-place-1 (61453cc) |
-| tile size | about 24,000 cells | 38,015 cells, 7,902 flops | tile-synth-1 (ba4bdd6) |
-| top size | about 15,000 cells | 24,779 cells | top-synth-1 (61453cc) |
-| outline | strip about 5:1 | tile 186.12 x 76.68 um, block about 824 x 163 um (5.0:1) at the plan's channel widths | tile-place-2 |
-| SLVT share | at most 25% of cells | 18.3% of tile cells | tile-place-1 (ba4bdd6) |
+| sustained rate, 40/50/10 mix | at least 5 samples/cycle | 5.27 on RTL (model: 5.60 steady, 5.37 whole run) | bench `test=workload` in ci-1 (5eb7863) |
+| read round trip, no contention | at most 8 cycles | 7 on RTL, every tile and bank | bench `test=latency` in ci-1 (5eb7863) |
+| all-fractional rate | bank bound 4 | 2.92 on RTL (model: 3.08) | bench `test=all_fractional` in ci-1 (5eb7863) |
+| core clock at SS, placed tile | 937 ps, WNS at least -47 ps at placement | WNS +6.5 ps, TNS 0 | tile-place-3 in ci-1 (5eb7863) |
+| core clock at SS, placed top | 937 ps, WNS at least -47 ps at placement | WNS +5.3 ps against the placed tile's views | top-place-2 in ci-1 (5eb7863) |
+| tile size | about 24,000 cells | 37,787 cells, 7,797 flops | tile-place-3 in ci-1 (5eb7863) |
+| top size | about 15,000 cells | 24,779 cells with the eight tile instances | top-place-2 in ci-1 (5eb7863) |
+| outline | strip about 5:1 | tile 184.68 x 76.68 um, block 818.64 x 163.08 um (5.0:1) | tile-place-3, top-place-2 |
+| SLVT share | at most 25% of cells | 14.3% of placed tile cells | tile-place-3 in ci-1 (5eb7863) |
 | coverage | 90% lines and branches | 100% and 100% | signoff coverage (9d34bea) |
-| mutants | 26 of 30, 14 of 20 control | 90% and 90% | signoff mutants (9d34bea) |
-| hold at FF, routing, DRC, LVS, IR drop (1% tile, 2% top) | clean, within limits | not run yet | |
+| mutants caught | 85% of 30, 70% of 20 in control | hb_dce 90% and 90%, hb_tile 97% and 85% | signoff mutants in ci-1 (5eb7863) |
+| hold at FF, routing, DRC, LVS, IR drop (1% tile, 2% top), gate-level runs | clean, within limits | not run yet | |
 
-Open items are listed in `signoff/pending` and `tb/pending`.
+Open items are listed in `signoff/pending`.
 
 ## Layout of the repository
 
