@@ -72,5 +72,8 @@ so every slack here is an estimate. Areas are die areas.
 ci-1 is the landing check (``make test``) run on a clean clone of the
 commit named.
 
+Pictures: ``hb_tile_placed.png`` (tile-place-3, ``make tile-picture``) and
+``hb_dce_placed.png`` (top-place-2, ``make top-picture``).
+
 Records: ``tile_place.rst`` (tile outline and the first placement paths),
 ``top_place.rst`` (top floorplan and trial route).

@@ -119,3 +119,14 @@ tile-check-bad: $(TILE_PLACED)
 	    $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl >> $(TILE_BUILD)/logs/check_bad.log 2>&1
 	grep -q "^FAIL macros: .* is R90, not one of R0 MY" $(TILE_BUILD)/logs/check_bad.log
 	grep "^FAIL\|FAILED" $(TILE_BUILD)/logs/check_bad.log
+
+# PICTURE
+TILE_PICTURE = $(TILE_BUILD)/hb_tile_placed.png
+TILE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+KLAYOUT ?= klayout
+
+.PHONY: tile-picture
+tile-picture: $(TILE_PLACED) flow/hb_tile/picture.tcl flow/hb_tile/picture.py
+	$(call tile_stage,picture,,picture)
+	$(KLAYOUT) -b -r flow/hb_tile/picture.py -rd def_file=$(abspath $(TILE_BUILD))/picture/hb_tile_placed.def \
+	    -rd png_file=$(abspath $(TILE_PICTURE)) -rd width=960 -rd height=400 -rd lefs=$(TILE_LEFS)
