@@ -105,6 +105,50 @@ about 350 um. With buffered M6 and M7 wiring at roughly 45 ps per 100 um
 (an estimate from the kit's wire resistance and repeater delay), a hop costs
 about 160 ps of wire, well inside a cycle with only a register at each end.
 
+Throughput
+----------
+
+The cycle-level model in ``model/hb_perf.py`` runs the whole read path with
+the credits, queue depths, the two spare ring slots and every pipeline stage
+of the RTL (``model.rst``). For a full 64x64 output it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - REORDER_DEPTH
+     - samples per cycle, steady
+     - samples per cycle, whole run
+   * - 40/50/10 mix
+     - 8
+     - 3.85
+     - 3.71
+   * - 40/50/10 mix
+     - 12
+     - 5.16
+     - 4.95
+   * - 40/50/10 mix
+     - 16
+     - 5.60
+     - 5.37
+   * - 40/50/10 mix
+     - 20
+     - 5.81
+     - 5.55
+   * - 40/50/10 mix
+     - 24
+     - 5.91
+     - 5.63
+   * - all fractional (bound 4)
+     - 16
+     - 3.08
+     - 3.00
+
+Depth 16 meets the required 5 with 12% margin in steady state. The RTL
+testbench measures 5.27 over the whole run. All-fractional traffic stops
+near 3.1 of its bank bound of 4, mostly by head-of-line blocking in the
+crossbar queues.
+
 Clocks and resets
 -----------------
 
