@@ -45,7 +45,7 @@ so every slack here is an estimate. Areas are die areas.
      - +9.4
      - 0.00
      - not measured
-     - see record
+     - 167,764 (M6 157,252)
      - not routed
      - 133,970 (918.86 x 145.80)
    * - tile-place-3
