@@ -18,8 +18,9 @@ Over the inner tiles M6 carried 425 to 452 nets against 1,063 tracks, as the
 plan expected, so the rows themselves are not the problem. The overflow sits
 at the mouths of the center column, where the four crossbars' request and
 response buses (2,048 response bits per crossbar set) enter a 60 um column
-on the one horizontal layer above the tiles, and the column was placed at
-88% utilization.
+on the one horizontal layer above the tiles. The congestion report's regions
+lie between x = 333 and 545 um, around the column (the die center is at
+459 um).
 
 This run decided that the top needs a wider center column, or its
 response registers spread into the channels beside it, before detailed
