@@ -83,7 +83,7 @@ Findings of the first review
      - Load bus and west-edge wires in the middle channel with repeater rows,
        narrow M8 straps over tiles, rows grown if the first global route
        says so.
-     - trial global route of the top, run top-place-1 (``runs/top_place.rst``): 167,764 overflow, at the mouths of the center column, not over the tiles; not yet run at the final tile size
+     - trial global route of the top, run top-place-1 (``runs/top_place.rst``): 167,764 overflow, mostly on M6 over the inner tiles, cause not settled; not yet run at the final tile size
    * - R9
      - The drop along the tile's M5 straps is seen by neither level when the
        tile's analysis feeds the straps along their whole length.

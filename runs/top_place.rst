@@ -14,16 +14,18 @@ ended with congestion::
     Total          6974495       2690341           38.57%            22 /  4 / 167764
     [WARNING GRT-0115] Global routing finished with congestion.
 
-Over the inner tiles M6 carried 425 to 452 nets against 1,063 tracks, as the
-plan expected, so the rows themselves are not the problem. The overflow sits
-at the mouths of the center column, where the four crossbars' request and
-response buses (2,048 response bits per crossbar set) enter a 60 um column
-on the one horizontal layer above the tiles. The congestion report's regions
-lie between x = 333 and 545 um, around the column (the die center is at
-459 um).
+Over the inner tiles M6 carried 425 to 452 nets against 1,063 tracks, fewer
+than the plan's estimate of 490. A later trial route of the same floorplan
+with refined placement settings (not committed) gave 139,074 overflow, of
+which 128,450 on M6, and 95% of it horizontal over the inner tiles
+(x = 184 to 736 um), with almost none in the center column itself. The
+global router counts only 3 M6 tracks per 0.57 um grid cell over a tile
+against about 8 in the channel, and this stayed so with the power grid
+removed and with the tile's M5 obstruction dropped. The overflow over the
+tiles may therefore overstate the problem; its cause is not settled.
 
-This run decided that the top needs a wider center column, or its
-response registers spread into the channels beside it, before detailed
-routing. top-place-2 (the taller 184.68 x 76.68 um tile, M6 capacity about
+This run decided that M6 over the inner tiles, the plan's main floorplan
+risk, must be understood before detailed routing: the global router's track
+capacity over a tile first, then the rows' height if the overflow is real. top-place-2 (the taller 184.68 x 76.68 um tile, M6 capacity about
 13% higher per row) was placed but not yet routed; its global route is the
 next run. Not run: clock tree, detailed routing.
