@@ -121,24 +121,24 @@ of the RTL (``model.rst``). For a full 64x64 output it gives:
      - samples per cycle, whole run
    * - 40/50/10 mix
      - 8
-     - 3.85
-     - 3.71
+     - 3.78
+     - 3.64
    * - 40/50/10 mix
      - 12
-     - 5.16
-     - 4.95
+     - 5.10
+     - 4.85
    * - 40/50/10 mix
      - 16
      - 5.60
-     - 5.37
+     - 5.34
    * - 40/50/10 mix
      - 20
-     - 5.81
-     - 5.55
+     - 5.82
+     - 5.53
    * - 40/50/10 mix
      - 24
-     - 5.91
-     - 5.63
+     - 5.83
+     - 5.58
    * - all fractional (bound 4)
      - 16
      - 3.08
@@ -256,7 +256,7 @@ The first synthesis gave 38,015 cells (run tile-synth-1 in ``runs/``), of
 which 7,902 are flops, a fifth as planned. The cells are many because the
 storage is large: the corner ring alone holds 2,048 pixel flops and the
 reorder slots 1,024. REORDER_DEPTH moves the size most, but at depth 8 the
-tile would be about 24,500 cells and the throughput model gives only 3.85
+tile would be about 24,500 cells and the throughput model gives only 3.78
 samples per cycle, under the required 5 (``model.rst``). Depth 12 is the
 lowest that reaches 5 in steady state, and only 16 has margin over a whole
 run, so REORDER_DEPTH stays 16 and the tile is larger than planned. The cell

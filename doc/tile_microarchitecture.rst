@@ -43,10 +43,10 @@ Units
 Pipeline
 --------
 
-The table follows the even tap of one offset word with no contention and
-``smp_ready`` high. Edge *a* is the edge at which the offset SRAM captures
-the read address. The odd tap of the same word is one edge behind from the
-tap register on.
+The table follows the even tap of one offset word, an integer tap, with no
+contention and ``smp_ready`` high. Edge *a* is the edge at which the offset
+SRAM captures the read address. The odd tap of the same word is one edge
+behind from the tap register on.
 
 .. list-table::
    :header-rows: 1
@@ -79,31 +79,36 @@ tap register on.
      - response register (round-trip edge 7)
      - ``hb_reorder``
    * - a+14
-     - pixel written into the slot or corner entry
+     - held register of the response's group
      - ``hb_reorder``
    * - a+15
-     - lane register (retire in tap order)
+     - pixel written into the ring slot
      - ``hb_reorder``
    * - a+16
+     - lane register (retire in tap order)
+     - ``hb_reorder``
+   * - a+17
      - x interpolation of both rows
      - ``hb_interp``
-   * - a+17
+   * - a+18
      - y interpolation, ``acc``
      - ``hb_interp``
-   * - a+18
+   * - a+19
      - modulation product, bits 23 to 15 in carry-save form and the carry
        into bit 15
      - ``hb_interp``
-   * - a+19
+   * - a+20
      - rounded and saturated sample
      - ``hb_interp``
-   * - a+20
+   * - a+21
      - ``smp_valid``, ``smp_data``
      - ``hb_sample_out``
 
-So the first sample leaves 20 cycles after its offset word is read, and 13
-of those cycles are fixed by the round trip and the interpolator. A tap holds
-its reorder slot from a+5 to a+15, 10 cycles, longer only when a read waits
+So an integer sample leaves 21 cycles after its offset word is read, and 14
+of those cycles are fixed by the round trip, the held register and the
+interpolator. A fractional tap's four pixels are written into its corner
+entry at a+14, so it leaves one edge earlier. An integer tap holds its
+reorder slot from a+5 to a+16, 11 cycles, longer only when a read waits
 in a crossbar or an older tap is not yet complete. A shared tap becomes
 complete at the same edge as its source, because one response writes both
 slots.
@@ -196,7 +201,15 @@ The forwarding hazard arises when a shared tap is allocated at the edge that
 writes its source's response. The source still reads as outstanding during
 that cycle, so the new tap is classified as shared. Its source's write will
 not come again, and without the forward the tap would wait forever. The slot
-therefore takes the response at the allocation edge and starts complete.
+therefore takes the response that its source takes.
+
+A ring slot takes its pixel one edge after the response register is read,
+from a held register of the response's group. The slot's clock-gate enable
+is then a register (``write_pending``). The gate is clocked about 200 ps
+ahead of its 64 registers, and the same-cycle enable, which passes the
+classifier's position match for the forward, missed its check by 140 ps at
+the first global route of the tile. The sustained rate in the testbench
+stayed at 5.27 samples per cycle.
 
 Rings, queues and FIFOs
 -----------------------
@@ -272,10 +285,9 @@ only this gate. ``tap_frac`` also reaches the classifier, the slot status,
 the tag multiplexer and the corner allocation, about 70 loads in the first
 placement, and its buffer tree no longer lies in front of the allocation.
 The allocation itself drives the clock-gate enables and the status bits of
-the slots, but not their pixel multiplexers. A free slot can be written only
-by a forward at its allocation, which brings the classified tap's group, so
-the pixel multiplexer of a slot selects on ``slot_valid`` instead of on the
-allocation.
+the slots, but not their pixel multiplexers, which select on the slot's own
+group register. A shared tap has its source's position, so it takes the
+held pixel of its own group.
 
 ``slot_free`` is the exact free count after each edge. ``slot_low`` at edge
 e reflects the count after edge e-1. Between those two edges at most one tap
@@ -408,9 +420,13 @@ registers in front of it.
    * - response register, 64 bits
      - 4
      - ``xrsp_valid[g]``
+   * - held pixel, 64 bits
+     - 4
+     - response read from the response register of that group
    * - reorder slot pixel, 64 bits, and slot fields
      - 32
-     - response, source response or forward, and allocation
+     - ``write_pending`` (response, source response or forward one edge
+       earlier), and allocation
    * - corner entry pixel per group, 64 bits, and entry fields
      - 40
      - response for that entry and group, and allocation

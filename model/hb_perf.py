@@ -26,6 +26,7 @@ class Settings:
     credit_latency: int = 2  # grant edge to the tile's credit counter
     bank_latency: int = 5  # grant edge to the response register, round-trip edges 2 to 7
     write_latency: int = 1  # response register to ring slot or corner entry
+    held_stage: int = 1  # held pixel register between the response register and a ring slot
 
     @property
     def corners(self):
@@ -125,12 +126,13 @@ class Tile:
         for _, destination in written:
             kind, target = destination
             if kind == "ring":
-                self.ring_ready[target] = edge
+                ready = edge + self.settings.held_stage
+                self.ring_ready[target] = ready
                 position = self.taps[self.ring_tap[target]].key
                 if self.sharing.get(position) == target:
                     del self.sharing[position]
                 for slot in self.dependents.pop(target, ()):
-                    self.ring_ready[slot] = edge
+                    self.ring_ready[slot] = ready
             else:
                 target[1] -= 1
                 if target[1] == 0:
@@ -162,7 +164,7 @@ class Tile:
         if source is not None:
             self.class_counts["shared"] += 1
             if any(destination == ("ring", source) for _, destination in written):
-                self.ring_ready[slot] = edge
+                self.ring_ready[slot] = edge + settings.held_stage
             else:
                 self.dependents.setdefault(source, []).append(slot)
             return

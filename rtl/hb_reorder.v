@@ -346,6 +346,34 @@ module hb_reorder #(
     assign response_slot = group_slot[DEPTH-1:0] | group_slot[2*DEPTH-1:DEPTH] | group_slot[3*DEPTH-1:2*DEPTH] | group_slot[4*DEPTH-1:3*DEPTH];
     assign trip_overdue  = |group_overdue;
 
+    // WRITE STAGE
+    // Slots take their pixel one edge after the response is consumed. The
+    // write enable of a slot's clock gate then comes from a register, since
+    // the gate is clocked well ahead of its registers and the same-cycle
+    // enable, through the shared-tap forward, was too late for it.
+
+    reg  [DEPTH-1:0] write_pending;
+    wire [255:0]     held_pixel;
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : held
+            reg  [63:0] pixel;
+            wire        pixel_clk;
+
+            hb_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (response_valid[g] | !reset_n),
+                .test_enable (scan_en),
+                .gated_clk   (pixel_clk)
+            );
+
+            always @(posedge pixel_clk)
+                pixel <= response_pixel[64*g +: 64];
+
+            assign held_pixel[64*g +: 64] = pixel;
+        end
+    endgenerate
+
     // REORDER SLOTS
 
     reg  [DEPTH-1:0]    slot_valid;
@@ -358,9 +386,8 @@ module hb_reorder #(
     wire [8*DEPTH-1:0]  slot_m;
     wire                forward_now = tap_shared & tap_forward;
 
-    // A free slot is written only by a forward at its allocation, which
-    // brings the classified tap's group. Choosing the group by slot_valid
-    // keeps alloc off the 64 pixel selects of every slot.
+    // A shared tap has its source's position, so every write to a slot takes
+    // the held pixel of the slot's own group.
     generate
         for (s = 0; s < DEPTH; s = s + 1) begin : slot
             reg  [INDEX_BITS-1:0] source;
@@ -369,7 +396,6 @@ module hb_reorder #(
             reg  [63:0]           pixel;
             wire                  meta_clk;
             wire                  pixel_clk;
-            wire [1:0]            pixel_group = slot_valid[s] ? group : tap_group;
 
             hb_clock_gate u_meta_gate (
                 .clk         (clk),
@@ -386,13 +412,13 @@ module hb_reorder #(
 
             hb_clock_gate u_pixel_gate (
                 .clk         (clk),
-                .enable      (slot_write[s] | !reset_n),
+                .enable      (write_pending[s] | !reset_n),
                 .test_enable (scan_en),
                 .gated_clk   (pixel_clk)
             );
 
             always @(posedge pixel_clk)
-                pixel <= response_pixel[64*pixel_group +: 64];
+                pixel <= held_pixel[64*group +: 64];
 
             assign source_write[s]        = slot_waiting[s] & response_slot[source];
             assign slot_write[s]          = response_slot[s] | source_write[s] | (alloc_mask[s] & forward_now);
@@ -410,11 +436,13 @@ module hb_reorder #(
             slot_frac    <= {DEPTH{1'b0}};
             slot_done    <= {DEPTH{1'b0}};
             slot_waiting <= {DEPTH{1'b0}};
+            write_pending <= {DEPTH{1'b0}};
         end else begin
             slot_valid   <= (slot_valid | alloc_mask) & ~retire_mask;
             slot_frac    <= (slot_frac & ~alloc_mask) | (alloc_mask & {DEPTH{tap_frac}});
-            slot_done    <= (slot_done & ~alloc_mask) | slot_write;
+            slot_done    <= (slot_done & ~alloc_mask) | write_pending;
             slot_waiting <= (slot_waiting & ~alloc_mask & ~source_write) | (alloc_mask & {DEPTH{tap_shared & !tap_forward}});
+            write_pending <= slot_write;
         end
     end
 
