@@ -61,9 +61,9 @@ set_output_delay {*}$core -min 0 [get_ports sts_*]
 # SCAN
 # scan_en stays free in this mode, so that placement and hold repair see the
 # shift paths. It changes only between shift and capture, both at the shift
-# clock, and the top holds it low by case analysis here, so its tree across
-# the whole tile is given 400 ps of the cycle instead of the port share.
-set_input_delay {*}$core -max [expr {937 - 28 - 400}] [get_ports scan_en]
+# clock, so its tree across the whole tile, about 8,000 scan and clock-gate
+# enables, is given 600 ps of the cycle instead of the port share.
+set_input_delay {*}$core -max [expr {937 - 28 - 600}] [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$core -max $outside [get_ports scan_in]
 set_input_delay {*}$core -min 0 [get_ports scan_in]

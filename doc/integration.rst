@@ -75,7 +75,7 @@ its own register and a hop of up to 350 um to the center column (about
      - 0
    * - ``scan_en``
      - in
-     - 509 ps (400 ps inside for its tree across the tile)
+     - 309 ps (600 ps inside for its tree across the tile)
      - 0
 
 In shift mode every scan port has 5 ns on each side of the 10 ns shift

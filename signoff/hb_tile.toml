@@ -3,7 +3,14 @@ design = "designs/hb_tile.json"
 
 [files]
 synth = "build/hb_tile/1_synth.v"
-odb = "build/hb_tile/3_3_detail_place.odb"
+odb = "build/hb_tile/6_final.odb"
+gds = "build/hb_tile/6_final.gds"
+
+# IR DROP
+# The supply pins stand only where the top's via stacks land, so the drop
+# along the M5 straps is part of this analysis.
+[power]
+macro_mw.fakeram_256x64 = 5.0
 
 [[mode]]
 name = "func"
@@ -27,7 +34,7 @@ name = "fakeram_256x64"
 [[timing.port]]
 name = ["scan_en"]
 modes = ["func"]
-input_ns = [0.0, 0.509]
+input_ns = [0.0, 0.309]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 0.52
 
