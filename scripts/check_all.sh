@@ -41,8 +41,8 @@ check lock signoff lock
 check model_tests python3 -m unittest discover model
 
 # FUNCTION
-check dce_bench signoff_check "$OUT/dce_bench" signoff/hb_dce.toml --only lock,design,bench,mutants -j "$THREADS" --out "$OUT/so_dce_bench"
-check tile_bench signoff_check "$OUT/tile_bench" signoff/hb_tile.toml --only lock,design,bench,mutants -j "$THREADS" --out "$OUT/so_tile_bench"
+check dce_bench signoff_check "$OUT/dce_bench" signoff/hb_dce.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/so_dce_bench"
+check tile_bench signoff_check "$OUT/tile_bench" signoff/hb_tile.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/so_tile_bench"
 
 # TILE THROUGH PLACEMENT
 check tile_place make tile-place THREADS="$THREADS"

@@ -99,9 +99,9 @@ $(TILE_BUILD)/3_3_detail_place.odb: $(TILE_BUILD)/hash/3_3_detail_place.sha1
 # VIEWS
 # Each corner's timing model is written in a session of its own.
 $(TILE_VIEWS) &: $(TILE_BUILD)/hash/views.sha1
-	$(call tile_stage,views,VIEW_CORNER=slow,views_slow)
-	$(call tile_stage,views,VIEW_CORNER=fast,views_fast)
-	$(call tile_stage,views,VIEW_CORNER=typical,views_typical)
+	$(call tile_stage,views,VIEW_SOURCE=placed VIEW_CORNER=slow,views_slow)
+	$(call tile_stage,views,VIEW_SOURCE=placed VIEW_CORNER=fast,views_fast)
+	$(call tile_stage,views,VIEW_SOURCE=placed VIEW_CORNER=typical,views_typical)
 
 # FLOORPLAN CHECK
 tile-check: $(TILE_PLACED)

@@ -3,8 +3,7 @@ source $build/orfs/objects/asap7/hb_tile/base/vars.tcl
 source flow/hb_tile/settings.tcl
 set_thread_count $::env(THREADS)
 set corner $::env(VIEW_CORNER)
-set views $build/views
-file mkdir $views
+set source $::env(VIEW_SOURCE)
 
 # One corner a session. With several loaded, every view gets the slow
 # clock-to-output, which hides hold misses at the top.
@@ -16,10 +15,18 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach file $lib_files($corner) {
     read_liberty $file
 }
-read_db $build/3_3_detail_place.odb
 
 # The views are written without port drivers, since write_timing_model
 # would add the clock port's driver to every arc.
+if {$source eq "placed"} {
+    set views $build/views
+    read_db $build/3_3_detail_place.odb
+} else {
+    set views $build/handoff
+    read_db $build/6_final.odb
+    set ::clock_tree_built 1
+}
+file mkdir $views
 set sdc [open constraints/hb_tile.sdc]
 set view_sdc [open $views/hb_tile_views.sdc w]
 foreach line [split [read $sdc] \n] {
@@ -29,12 +36,20 @@ close $sdc
 close $view_sdc
 read_sdc $views/hb_tile_views.sdc
 
-# The clock tree is not built yet. The views' clock tree paths and clock
-# pin load are those of the unbuffered clock and clock-gate nets, so the top
-# can place against them but must not balance its tree to them.
+# PARASITICS
+# Before the tree, the views' clock paths and clock pin load are those of
+# the unbuffered clock and clock-gate nets, so the top can place against
+# them but must not balance its tree to them. The routed views carry the
+# built tree and the extracted wires.
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
+if {$source eq "placed"} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    estimate_parasitics -placement
+} else {
+    set_propagated_clock [all_clocks]
+    read_spef $build/6_final.spef
+    report_parasitic_annotation
+}
 
 write_timing_model -library_name hb_tile_$corner -cell_name hb_tile $views/hb_tile_$corner.lib
 

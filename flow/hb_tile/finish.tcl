@@ -1,0 +1,66 @@
+source flow/hb_tile/load.tcl
+
+# LIBRARIES
+# The typical corner is loaded too, since the clock slew limit applies
+# there.
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners slow fast typical
+foreach file $::env(SLOW_LIB_FILES) { read_liberty -corner slow $file }
+foreach file $::env(FAST_LIB_FILES) { read_liberty -corner fast $file }
+foreach file [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] { read_liberty -corner typical $file }
+
+read_db $build/5_2_detail_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/hb_tile.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+# FILL
+# Plain fillers only, in both threshold flavours of the rows: decap cells
+# carry M1 shapes that the router has not seen.
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+# FINAL DATABASE
+# The DEF goes to the results folder of the platform flow, whose KLayout
+# technology file finds its LEFs relative to that folder.
+write_db $build/6_final.odb
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $build/6_final.v
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build/6_final.spef
+foreach corner {slow fast typical} {
+    read_spef -corner $corner $build/6_final.spef
+}
+
+# REPORTS
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $reports/final_setup_slow.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $reports/final_hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+foreach corner {slow fast typical} {
+    report_clock_latency -scenes $corner -digits 1 > $reports/final_latency_$corner.rpt
+}
+report_clock_skew -setup -scenes slow -digits 1
+report_clock_skew -hold -scenes fast -digits 1
+
+# CLOCK SLEW
+# The limit of 60 ps holds at the typical corner. It is set here for this
+# report alone.
+set_max_transition -clock_path 60 [all_clocks]
+report_check_types -max_slew -scenes typical -violators > $reports/final_clock_slew.rpt

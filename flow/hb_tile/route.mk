@@ -1,0 +1,57 @@
+TILE_CTS     = $(TILE_BUILD)/4_1_cts.odb
+TILE_ROUTED  = $(TILE_BUILD)/5_2_detail_route.odb
+TILE_FINAL   = $(TILE_BUILD)/6_final.odb
+TILE_GDS     = $(TILE_BUILD)/6_final.gds
+TILE_HANDOFF = $(addprefix $(TILE_BUILD)/handoff/,hb_tile.lef hb_tile_slow.lib hb_tile_fast.lib hb_tile_typical.lib \
+    hb_tile.gds hb_tile.v hb_tile.spef hb_tile.sdc)
+
+.PHONY: tile-cts tile-route tile-final tile-gds tile-handoff
+
+tile-cts: $(TILE_CTS)
+tile-route: $(TILE_ROUTED)
+tile-final: $(TILE_FINAL)
+tile-gds: $(TILE_GDS)
+tile-handoff: $(TILE_HANDOFF)
+
+# INPUT HASHES
+TILE_INPUTS_4_1_cts          = $(TILE_PLACED) flow/hb_tile/cts.tcl flow/common/fanout_tree.tcl $(TILE_COMMON)
+TILE_INPUTS_5_1_global_route = $(TILE_CTS) flow/hb_tile/global_route.tcl $(TILE_COMMON)
+TILE_INPUTS_5_2_detail_route = $(TILE_BUILD)/5_1_global_route.odb flow/hb_tile/detail_route.tcl $(TILE_COMMON)
+TILE_INPUTS_6_final          = $(TILE_ROUTED) flow/hb_tile/finish.tcl $(TILE_COMMON)
+TILE_INPUTS_handoff          = $(TILE_FINAL) flow/hb_tile/views.tcl flow/hb_tile/settings.tcl constraints/hb_tile.sdc
+
+# CLOCK TREE AND ROUTING
+$(TILE_CTS): $(TILE_BUILD)/hash/4_1_cts.sha1
+	$(call tile_stage,cts,,4_1_cts)
+
+$(TILE_BUILD)/5_1_global_route.odb: $(TILE_BUILD)/hash/5_1_global_route.sha1
+	$(call tile_stage,global_route,,5_1_global_route)
+
+$(TILE_ROUTED): $(TILE_BUILD)/hash/5_2_detail_route.sha1
+	$(call tile_stage,detail_route,,5_2_detail_route)
+
+$(TILE_FINAL): $(TILE_BUILD)/hash/6_final.sha1
+	$(call tile_stage,finish,,6_final)
+
+# GDS
+# The platform flow streams the DEF that finish.tcl left in its results
+# folder and merges the cell layouts. The SRAM has no layout, which the
+# platform allows.
+$(TILE_GDS): $(TILE_FINAL)
+	@start=$$(date +%s); \
+	$(TILE_ORFS) do-gds > $(TILE_BUILD)/logs/6_gds.log 2>&1 \
+	    || { tail -30 $(TILE_BUILD)/logs/6_gds.log; exit 1; }; \
+	echo "6_gds $$(( $$(date +%s) - start )) s" >> $(TILE_BUILD)/logs/runtime.txt
+	cp $(TILE_ORFS_RESULTS)/6_final.gds $@
+
+# HAND-OFF VIEWS
+# Each corner's timing model is written in a session of its own, from the
+# routed database and its extracted parasitics.
+$(TILE_HANDOFF) &: $(TILE_BUILD)/hash/handoff.sha1 $(TILE_GDS)
+	$(call tile_stage,views,VIEW_SOURCE=final VIEW_CORNER=slow,handoff_slow)
+	$(call tile_stage,views,VIEW_SOURCE=final VIEW_CORNER=fast,handoff_fast)
+	$(call tile_stage,views,VIEW_SOURCE=final VIEW_CORNER=typical,handoff_typical)
+	cp $(TILE_GDS) $(TILE_BUILD)/handoff/hb_tile.gds
+	cp $(TILE_BUILD)/6_final.v $(TILE_BUILD)/handoff/hb_tile.v
+	cp $(TILE_BUILD)/6_final.spef $(TILE_BUILD)/handoff/hb_tile.spef
+	cp constraints/hb_tile.sdc $(TILE_BUILD)/handoff/hb_tile.sdc
