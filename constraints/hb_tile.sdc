@@ -25,10 +25,17 @@ set core [at_mean_arrival core_clk]
 # (about 160 ps of buffered wire), whichever way the tile is mirrored.
 set outside 700
 
+# Inputs that the top drives from its own registers change at least 20 ps
+# after the tile's mean clock arrival at FF, since the top's tree is
+# balanced to that arrival and a register's clock-to-output is longer.
+# Without that credit, the 5% derates on about 300 ps of tree at FF need a
+# hold buffer on every input bit.
+set outside_min 20
+
 # LOAD PORT
 set load_inputs [get_ports {ld_valid ld_offset ld_bank ld_lane* ld_waddr* ld_data*}]
 set_input_delay {*}$core -max $outside $load_inputs
-set_input_delay {*}$core -min 0 $load_inputs
+set_input_delay {*}$core -min $outside_min $load_inputs
 set_output_delay {*}$core -max $outside [get_ports ld_ready]
 set_output_delay {*}$core -min 0 [get_ports ld_ready]
 
@@ -36,13 +43,13 @@ set_output_delay {*}$core -min 0 [get_ports ld_ready]
 set crossbar_inputs [get_ports {xreq_credit* xrsp_valid* xrsp_data*}]
 set crossbar_outputs [get_ports {xreq_valid* xreq_addr*}]
 set_input_delay {*}$core -max $outside $crossbar_inputs
-set_input_delay {*}$core -min 0 $crossbar_inputs
+set_input_delay {*}$core -min $outside_min $crossbar_inputs
 set_output_delay {*}$core -max $outside $crossbar_outputs
 set_output_delay {*}$core -min 0 $crossbar_outputs
 
 # BANK SIDE
 set_input_delay {*}$core -max $outside [get_ports {bank_req_valid* bank_req_addr*}]
-set_input_delay {*}$core -min 0 [get_ports {bank_req_valid* bank_req_addr*}]
+set_input_delay {*}$core -min $outside_min [get_ports {bank_req_valid* bank_req_addr*}]
 set_output_delay {*}$core -max $outside [get_ports bank_rdata*]
 set_output_delay {*}$core -min 0 [get_ports bank_rdata*]
 
@@ -54,7 +61,7 @@ set_output_delay {*}$core -min 0 [get_ports {smp_valid smp_data*}]
 
 # CONFIGURATION, STATUS AND RESET
 set_input_delay {*}$core -max $outside [get_ports {cfg_* rst_n}]
-set_input_delay {*}$core -min 0 [get_ports {cfg_* rst_n}]
+set_input_delay {*}$core -min $outside_min [get_ports {cfg_* rst_n}]
 set_output_delay {*}$core -max $outside [get_ports sts_*]
 set_output_delay {*}$core -min 0 [get_ports sts_*]
 

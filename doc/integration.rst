@@ -63,8 +63,12 @@ its own register and a hop of up to 350 um to the center column (about
      - direction
      - outside delay (max)
      - min delay
-   * - ``ld_*``, ``xreq_credit``, ``xrsp_*``, ``bank_req_*``, ``smp_ready``,
-       ``cfg_*``, ``rst_n``, ``scan_in``
+   * - ``ld_*``, ``xreq_credit``, ``xrsp_*``, ``bank_req_*``, ``cfg_*``,
+       ``rst_n``
+     - in
+     - 700 ps
+     - 20 ps
+   * - ``smp_ready``, ``scan_in``
      - in
      - 700 ps
      - 0
@@ -80,6 +84,12 @@ its own register and a hop of up to 350 um to the center column (about
 
 In shift mode every scan port has 5 ns on each side of the 10 ns shift
 period.
+
+The inputs with a 20 ps minimum come from registers of the top, whose
+tree is balanced to the tile's mean clock arrival. The top must keep them
+from changing earlier than 20 ps after that arrival at every corner, which a
+register's clock-to-output covers at FF. The inputs that come straight from
+the block's ports keep a minimum of 0.
 
 Clocks and resets
 -----------------
