@@ -326,7 +326,11 @@ Scan
 ----
 
 Full scan uses mux-D scan flops (SDFH) swapped in after synthesis and stitched
-by placement. SDFH has only an inverted output, so chains invert. Each tile
+by placement. SDFH has only an inverted output, so chains invert. Once the
+clock tree is built, each chain is linked again leaf by leaf, so that
+consecutive flops share a clock net and a link has no skew for hold repair
+to absorb. In the tile this cut the hold buffers of the tree stage from
+4,313 to 2,086 (``runs/tile_route.rst``). Each tile
 has one chain; the top stitches each tile's chain and a share of its own
 registers into one of eight block chains (``scan_in[7:0]``,
 ``scan_out[7:0]``), balanced within 10%. Clock-gate test enables are driven by

@@ -27,6 +27,16 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
     -balance_levels -repair_clock_nets
 
+# SCAN CHAIN BY CLOCK LEAF
+# The chain was stitched before the tree existed. Linked again leaf by
+# leaf, it leaves hold repair far fewer links between skewed leaves.
+source flow/common/scan_stitch.tcl
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} { lappend flops $inst }
+}
+relink_scan_chain $scan_in $scan_out $flops
+
 # REGISTER LEAVES
 # Walk the tree from the clock port through its buffers, not through the
 # clock gates, and keep the buffers that clock registers.
@@ -136,11 +146,17 @@ report_worst_slack -min
 report_tns -min
 
 # REPAIR
+# The new scan links add wire to a few register outputs that were already
+# near the slew limit, so the electrical rules are repaired first.
+repair_design
+
 # The SRAM inputs need 50 ps of hold at every corner, 55 ps with the
 # derate. The 5 ps margin covers the difference between this tile alone
 # and the flat block.
 repair_timing -setup -setup_margin $setup_slack_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
+set_dont_use $hold_cells
 
 # LEGALIZATION
 # Setup is repaired once more on the legal positions, by sizing alone, so
@@ -148,7 +164,9 @@ repair_timing -hold -hold_margin 5
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_slack_margin -sequence "sizeup,swap,vt_swap"
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
+set_dont_use $hold_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -35,7 +35,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_slack_margin -sequence "sizeup,swap,vt_swap"
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 check_placement -verbose

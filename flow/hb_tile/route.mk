@@ -14,7 +14,8 @@ tile-gds: $(TILE_GDS)
 tile-handoff: $(TILE_HANDOFF)
 
 # INPUT HASHES
-TILE_INPUTS_4_1_cts          = $(TILE_PLACED) flow/hb_tile/cts.tcl flow/common/fanout_tree.tcl $(TILE_COMMON)
+TILE_INPUTS_4_1_cts          = $(TILE_PLACED) flow/hb_tile/cts.tcl flow/common/fanout_tree.tcl flow/common/scan_stitch.tcl \
+                               $(TILE_COMMON)
 TILE_INPUTS_5_1_global_route = $(TILE_CTS) flow/hb_tile/global_route.tcl $(TILE_COMMON)
 TILE_INPUTS_5_2_detail_route = $(TILE_BUILD)/5_1_global_route.odb flow/hb_tile/detail_route.tcl $(TILE_COMMON)
 TILE_INPUTS_6_final          = $(TILE_ROUTED) flow/hb_tile/finish.tcl $(TILE_COMMON)

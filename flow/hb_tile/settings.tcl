@@ -44,3 +44,8 @@ set fanout_tree_threshold 200
 set fanout_tree_buffer BUFx12f_ASAP7_75t_L
 set fanout_group_size 24
 set setup_slack_margin 0.0
+
+# HOLD
+# The platform bars every cell below x1 drive, the delay cells too. They
+# give hold repair three to four times the delay of a buffer per cell.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
