@@ -54,7 +54,11 @@ set_output_delay {*}$core -max $outside [get_ports bank_rdata*]
 set_output_delay {*}$core -min 0 [get_ports bank_rdata*]
 
 # SAMPLE OUTPUT
-set_input_delay {*}$core -max $outside [get_ports smp_ready]
+# smp_ready comes straight from the block's north edge, which stands over
+# the tile, so the top needs less than the 700 ps of a hop to the center
+# column. The rest goes to the output register's clock-gate enable, whose
+# gate is clocked ahead of the mean.
+set_input_delay {*}$core -max 500 [get_ports smp_ready]
 set_input_delay {*}$core -min 0 [get_ports smp_ready]
 set_output_delay {*}$core -max $outside [get_ports {smp_valid smp_data*}]
 set_output_delay {*}$core -min 0 [get_ports {smp_valid smp_data*}]

@@ -68,7 +68,11 @@ its own register and a hop of up to 350 um to the center column (about
      - in
      - 700 ps
      - 20 ps
-   * - ``smp_ready``, ``scan_in``
+   * - ``smp_ready``
+     - in
+     - 500 ps
+     - 0
+   * - ``scan_in``
      - in
      - 700 ps
      - 0

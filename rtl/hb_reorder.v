@@ -120,19 +120,14 @@ module hb_reorder #(
             response_valid <= xrsp_valid;
     end
 
+    // The response registers take every edge. A clock gate here would need
+    // xrsp_valid well before the edge, since a gate is clocked ahead of its
+    // registers, and the port leaves the tile only 209 ps.
     generate
         for (g = 0; g < 4; g = g + 1) begin : response
             reg  [63:0] pixel;
-            wire        pixel_clk;
 
-            hb_clock_gate u_gate (
-                .clk         (clk),
-                .enable      (xrsp_valid[g] | !reset_n),
-                .test_enable (scan_en),
-                .gated_clk   (pixel_clk)
-            );
-
-            always @(posedge pixel_clk)
+            always @(posedge clk)
                 pixel <= xrsp_data[64*g +: 64];
 
             assign response_pixel[64*g +: 64] = pixel;

@@ -46,6 +46,13 @@ output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 0.52
 
+[[timing.port]]
+name = ["smp_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 0.52
+
 # Inputs that the top drives from its own registers
 [[timing.port]]
 name = ["ld_valid", "ld_offset", "ld_bank", "ld_lane*", "ld_waddr*", "ld_data*", "xreq_credit*", "xrsp_*", "bank_req_*", "cfg_*", "rst_n"]

@@ -20,9 +20,10 @@ foreach net [[ord::get_db_block] getNets] {
 # 42 um of the tile, so every horizontal net between the east edge and the
 # datapath passes the channel under them. M4 and M5 carry no cell pins and
 # keep all their tracks there. M2 and M3 keep a smaller reserve for pin
-# access than the platform's 0.25.
-set_global_routing_layer_adjustment M2 0.15
-set_global_routing_layer_adjustment M3 0.15
+# access than the platform's 0.25. At 0.15 the route overflowed by 51 in
+# two grid cells at the south edge, with M2 and M3 at 57% and 55%.
+set_global_routing_layer_adjustment M2 0.10
+set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M4 0.0
 set_global_routing_layer_adjustment M5 0.0
 global_route -verbose -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt
