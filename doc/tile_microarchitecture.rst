@@ -417,9 +417,6 @@ registers in front of it.
    * - load buffer entry, 256 bits
      - 2
      - free entry at the write pointer
-   * - response register, 64 bits
-     - 4
-     - ``xrsp_valid[g]``
    * - held pixel, 64 bits
      - 4
      - response read from the response register of that group
@@ -452,7 +449,10 @@ registers in front of it.
      - 2
      - read in the previous cycle
 
-That is 173 clock gates at depth 16.
+That is 173 clock gates at depth 16. The four response registers take
+every edge without a gate, because ``xrsp_valid`` arrives from the port too
+late for a gate's enable, and the held registers behind them are gated by
+the registered valid instead.
 
 Size
 ----
