@@ -33,12 +33,15 @@ global_route -verbose -congestion_iterations 50 -congestion_report_file $reports
 # under the banks. Hold is repaired with buffers, as the routed wires slow
 # the clock leaves apart from the estimate that the tree stage used.
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_slack_margin -sequence "sizeup,swap,vt_swap"
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
 set_dont_use $hold_cells
+
+# The repaired cells are legalized, and the nets that legalization moved
+# are routed again.
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 check_placement -verbose
