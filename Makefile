@@ -21,3 +21,4 @@ include model/model.mk
 include flow/hb_tile/tile.mk
 include flow/hb_tile/route.mk
 include flow/hb_dce/top.mk
+include scripts/checks.mk

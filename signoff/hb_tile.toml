@@ -1,10 +1,13 @@
 include = "signoff/hb_tile.limits.toml"
 design = "designs/hb_tile.json"
 
+[vars]
+tile_build = "build/hb_tile"
+
 [files]
-synth = "build/hb_tile/1_synth.v"
-odb = "build/hb_tile/6_final.odb"
-gds = "build/hb_tile/6_final.gds"
+synth = "$tile_build/1_synth.v"
+odb = "$tile_build/6_final.odb"
+gds = "$tile_build/6_final.gds"
 
 # IR DROP
 # The supply pins stand only where the top's via stacks land, so the drop

@@ -45,7 +45,7 @@ proc build_fanout_tree {net buffer_master group_size} {
                 incr y $pin_y
             }
             set tree_name "${name}_tree_${level}_$index"
-            set buffer [odb::dbInst_create $block $buffer_master $tree_name]
+            set buffer [odb::dbInst_create $block $buffer_master ${tree_name}_buffer]
             set branch [odb::dbNet_create $block $tree_name]
             foreach pin $group {
                 $pin disconnect

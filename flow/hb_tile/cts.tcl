@@ -77,7 +77,7 @@ foreach {iterm old_net} $sram_clock_pins {
     }
     set sram [$iterm getInst]
     set name [string map {/ _ \\ {} [ _ ] _ . _} [$sram getName]]_clock
-    set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+    set buffer [odb::dbInst_create $block [$nearest getMaster] ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$nearest findITerm A] getNet]

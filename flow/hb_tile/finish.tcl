@@ -27,6 +27,19 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
+# NAMES
+# Verilog and SPEF need every instance named apart from every net. The
+# flow's own buffers are, and any clash left from an older database is
+# renamed here.
+set renamed 0
+foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+        $inst rename "[$inst getName]_buffer"
+        incr renamed
+    }
+}
+utl::report "$renamed instances renamed apart from their nets."
+
 # FINAL DATABASE
 # The DEF goes to the results folder of the platform flow, whose KLayout
 # technology file finds its LEFs relative to that folder.

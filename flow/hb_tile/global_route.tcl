@@ -28,19 +28,13 @@ set_global_routing_layer_adjustment M4 0.0
 set_global_routing_layer_adjustment M5 0.0
 global_route -verbose -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt
 
-# REPAIR ON THE GLOBAL ROUTES
-# Setup is repaired by sizing alone, since new buffers crowd the channel
-# under the banks. Hold is repaired with buffers, as the routed wires slow
-# the clock leaves apart from the estimate that the tree stage used.
+# ELECTRICAL REPAIR
+# Only slew and capacitance are repaired on the global routes. With setup
+# and hold repair added here, the incremental route after legalization had
+# not ended after 25 minutes, so timing is left to the tree stage and to the
+# repair on the routed database.
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin $setup_slack_margin -sequence "sizeup,swap,vt_swap"
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5
-set_dont_use $hold_cells
-
-# The repaired cells are legalized, and the nets that legalization moved
-# are routed again.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt

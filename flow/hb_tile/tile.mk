@@ -36,7 +36,7 @@ TILE_INPUTS_2_4_power_grid   = $(TILE_BUILD)/2_3_taps.odb flow/hb_tile/power_gri
 TILE_INPUTS_2_5_pins         = $(TILE_BUILD)/2_4_power_grid.odb flow/hb_tile/pins.tcl $(TILE_COMMON)
 TILE_INPUTS_3_1_global_place = $(TILE_BUILD)/2_5_pins.odb flow/hb_tile/global_place.tcl $(TILE_COMMON)
 TILE_INPUTS_3_2_scan_stitch  = $(TILE_BUILD)/3_1_global_place.odb flow/hb_tile/scan_stitch.tcl flow/common/scan_stitch.tcl $(TILE_COMMON)
-TILE_INPUTS_3_3_detail_place = $(TILE_BUILD)/3_2_scan_stitch.odb flow/hb_tile/detail_place.tcl $(TILE_COMMON)
+TILE_INPUTS_3_3_detail_place = $(TILE_BUILD)/3_2_scan_stitch.odb flow/hb_tile/detail_place.tcl flow/common/fanout_tree.tcl $(TILE_COMMON)
 TILE_INPUTS_views            = $(TILE_PLACED) flow/hb_tile/views.tcl flow/hb_tile/settings.tcl constraints/hb_tile.sdc
 
 tile_databases = $(filter %.odb,$(1))
