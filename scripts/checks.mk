@@ -1,0 +1,117 @@
+CHECKS_BUILD ?= build/verif
+CHECKS_PYTHON ?= python3
+
+.PHONY: tile-scan-sim top-scan-sim tile-scan-sim-bad xcheck xcheck-bad flat-timing flat-timing-bad checks-placed-views
+
+# SCAN SHIFT SIMULATION
+TILE_SCAN_NETLIST ?= build/hb_tile/6_final.v
+TOP_SCAN_NETLIST  ?= build/hb_dce/6_final.v
+SCAN_SEED         ?= 1
+SCAN_TIMEOUT      ?= 7200
+
+tile-scan-sim:
+	@mkdir -p $(CHECKS_BUILD)/scan
+	set -o pipefail; $(CHECKS_PYTHON) scripts/scan_sim.py --top hb_tile --netlist $(TILE_SCAN_NETLIST) \
+	    --out $(CHECKS_BUILD)/scan/hb_tile --seed $(SCAN_SEED) --timeout $(SCAN_TIMEOUT) \
+	    | tee $(CHECKS_BUILD)/scan/hb_tile.log
+
+top-scan-sim:
+	@mkdir -p $(CHECKS_BUILD)/scan
+	set -o pipefail; $(CHECKS_PYTHON) scripts/scan_sim.py --top hb_dce --netlist $(TOP_SCAN_NETLIST) \
+	    --tile-netlist $(TILE_SCAN_NETLIST) --out $(CHECKS_BUILD)/scan/hb_dce --seed $(SCAN_SEED) \
+	    --timeout $(SCAN_TIMEOUT) | tee $(CHECKS_BUILD)/scan/hb_dce.log
+
+# The check must reject a tile netlist with one chain link open, both in the
+# trace and in the simulation.
+SCAN_BAD = $(CHECKS_BUILD)/scan/bad
+tile-scan-sim-bad:
+	@mkdir -p $(SCAN_BAD)
+	$(CHECKS_PYTHON) tests/cases/scan_cut_link.py $(TILE_SCAN_NETLIST) $(SCAN_BAD)/hb_tile_cut.v
+	! $(CHECKS_PYTHON) scripts/scan_sim.py --top hb_tile --netlist $(SCAN_BAD)/hb_tile_cut.v \
+	    --out $(SCAN_BAD)/hb_tile --timeout $(SCAN_TIMEOUT) > $(SCAN_BAD)/hb_tile.log 2>&1
+	grep -q "^SCAN FAIL hb_tile: scan_out breaks at" $(SCAN_BAD)/hb_tile.log
+	grep -Eq "^CHAIN 0 .* unknown [1-9]" $(SCAN_BAD)/hb_tile.log
+	grep "^SCAN FAIL\|^CHAIN\|^SCAN hb_tile" $(SCAN_BAD)/hb_tile.log
+
+# FOUR-STATE RESET CHECK
+XCHECK_RTL := $(shell $(CHECKS_PYTHON) -c 'import json; print(" ".join(name for name in json.load(open("design.json"))["files"] if name.startswith("rtl/")))' 2>/dev/null)
+XCHECK_CYCLES ?= 500
+XCHECK_BENCH   = tb/xcheck/hb_dce_xcheck_tb.v tb/scan/asap7_clock_gates.v tb/fakeram_256x64.v
+
+# $(1): RTL files, $(2): output folder
+define xcheck_run
+	@test -n "$(XCHECK_RTL)" || { echo "design.json names no RTL"; exit 1; }
+	@mkdir -p $(2)
+	iverilog -g2005 -o $(2)/xcheck.vvp -s hb_dce_xcheck_tb $(XCHECK_BENCH) $(1) > $(2)/compile.log 2>&1 \
+	    || { cat $(2)/compile.log; exit 1; }
+	timeout 600 vvp -n $(2)/xcheck.vvp +cycles=$(XCHECK_CYCLES) > $(2)/xcheck.log 2>&1; \
+	    status=$$?; grep "^XCHECK" $(2)/xcheck.log; exit $$status
+endef
+
+xcheck:
+	$(call xcheck_run,$(XCHECK_RTL),$(CHECKS_BUILD)/xcheck)
+	grep -q "^XCHECK PASS $(XCHECK_CYCLES) cycles" $(CHECKS_BUILD)/xcheck/xcheck.log
+
+# The check must reject an RTL copy whose AXI write address register has
+# lost its reset.
+XCHECK_BAD = $(CHECKS_BUILD)/xcheck_bad
+xcheck-bad:
+	rm -rf $(XCHECK_BAD)/rtl
+	@mkdir -p $(XCHECK_BAD)
+	cp -r rtl $(XCHECK_BAD)/rtl
+	sed -i -f tests/cases/xcheck_unreset_aw_held.sed $(XCHECK_BAD)/rtl/hb_regs.v
+	! cmp -s rtl/hb_regs.v $(XCHECK_BAD)/rtl/hb_regs.v
+	$(call xcheck_run,$(addprefix $(XCHECK_BAD)/,$(XCHECK_RTL)),$(XCHECK_BAD))
+	grep -q "^XCHECK FAIL" $(XCHECK_BAD)/xcheck.log
+	grep -q "s_axi_awready\[0\] is x" $(XCHECK_BAD)/xcheck.log
+
+# FLAT TIMING
+# One session per mode and corner. make -j2 runs two at a time.
+FLAT_TOP_NETLIST  ?= build/hb_dce/6_final.v
+FLAT_TILE_NETLIST ?= build/hb_tile/6_final.v
+FLAT_TOP_SPEF     ?= build/hb_dce/6_final.spef
+FLAT_TILE_SPEF    ?= build/hb_tile/6_final.spef
+FLAT_MODES        ?= func shift
+FLAT_CORNERS      ?= slow fast
+FLAT_THREADS      ?= 1
+FLAT_TIMEOUT      ?= 3600
+FLAT_OUT          ?= $(CHECKS_BUILD)/flat
+FLAT_STA          ?= sta
+FLAT_RUNS          = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)-$(corner)))
+
+FLAT_ENV = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+    FLAT_STA=$(FLAT_STA) FLAT_THREADS=$(FLAT_THREADS) FLAT_TIMEOUT=$(FLAT_TIMEOUT)
+
+flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
+	cat $(foreach run,$(FLAT_RUNS),$(FLAT_OUT)/$(run)/summary.txt) | tee $(FLAT_OUT)/summary.txt
+
+# Slack is recorded, not judged.
+flat-timing-%:
+	$(FLAT_ENV) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) scripts/flat_timing.sh $(subst -, ,$*) $(FLAT_OUT)/$*
+
+# The check must fail when the tile SPEF is missing, and when it lacks the
+# parasitics of one net.
+FLAT_BAD = $(CHECKS_BUILD)/flat_bad
+flat-timing-bad:
+	@mkdir -p $(FLAT_BAD)
+	ls $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_SPEF) > /dev/null
+	! $(FLAT_ENV) FLAT_TILE_SPEF=$(FLAT_BAD)/missing_tile.spef scripts/flat_timing.sh func slow $(FLAT_BAD)/missing \
+	    > $(FLAT_BAD)/missing.log 2>&1
+	grep "^FLAT func slow FAIL missing $(FLAT_BAD)/missing_tile.spef" $(FLAT_BAD)/missing.log
+	$(CHECKS_PYTHON) tests/cases/spef_drop_net.py $(FLAT_TILE_SPEF) $(FLAT_BAD)/tile_without_net.spef
+	! $(FLAT_ENV) FLAT_TILE_SPEF=$(FLAT_BAD)/tile_without_net.spef scripts/flat_timing.sh func slow $(FLAT_BAD)/dropped \
+	    > $(FLAT_BAD)/dropped.log 2>&1
+	grep -E "^FLAT func slow FAIL 8 unannotated and [0-9]+ partially annotated drivers" $(FLAT_BAD)/dropped.log
+
+# PLACED VIEWS
+# Netlists and estimated SPEFs of the placed databases, to run the checks
+# before the routed views exist. Their figures are no result.
+PLACED_VIEWS = $(CHECKS_BUILD)/placed
+checks-placed-views:
+	@mkdir -p $(PLACED_VIEWS)
+	VIEW_DB=build/hb_tile/3_3_detail_place.odb VIEW_NETLIST=$(PLACED_VIEWS)/hb_tile.v \
+	VIEW_SPEF=$(PLACED_VIEWS)/hb_tile_estimated.spef \
+	    openroad -no_init -no_splash -exit -threads 1 scripts/placed_views.tcl > $(PLACED_VIEWS)/hb_tile.log 2>&1
+	VIEW_DB=build/hb_dce/3_5_detail_place.odb VIEW_LIBS=build/hb_tile/views/hb_tile_typical.lib \
+	VIEW_NETLIST=$(PLACED_VIEWS)/hb_dce.v VIEW_SPEF=$(PLACED_VIEWS)/hb_dce_estimated.spef \
+	    openroad -no_init -no_splash -exit -threads 1 scripts/placed_views.tcl > $(PLACED_VIEWS)/hb_dce.log 2>&1
