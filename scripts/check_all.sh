@@ -44,6 +44,10 @@ check model_tests python3 -m unittest discover model
 check dce_bench signoff_check "$OUT/dce_bench" signoff/hb_dce.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/so_dce_bench"
 check tile_bench signoff_check "$OUT/tile_bench" signoff/hb_tile.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/so_tile_bench"
 
+# FOUR-STATE RESET CHECK
+check xcheck make xcheck
+check xcheck_rejects_bad make xcheck-bad
+
 # TILE THROUGH PLACEMENT
 check tile_place make tile-place THREADS="$THREADS"
 check tile_early signoff_check "$OUT/tile_early" signoff/hb_tile.toml --early build/hb_tile/3_3_detail_place.odb -j "$THREADS" --out "$OUT/so_tile_early"
