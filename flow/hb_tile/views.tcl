@@ -21,6 +21,10 @@ foreach file $lib_files($corner) {
 if {$source eq "placed"} {
     set views $build/views
     read_db $build/3_3_detail_place.odb
+} elseif {$source eq "cts"} {
+    set views $build/views_cts
+    read_db $build/4_1_cts.odb
+    set ::clock_tree_built 1
 } else {
     set views $build/handoff
     read_db $build/6_final.odb
@@ -39,11 +43,16 @@ read_sdc $views/hb_tile_views.sdc
 # PARASITICS
 # Before the tree, the views' clock paths and clock pin load are those of
 # the unbuffered clock and clock-gate nets, so the top can place against
-# them but must not balance its tree to them. The routed views carry the
-# built tree and the extracted wires.
+# them but must not balance its tree to them. The views after the tree
+# carry its latency on estimated wires, and the routed views the extracted
+# wires.
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$source eq "placed"} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
+    estimate_parasitics -placement
+} elseif {$source eq "cts"} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_propagated_clock [all_clocks]
     estimate_parasitics -placement
 } else {
     set_propagated_clock [all_clocks]
