@@ -28,17 +28,12 @@ set_global_routing_layer_adjustment M4 0.0
 set_global_routing_layer_adjustment M5 0.0
 global_route -verbose -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt
 
-# ELECTRICAL REPAIR
-# Only slew and capacitance are repaired on the global routes. With setup
-# and hold repair added here, the incremental route after legalization had
-# not ended after 25 minutes, so timing is left to the tree stage and to the
-# repair on the routed database.
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
-check_placement -verbose
+# Slew and capacitance are repaired at the tree stage only. Repair buffers
+# added here needed a second route: incremental, it had not ended after
+# 15 minutes, and in full it ended with 155 overflow where the first had
+# none, since this tile's first route needs about 30 rounds against
+# overflow. Timing and the electrical rules left open here are repaired on
+# the routed database.
 
 # REPORTS
 estimate_parasitics -global_routing
