@@ -68,6 +68,36 @@ so every slack here is an estimate. Areas are die areas.
      - not routed
      - not routed
      - 133,502 (818.64 x 163.08)
+   * - tile-route-1
+     - 5eb7863 RTL, scripts of 0827b28
+     - hb_tile
+     - global route (detailed route stopped)
+     - -140.6 (GR)
+     - -57.24
+     - -53.3 (FF, not repaired)
+     - 0
+     - not routed
+     - 14,161 (184.68 x 76.68)
+   * - tile-route-2
+     - 3df0ea6 to ce1b828
+     - hb_tile
+     - global route
+     - -30.7 (tree)
+     - -0.11
+     - -21.0 (FF, tree)
+     - 51, then 0 at a 10% reserve
+     - not routed
+     - 14,261 (185.976 x 76.68)
+   * - tile-route-3
+     - 6a0627e
+     - hb_tile
+     - clock tree
+     - +0.9 (tree)
+     - 0.00
+     - -7.3 (FF, tree)
+     - not routed
+     - not routed
+     - 14,268 (186.072 x 76.68)
 
 ci-1 is the landing check (``make test``) run on a clean clone of the
 commit named.

@@ -22,12 +22,21 @@ names = {info.name: "%d/%d" % (info.layer, info.datatype) for info in view.cellv
 
 # LAYERS
 # SRAMs are drawn by their M4 obstruction, cells by their M1 pins, the grid
-# by its M5 straps, and the ports by their pins.
-for source, fill, frame, pattern in (
+# by its M5 straps, and the ports by their pins. A routed database shows its
+# wires on M2 to M5 instead of the cells.
+placed_layers = (
     ("M4.OBS", 0x2c4a78, 0x2c4a78, 0),
     ("M1.PIN", 0xe08a2c, 0xe08a2c, 0),
     ("M5", 0xc9c94d, 0xc9c94d, 0),
-):
+)
+routed_layers = (
+    ("M4.OBS", 0x2c4a78, 0x2c4a78, 0),
+    ("M2", 0x3c6e9e, 0x3c6e9e, 0),
+    ("M3", 0x3c9e5a, 0x3c9e5a, 0),
+    ("M4", 0xb0506a, 0xb0506a, 0),
+    ("M5", 0xc9c94d, 0xc9c94d, 0),
+)
+for source, fill, frame, pattern in (routed_layers if globals().get("routed") == "1" else placed_layers):
     layer = pya.LayerPropertiesNode()
     layer.source = names[source]
     layer.fill_color = fill

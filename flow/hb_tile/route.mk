@@ -56,3 +56,12 @@ $(TILE_HANDOFF) &: $(TILE_BUILD)/hash/handoff.sha1 $(TILE_GDS)
 	cp $(TILE_BUILD)/6_final.v $(TILE_BUILD)/handoff/hb_tile.v
 	cp $(TILE_BUILD)/6_final.spef $(TILE_BUILD)/handoff/hb_tile.spef
 	cp constraints/hb_tile.sdc $(TILE_BUILD)/handoff/hb_tile.sdc
+
+# PICTURE OF THE ROUTED TILE
+TILE_ROUTED_PICTURE = $(TILE_BUILD)/hb_tile_routed.png
+
+.PHONY: tile-routed-picture
+tile-routed-picture: $(TILE_FINAL) flow/hb_tile/picture.tcl flow/hb_tile/picture.py
+	$(call tile_stage,picture,PICTURE_STAGE=6_final,picture_routed)
+	$(KLAYOUT) -b -r flow/hb_tile/picture.py -rd def_file=$(abspath $(TILE_BUILD))/picture/hb_tile_6_final.def \
+	    -rd png_file=$(abspath $(TILE_ROUTED_PICTURE)) -rd width=960 -rd height=400 -rd lefs=$(TILE_LEFS) -rd routed=1

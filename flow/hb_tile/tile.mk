@@ -128,5 +128,5 @@ KLAYOUT ?= klayout
 .PHONY: tile-picture
 tile-picture: $(TILE_PLACED) flow/hb_tile/picture.tcl flow/hb_tile/picture.py
 	$(call tile_stage,picture,,picture)
-	$(KLAYOUT) -b -r flow/hb_tile/picture.py -rd def_file=$(abspath $(TILE_BUILD))/picture/hb_tile_placed.def \
+	$(KLAYOUT) -b -r flow/hb_tile/picture.py -rd def_file=$(abspath $(TILE_BUILD))/picture/hb_tile_3_3_detail_place.def \
 	    -rd png_file=$(abspath $(TILE_PICTURE)) -rd width=960 -rd height=400 -rd lefs=$(TILE_LEFS)

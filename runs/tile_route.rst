@@ -1,0 +1,133 @@
+Tile clock tree and routing
+===========================
+
+tile-route-1
+------------
+
+The first clock tree and global route of ``hb_tile`` were run on the
+184.68 x 76.68 um tile of tile-place-3 (RTL of 5eb7863) with the scripts that
+are now ``flow/hb_tile/cts.tcl`` and ``global_route.tcl``. The tree stage
+repaired setup and hold on placement parasitics and ended at -26.4 ps. The
+global route itself had no overflow, at 66% utilization, but timing on the
+global routes was far worse::
+
+    worst slack max -140.64
+    tns max -57242.11
+    worst slack min -53.28
+
+Of the 3,000 worst endpoints, all but about 60 were scan-enable (``SE``)
+pins. ``scan_en`` had 400 ps for its tree across the whole tile, and one
+stage of the tree drove 16 loads over 49 fF in 173 ps. ``scan_en`` changes
+only between shift and capture, both at the shift clock, so its tree now gets
+600 ps and the top keeps 309 ps (``integration.rst``).
+
+The worst path of the rest ended at the clock-gate enable of a reorder slot's
+pixel register::
+
+    Startpoint: u_reorder/response_valid[3]$_SDFF_PN0_
+    Endpoint: u_reorder/slot[6].u_pixel_gate/u_icg
+              (rising clock gating-check end-point clocked by core_clk)
+      495.2   clock network delay (propagated)    launch
+      289.7   clock network delay (propagated)    capture at the gate
+     -140.6   slack (VIOLATED)
+
+The gate is clocked about 200 ps ahead of its 64 registers, and its enable
+passed the response tag, the classifier's position match for a shared tap
+(the forward) and the slot decode in one cycle. The slots now take their
+pixel one edge later from a held register of the response's group, and the
+gate's enable is a register (``tile_microarchitecture.rst``). The bench
+rate stayed at 5.27 samples per cycle.
+
+The other failing setup endpoints were port paths: ``xrsp_data`` into the
+response registers (-32 ps), ``sts_round_trip`` (-51 ps), ``smp_data``
+(-32 ps) and load-port inputs (-25 ps). Hold repair at the tree stage
+inserted 4,313 buffers and then 285 more, almost all on scan-in pins. The
+detailed route of this database was stopped at 40% of its first pass, since
+both changes above needed a new run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, SS unless stated
+     - after the tree (placement parasitics)
+     - after global route
+   * - setup WNS
+     - -26.4 ps
+     - -140.6 ps
+   * - setup TNS
+     - -0.84 ns
+     - -57.2 ns (mostly ``SE`` pins)
+   * - hold WNS (FF)
+     - +3.7 ps
+     - -53.3 ps (not repaired)
+   * - hold buffers
+     - 4,598
+     - 4,598
+   * - utilization
+     - 65%
+     - 66%
+   * - overflow
+     - not routed
+     - 0
+
+tile-route-2 and tile-route-3
+-----------------------------
+
+tile-route-2 ran the RTL with the held register (3df0ea6) and 600 ps for
+``scan_en``. Synthesis gave 38,025 cells and 8,069 flops, and the floorplan
+rule gave a 185.976 x 76.68 um tile. After the tree, setup missed by 53 ps,
+all on port paths, and hold repair inserted 6,441 buffers. The xrsp_data
+inputs each had four to six of them::
+
+    Startpoint: xrsp_data[189] (input port clocked by core_clk)
+    Endpoint: u_reorder/response[2].pixel[61]$_DFF_P_
+      hold9540/Y hold5559/Y hold9541/Y input430/Y hold9542/Y hold5560/Y
+     -53.4   slack (VIOLATED)
+
+Port delays count from the mean clock arrival, and the 5% derates on a tree
+of about 400 ps at SS and 250 ps at FF move that reference and a port
+register's clock apart by 20 to 40 ps in opposite directions for setup and
+hold. With a minimum input delay of 0, every input bit therefore needed hold
+buffers, which then cost it setup. Inputs that the top drives from its own
+registers now have a minimum of 20 ps (``integration.rst``). The same run
+with that change and the chain linked again leaf by leaf after the tree
+(``flow/common/scan_stitch.tcl``), with HB delay cells free for hold repair,
+inserted 720 hold cells and ended at -30.7 ps setup and -21 ps hold after
+the tree. Its global route overflowed by 51 in two grid cells with M2 and M3
+at 57% and 55% of their capacity after a 15% reserve. A 10% reserve routed
+with no overflow.
+
+The paths left after the tree were two clock-gate enables driven straight
+from input ports: ``xrsp_valid`` into the response registers' gates
+(-30.7 ps) and ``smp_ready`` into the output register's gate (-27.5 ps). A
+gate is clocked ahead of the mean arrival. tile-route-3 (6a0627e) takes the
+response registers off their gates and gives ``smp_ready`` 409 ps inside
+the tile, since it comes from the block's north edge over the tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree, placement parasitics
+     - tile-route-2 first
+     - tile-route-2 with min 20 ps, relink, HB cells
+     - tile-route-3
+   * - setup WNS / TNS (SS)
+     - -53.4 ps / -2.05 ns
+     - -30.7 ps / -0.11 ns
+     - +0.9 ps / 0
+   * - hold WNS / TNS (FF)
+     - +3.0 ps / 0
+     - -21.0 ps / -0.09 ns
+     - -7.3 ps / -0.06 ns
+   * - hold cells inserted
+     - 6,441
+     - 720
+     - 24 as the tool reports them
+   * - links between clock nets
+     - not counted (5,922 on tile-route-1's placement)
+     - 877
+     - 857
+   * - utilization
+     - 65%
+     - 63%
+     - 63%
