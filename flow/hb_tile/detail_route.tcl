@@ -7,9 +7,15 @@ set reports $build/reports
 file mkdir $reports
 
 # DETAILED ROUTE
+# A trial route may stop after a few rounds (DRT_END_ITER), with the
+# violations left in the report, to reach GDS and sign-off early.
+set rounds {}
+if {[info exists ::env(DRT_END_ITER)]} {
+    set rounds [list -droute_end_iter $::env(DRT_END_ITER)]
+}
 detailed_route \
     -output_drc $reports/detail_route_drc.rpt -output_maze $build/logs/5_2_maze.log \
-    -drc_report_iter_step 5 -verbose 1
+    -drc_report_iter_step 5 -verbose 1 {*}$rounds
 
 # ANTENNAS
 # The ASAP7 technology LEF states no antenna rules, so this can only pass.
