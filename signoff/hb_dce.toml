@@ -1,12 +1,17 @@
 include = "signoff/hb_dce.limits.toml"
 design = "design.json"
 
+# A full run of the top takes long, mostly in its decks.
+patience = 3
+
 [vars]
+top_build = "build/hb_dce"
 tile_views = "build/hb_tile/views"
 
 [files]
-synth = "build/hb_dce/1_synth.v"
-odb = "build/hb_dce/3_5_detail_place.odb"
+synth = "$top_build/1_synth.v"
+odb = "$top_build/6_final.odb"
+gds = "$top_build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -19,6 +24,7 @@ sdc = ["constraints/hb_dce_shift.sdc"]
 [[macro]]
 name = "hb_tile"
 lef = "$tile_views/hb_tile.lef"
+gds = "$tile_views/hb_tile.gds"
 lib = { slow = "$tile_views/hb_tile_slow.lib", typical = "$tile_views/hb_tile_typical.lib", fast = "$tile_views/hb_tile_fast.lib" }
 
 [[macro]]

@@ -2,17 +2,20 @@ source flow/hb_dce/load.tcl
 open_stage 3_4_resize
 
 # LEGALIZATION
-detailed_placement
+# A buffer over the middle of a tile is 34 um, or 126 rows, from the nearest
+# row, so the legalizer may move cells 150 rows.
+detailed_placement -max_displacement {500 150}
 improve_placement -max_displacement {5 1}
 
-# SETUP REPAIR AFTER LEGALIZATION
+# REPAIR AFTER LEGALIZATION
 # Repair buffers on wires that cross a tile first stand over the tile, where
 # there are no rows, and legalization moves them to the nearest channel.
-# Timing is repaired again on the legal placement, and the new buffers are
-# legalized in turn.
+# Transitions and timing are repaired again on the legal placement, and the
+# new buffers are legalized in turn.
 estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 250
 repair_timing -setup -setup_margin 10 -repair_tns 100
-detailed_placement
+detailed_placement -max_displacement {500 150}
 optimize_mirroring
 check_placement -verbose
 

@@ -1,6 +1,12 @@
 source flow/hb_dce/load.tcl
 open_stage 3_1_pins
 
+# AXI CLOCK
+# axi_clk is defined on the divider gate's output, and electrical repair
+# would otherwise copy the gate for the far AXI registers, whose copy
+# carries core_clk. The net stays untouched until the tree stage frees it.
+set_dont_touch [get_nets -of_objects [get_pins u_clock_div2/u_gate/u_icg/GCLK]]
+
 # PORT BUFFERS
 # The north ports stand over the tiles, where there are no rows. Their
 # buffers are added before placement, which moves them to the rows nearest
@@ -14,8 +20,11 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 # control sums the eight tiles' pixel counts through one multiplexer. Left
 # free, the placer pulls those registers toward their tiles and the loops
 # cross the strip twice, so the three units are fenced into the center column
-# for global placement. The fence reaches 45 um either side of the middle
-# channel, which keeps each loop inside a box of about 58 by 90 um.
+# for global placement. The core reset synchronizer joins them, because it
+# reaches every tile in one cycle and the end tiles are half the strip away
+# from the center but all of it from the west edge. The fence reaches 45 um
+# either side of the middle channel, which keeps each loop inside a box of
+# about 58 by 90 um.
 set block [ord::get_db_block]
 set tile_boxes [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}
@@ -34,16 +43,17 @@ odb::dbBox_create $region [expr {$west_edge + $halo}] [expr {$middle - $reach}] 
     [expr {$east_edge - $halo}] [expr {$middle + $reach}]
 set group [odb::dbGroup_create $region center_column]
 foreach inst [$block getInsts] {
-    if {[regexp {^(u_xbar\d|u_load_path|u_run_control)/} [$inst getName]]} {
+    if {[regexp {^(u_xbar\d|u_load_path|u_run_control|u_core_reset_sync)/} [$inst getName]]} {
         $group addInst $inst
     }
 }
-utl::report "[llength [$group getInsts]] crossbar, load path and run control cells fenced into the center column."
+utl::report "[llength [$group getInsts]] cells fenced into the center column."
 
 # GLOBAL PLACEMENT
 # A target density of 0.6 leaves room in the fence for the buffers that
-# timing-driven placement adds.
-global_placement -density 0.6 -pad_left 1 -pad_right 1 -timing_driven
+# timing-driven placement adds. A step coefficient of 1.0, below the 1.05
+# default, keeps the fenced placement from diverging (GPL-0307).
+global_placement -density 0.6 -pad_left 1 -pad_right 1 -timing_driven -max_phi_coef 1.0
 
 estimate_parasitics -placement
 report_design_area

@@ -34,6 +34,17 @@ for source, fill, frame, pattern in (
     layer.frame_color = frame
     layer.dither_pattern = pattern
     view.insert_layer(view.end_layers(), layer)
+# ROUTES
+# A routed layout shows its M6 and M7 wires, the layers over the tiles.
+if globals().get("routes"):
+    for source, color in (("M6", 0x7a3fa0), ("M7", 0x3f8f5a)):
+        layer = pya.LayerPropertiesNode()
+        layer.source = names[source]
+        layer.fill_color = color
+        layer.frame_color = color
+        layer.dither_pattern = 0
+        view.insert_layer(view.end_layers(), layer)
+
 for pin_layer in ("M4", "M6", "M7"):
     layer = pya.LayerPropertiesNode()
     layer.source = names[pin_layer + ".PIN"]

@@ -16,7 +16,10 @@ foreach group [$block getGroups] {
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
-repair_design -slew_margin 20 -cap_margin 20
+# An output port has no transition limit, so a wire of several hundred um to
+# the west edge would stay unbuffered. A 250 um limit on wire length buffers
+# those wires too.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 250
 
 # SETUP REPAIR
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose

@@ -8,6 +8,7 @@ KLAYOUT        ?= klayout
 TOP_RTL := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(name for name in json.load(open("design.json"))["files"] if name.startswith("rtl/")))' 2>/dev/null)
 TOP_TILE_LEF = $(TOP_TILE_VIEWS)/hb_tile.lef
 TOP_TILE_LIB = $(TOP_TILE_VIEWS)/hb_tile_slow.lib
+TOP_TILE_FAST_LIB = $(TOP_TILE_VIEWS)/hb_tile_fast.lib
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/hb_dce/config.mk) WORK_HOME=$(abspath $(TOP_BUILD))/orfs NUM_CORES=$(THREADS) \
@@ -18,13 +19,26 @@ TOP_COMMON  = flow/hb_dce/load.tcl constraints/hb_dce.sdc $(TOP_TILE_LEF) $(TOP_
 TOP_PLACED  = $(TOP_BUILD)/3_5_detail_place.odb
 TOP_PICTURE = $(TOP_BUILD)/hb_dce_placed.png
 
+TOP_TILE_GDS = $(TOP_TILE_VIEWS)/hb_tile.gds
+TOP_CTS     = $(TOP_BUILD)/4_3_hold.odb
+TOP_ROUTED  = $(TOP_BUILD)/5_3_fill.odb
+TOP_FINAL   = $(TOP_BUILD)/6_final.odb
+TOP_GDS     = $(TOP_BUILD)/6_final.gds
+TOP_ROUTED_PICTURE = $(TOP_BUILD)/hb_dce_routed.png
+
 .PHONY: top-synth top-floorplan top-place top-route-trial top-picture top-early top-clean FORCE
+.PHONY: top-cts top-route top-final top-gds top-routed-picture top-timing
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/3_1_pins.odb
 top-place: $(TOP_PLACED)
 top-route-trial: $(TOP_BUILD)/4_1_trial_route.odb
 top-picture: $(TOP_PICTURE)
+top-cts: $(TOP_CTS)
+top-route: $(TOP_ROUTED)
+top-final: $(TOP_FINAL)
+top-gds: $(TOP_GDS)
+top-routed-picture: $(TOP_ROUTED_PICTURE)
 
 # INPUT HASHES
 # A stage reruns only when the content of one of its inputs changes: its
@@ -41,8 +55,17 @@ TOP_INPUTS_3_3_scan_stitch  = $(TOP_BUILD)/3_2_global_place.odb flow/hb_dce/scan
                               $(TOP_COMMON)
 TOP_INPUTS_3_4_resize       = $(TOP_BUILD)/3_3_scan_stitch.odb flow/hb_dce/resize.tcl $(TOP_COMMON)
 TOP_INPUTS_3_5_detail_place = $(TOP_BUILD)/3_4_resize.odb flow/hb_dce/detail_place.tcl $(TOP_COMMON)
-TOP_INPUTS_4_1_trial_route  = $(TOP_PLACED) flow/hb_dce/trial_route.tcl $(TOP_COMMON)
+TOP_INPUTS_4_1_trial_route  = $(TOP_PLACED) flow/hb_dce/trial_route.tcl flow/hb_dce/route_over_tiles.tcl $(TOP_COMMON)
 TOP_INPUTS_picture          = $(TOP_PLACED) flow/hb_dce/picture.tcl flow/hb_dce/picture.py $(TOP_COMMON)
+TOP_INPUTS_4_2_cts          = $(TOP_PLACED) flow/hb_dce/cts.tcl flow/hb_dce/clock_tree.tcl $(TOP_COMMON)
+TOP_INPUTS_4_3_hold         = $(TOP_BUILD)/4_2_cts.odb flow/hb_dce/hold.tcl $(TOP_TILE_FAST_LIB) $(TOP_COMMON)
+TOP_INPUTS_5_1_global_route = $(TOP_CTS) flow/hb_dce/global_route.tcl flow/hb_dce/route_over_tiles.tcl \
+                              flow/hb_dce/clock_tree.tcl $(TOP_COMMON)
+TOP_INPUTS_5_2_detail_route = $(TOP_BUILD)/5_1_global_route.odb flow/hb_dce/detail_route.tcl $(TOP_COMMON)
+TOP_INPUTS_5_3_fill         = $(TOP_BUILD)/5_2_detail_route.odb flow/hb_dce/fill.tcl $(TOP_COMMON)
+TOP_INPUTS_6_final          = $(TOP_ROUTED) flow/hb_dce/final.tcl flow/hb_dce/clock_tree.tcl $(TOP_COMMON)
+TOP_INPUTS_gds              = $(TOP_FINAL) flow/hb_dce/gds.py $(TOP_TILE_LEF) $(wildcard $(TOP_TILE_GDS))
+TOP_INPUTS_routed_picture   = $(TOP_FINAL) flow/hb_dce/picture.py $(TOP_TILE_LEF)
 
 top_built = $(filter $(TOP_BUILD)/% $(TOP_TILE_VIEWS)/%,$(1))
 
@@ -69,7 +92,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/hash/1_synth.sha1
 define top_stage
 	@mkdir -p $(TOP_BUILD)/logs
 	@start=$$(date +%s); \
-	HB_BUILD=$(TOP_BUILD) HB_TILE_LEF=$(TOP_TILE_LEF) HB_TILE_LIB=$(TOP_TILE_LIB) THREADS=$(THREADS) \
+	HB_BUILD=$(TOP_BUILD) HB_TILE_LEF=$(TOP_TILE_LEF) HB_TILE_LIB=$(TOP_TILE_LIB) HB_TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) HB_STAGE=$(TOP_STAGE) HB_CORNER=$(TOP_CORNER) THREADS=$(THREADS) \
 	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/hb_dce/$(1).tcl > $(TOP_BUILD)/logs/$(2).log 2>&1 \
 	    || { tail -30 $(TOP_BUILD)/logs/$(2).log; exit 1; }; \
 	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(TOP_BUILD)/logs/runtime.txt
@@ -114,6 +137,59 @@ $(TOP_PICTURE): $(TOP_BUILD)/hash/picture.sha1
 	$(KLAYOUT) -b -r flow/hb_dce/picture.py -rd def_file=$(abspath $(TOP_BUILD))/picture/hb_dce_placed.def -rd png_file=$(abspath $@) \
 	    -rd width=1000 -rd height=200 \
 	    -rd lefs=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(abspath $(TOP_TILE_LEF))
+
+# CLOCK TREE
+# The tree and setup repair read SS, hold repair FF, each in a session of
+# its own.
+$(TOP_BUILD)/4_2_cts.odb: $(TOP_BUILD)/hash/4_2_cts.sha1
+	$(call top_stage,cts,4_2_cts)
+
+$(TOP_BUILD)/4_3_hold.odb: $(TOP_BUILD)/hash/4_3_hold.sha1
+	$(call top_stage,hold,4_3_hold)
+
+# ROUTING
+$(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/hash/5_1_global_route.sha1
+	$(call top_stage,global_route,5_1_global_route)
+
+$(TOP_BUILD)/5_2_detail_route.odb: $(TOP_BUILD)/hash/5_2_detail_route.sha1
+	$(call top_stage,detail_route,5_2_detail_route)
+
+$(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/hash/5_3_fill.sha1
+	$(call top_stage,fill,5_3_fill)
+
+# FINAL DATABASE, NETLIST AND PARASITICS
+$(TOP_FINAL): $(TOP_BUILD)/hash/6_final.sha1
+	$(call top_stage,final,6_final)
+
+$(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.def: $(TOP_FINAL)
+
+# GDS
+# The tile's GDS is merged once the routed tile's views carry one. Until
+# then its cell stays empty, and the log says so.
+TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(abspath $(TOP_TILE_LEF))
+TOP_CELL_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(TOP_GDS): $(TOP_BUILD)/hash/gds.sha1
+	@mkdir -p $(TOP_BUILD)/logs
+	@start=$$(date +%s); \
+	if [ -f $(TOP_TILE_GDS) ]; then gds=$(TOP_CELL_GDS),$(abspath $(TOP_TILE_GDS)); empty=; \
+	else gds=$(TOP_CELL_GDS); empty=hb_tile; echo "No $(TOP_TILE_GDS): hb_tile stays empty in $@."; fi; \
+	$(KLAYOUT) -b -r flow/hb_dce/gds.py -rd design=hb_dce -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    -rd def_file=$(abspath $(TOP_BUILD))/6_final.def -rd lefs=$(TOP_LEFS) -rd gds_files=$$gds -rd allow_empty=$$empty \
+	    -rd out_file=$(abspath $@) > $(TOP_BUILD)/logs/6_gds.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/6_gds.log; exit 1; }; \
+	echo "6_gds $$(( $$(date +%s) - start )) s" >> $(TOP_BUILD)/logs/runtime.txt
+	@grep -E '^(Warning|Error):' $(TOP_BUILD)/logs/6_gds.log || true
+
+$(TOP_ROUTED_PICTURE): $(TOP_BUILD)/hash/routed_picture.sha1
+	$(KLAYOUT) -b -r flow/hb_dce/picture.py -rd def_file=$(abspath $(TOP_BUILD))/6_final.def -rd png_file=$(abspath $@) \
+	    -rd width=1000 -rd height=200 -rd routes=1 -rd lefs=$(TOP_LEFS)
+
+# TIMING AT ONE CORNER
+# make top-timing TOP_STAGE=5_1_global_route TOP_CORNER=FF
+TOP_STAGE  ?= 6_final
+TOP_CORNER ?= SS
+top-timing: $(TOP_BUILD)/$(TOP_STAGE).odb
+	$(call top_stage,timing,timing_$(TOP_STAGE)_$(TOP_CORNER))
 
 # EARLY SIGN-OFF
 top-early: $(TOP_PLACED)

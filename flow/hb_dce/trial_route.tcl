@@ -1,4 +1,5 @@
 source flow/hb_dce/load.tcl
+source flow/hb_dce/route_over_tiles.tcl
 open_stage 3_5_detail_place
 
 set block [ord::get_db_block]
@@ -12,7 +13,7 @@ file mkdir $build/reports
 # show where the congestion lies.
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
-global_route -allow_congestion -verbose -skip_large_fanout_nets 1000 -congestion_iterations 5 \
+global_route_over_tiles -allow_congestion -verbose -skip_large_fanout_nets 1000 -congestion_iterations 5 \
     -congestion_report_file $build/reports/congestion.rpt
 
 # M6 AND M7 OVER THE TILES
@@ -61,5 +62,7 @@ puts [exec cat $build/reports/tile_crossings.txt]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 > $build/reports/trial_route_setup.txt
+report_checks -path_delay max -group_path_count 50 -format end >> $build/reports/trial_route_setup.txt
 
 save_stage 4_1_trial_route

@@ -1,0 +1,33 @@
+source flow/hb_dce/load.tcl
+source flow/hb_dce/route_over_tiles.tcl
+source flow/hb_dce/clock_tree.tcl
+set ::clock_tree_built 1
+open_stage 4_3_hold
+
+file mkdir $build/reports
+
+# GLOBAL ROUTE
+# Signals stay on M2 to M7, since M8 and M9 carry the grid alone. Each round
+# of rip-up takes over a minute at this size, so the router gets three and
+# the detailed router settles what overflow is left. The light adjustments
+# leave it the tracks to do so.
+set_global_routing_layer_adjustment M2-M5 0.15
+set_global_routing_layer_adjustment M6-M7 0.05
+global_route_over_tiles -verbose -allow_congestion -congestion_iterations 3 \
+    -congestion_report_file $build/reports/global_route_congestion.rpt
+
+# Repair on global routes (repair_design, then repair_timing) made no
+# progress in ten minutes on this database, with some 49,000 nets, so it
+# is left out here and timing is only reported.
+
+# REPORTS
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $build/reports/global_route_setup.txt
+report_checks -path_delay max -group_path_count 200 -format end >> $build/reports/global_route_setup.txt
+report_clock_tree $build/reports/clock_tree.txt
+
+save_stage 5_1_global_route

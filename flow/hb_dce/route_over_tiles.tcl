@@ -1,0 +1,82 @@
+# M6 OVER THE TILES
+# The global router halves the layer just above a macro's highest obstruction
+# over the whole macro, to leave room for vias down to pins inside it. The
+# tile's obstruction ends at M5 and its pins all lie on its edges, so that
+# rule costs half of M6 over every tile for nothing. For the initial global
+# route each tile therefore takes a copy of its master without the M5
+# obstruction, and a routing blockage on M5 over the tile stands in for it.
+# The timer needs a Liberty cell for any master that an instance takes, so
+# the copy gets one too. The tiles go back to hb_tile right after the route,
+# and incremental routing keeps the capacities of this first run.
+
+proc global_route_over_tiles {args} {
+    global build
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set m5 [[$db getTech] findLayer M5]
+    set master [$db findMaster hb_tile]
+
+    set lef [open $::env(HB_TILE_LEF)]
+    set text [read $lef]
+    close $lef
+    set text [string map {"MACRO hb_tile\n" "MACRO hb_tile_route\n" "END hb_tile\n" "END hb_tile_route\n"} $text]
+    regsub -all {\n    LAYER M5 ;\n(?:     RECT [^\n]*\n)+} $text "\n" text
+    set lef_copy $build/hb_tile_route.lef
+    set copy [open $lef_copy w]
+    puts -nonewline $copy $text
+    close $copy
+    read_lef $lef_copy
+
+    set lib [open $::env(HB_TILE_LIB)]
+    set text [read $lib]
+    close $lib
+    regsub {^library \([^)]*\)} $text "library (hb_tile_route)" text
+    set text [string map {"cell (\"hb_tile\")" "cell (\"hb_tile_route\")"} $text]
+    set lib_copy $build/hb_tile_route.lib
+    set copy [open $lib_copy w]
+    puts -nonewline $copy $text
+    close $copy
+    read_liberty $lib_copy
+
+    set route_master [$db findMaster hb_tile_route]
+    foreach box [$route_master getObstructions] {
+        if {[$box getTechLayer] eq $m5} {
+            utl::error FLW 40 "$lef_copy still has an M5 obstruction."
+        }
+    }
+    if {[llength [$route_master getMTerms]] != [llength [$master getMTerms]]} {
+        utl::error FLW 41 "$lef_copy differs from hb_tile in its pins."
+    }
+
+    set tiles {}
+    set blockages {}
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] ne $master} continue
+        set tile_box [$inst getBBox]
+        set flip_x [expr {[$inst getOrient] in {MY R180}}]
+        set flip_y [expr {[$inst getOrient] in {MX R180}}]
+        foreach box [$master getObstructions] {
+            if {[$box getTechLayer] ne $m5} continue
+            lassign [list [$box xMin] [$box xMax]] low high
+            if {$flip_x} { lassign [list [expr {[$master getWidth] - $high}] [expr {[$master getWidth] - $low}]] low high }
+            lassign [list [$box yMin] [$box yMax]] bottom top
+            if {$flip_y} { lassign [list [expr {[$master getHeight] - $top}] [expr {[$master getHeight] - $bottom}]] bottom top }
+            lappend blockages [odb::dbObstruction_create $block $m5 \
+                [expr {[$tile_box xMin] + $low}] [expr {[$tile_box yMin] + $bottom}] \
+                [expr {[$tile_box xMin] + $high}] [expr {[$tile_box yMin] + $top}]]
+        }
+        $inst swapMaster $route_master
+        lappend tiles $inst
+    }
+    utl::report "[llength $tiles] tiles routed over with M5 blockages in place of their obstruction."
+
+    global_route {*}$args
+
+    foreach inst $tiles {
+        $inst swapMaster $master
+    }
+    foreach blockage $blockages {
+        odb::dbObstruction_destroy $blockage
+    }
+    odb::dbLib_destroy [$route_master getLib]
+}

@@ -1,0 +1,184 @@
+Top clock tree and routing
+==========================
+
+top-route-1 took ``hb_dce`` from the placed database of the 184.68 x 76.68 um
+tile (die 818.64 x 163.08 um) through clock tree and global routing. Its
+detailed routing had not finished its first round when this record was
+written. The tile was read from its placed views (LEF and Liberty, no GDS),
+so every figure below rests on a tile with ideal clocks inside.
+
+M6 over the tiles
+-----------------
+
+The global router halves the capacity of the layer just above a macro's
+highest obstruction over the whole macro, to leave room for vias down to
+pins inside it. We measured that rule on one tile in an open die, with an
+obstruction on one layer at a time: an obstruction on M2, M3, M4 or M5 took
+half of M3, M4, M5 or M6 over the tile, and one on M6 all of M7. The tile's
+abstract obstructs M1 to M5 over its whole area, so M6 lost half its tracks
+over every tile, although the tile's pins all lie on its edges and nothing
+of the tile reaches M6. The power grid has no part in it. A LEF edited
+after the floorplan changes nothing either, since every stage takes the
+tile's master from its database.
+
+The trial and final global routes now route over the tiles with a copy of
+the tile's master that has no M5 obstruction, and with a routing blockage on
+M5 over each tile in its place (``flow/hb_dce/route_over_tiles.tcl``). The
+tiles go back to ``hb_tile`` right after the route; incremental routing and
+the detailed router see the real master.
+
+Both trial routes below ran on the same placed database with the settings
+of ``trial_route.tcl`` (signals on M2 to M7, 10% adjustment on M6 and M7,
+five rounds of rip-up), the first without the change. The router's
+resources on M6, original and derated::
+
+    before   M6  Horizontal  1935952  1528448  21.05%
+    after    M6  Horizontal  3642264  3231854  11.27%
+
+.. list-table:: Trial global route, overflow per layer
+   :header-rows: 1
+
+   * - layer
+     - before
+     - after
+   * - M2
+     - 1,625
+     - 14
+   * - M3
+     - 7
+     - 10
+   * - M4
+     - 3,114
+     - 30
+   * - M5
+     - 23
+     - 93
+   * - M6
+     - 71,599
+     - 52
+   * - M7
+     - 98
+     - 220
+   * - total
+     - 76,466
+     - 419
+
+Over an end tile, which no net crosses, the router's grid showed 6 of 9 M6
+tracks per cell in use before the change and 1 of 9 after it. The inner
+tiles carry 410 to 485 M6 nets each against 1,198 tracks. What is left
+after the change lies in and beside the middle channel over the inner
+tiles (x = 260 to 300 um and 500 to 560 um), at most 3 over capacity in one
+cell.
+
+Clock tree
+----------
+
+The tile's placed view gives core_clk a clock tree path of 0 to 608 ps at
+SS and a pin load of 979 fF: its clock and gate nets are still unbuffered.
+Its latency is therefore not allowed for (an allowance of 0 ps), and the
+tree is built so that the tiles' pins and the top's registers meet.
+
+``flow/hb_dce/cts.tcl`` builds the tree in this order:
+
+- The tree builder (``clock_tree_synthesis``) balances the top's registers
+  and the clock gates below them. The tiles' pins are left open, since the
+  builder clusters a 1 pF pin with registers and slows them all. The axi_clk
+  gate's output is left open too, since the builder copies a gate whose
+  registers stand in two groups (60 at the west edge, 26 in the center
+  column) and a copy would carry core_clk instead of axi_clk.
+- A root buffer at the port keeps that tree apart. The tiles get a trunk of
+  five buffers along the middle channel to the center column, a branch of
+  four buffers each way to the outer tiles' pins, and a BUFx24 driver beside
+  each tile's pin.
+- Delay buffers ahead of the inner tiles' drivers (28) and ahead of the
+  register tree (20) bring all of them to the latest outer tile.
+- The two axi_clk groups get a buffer each, the center one 9 delay buffers,
+  and the gate takes its clock from the branch beside it through 9 more.
+
+.. list-table:: Clock tree at SS, placement parasitics
+   :header-rows: 1
+
+   * - sinks
+     - late arrival (ps)
+   * - tile pins
+     - 832.1 to 856.3 (skew 24.3)
+   * - core_clk registers
+     - mean 869 (848 to 1,004)
+   * - axi_clk registers
+     - mean 846
+
+A driver needs about 400 ps at SS to switch a placed tile's 1 pF pin, and
+the whole tree is as deep as that. The tiles and the registers share only
+the port, so the 5% derates apply to nearly all of that depth on every
+path between a tile and the top. Hold repair at FF (``hold.tcl``) started
+from -168.8 ps and stopped at its budget of 20% more cells, after 7,810
+buffers, with 3,219 endpoints found and -68.6 ps left (crossbar responses
+into u_tile6). A routed tile's pin is the input of its own tree, so with
+its views the tree comes out far shallower, and ``cts.tcl`` then allows for
+the tile's tree with the mean of its clock tree path arcs.
+
+Routing
+-------
+
+The global route of the tree-built top (``global_route.tcl``, adjustments
+of 0.15 on M2 to M5 and 0.05 on M6 and M7, three rounds of rip-up) still
+ended with overflow, now with the clock tree and 7,810 hold buffers on
+board::
+
+    M2   606116   288864   47.66%   4 / 0 / 188
+    M4   593660   317231   53.44%   3 / 0 / 156
+    M6  3231854   825138   25.53%   3 / 0 / 310
+    M7  3227016   399932   12.39%   0 / 3 / 296
+    Total        9002885  2310607   25.67%  10 / 9 / 1058
+
+A round of rip-up takes over a minute here. Ten rounds at the same
+adjustments came to 561 (M6 163, M7 90, M5 107), and fifty would have
+taken the better part of an hour, so the detailed router gets what is left.
+Repair on the global routes (``repair_design`` then ``repair_timing``) made
+no progress in ten minutes and is left out of the stage for now.
+
+.. list-table:: Timing, SS unless stated
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+   * - placed (ideal clocks)
+     - -1.1
+     - -1.1
+     - not measured
+   * - clock tree, setup repaired
+     - -50.2
+     - -91.7
+     - -235.0
+   * - hold repaired (FF)
+     - not measured
+     - not measured
+     - -68.6 (FF, TNS -18,465)
+   * - global route
+     - -107.2
+     - -2,792.3
+     - -50.5
+
+Detailed routing (``detail_route.tcl``) takes about ten minutes for pin
+access and track assignment and over half an hour for its first round on
+this database, which had some 20,000 violations at 30%. It runs that round
+only.
+
+Not run or not checked
+----------------------
+
+- The global route still overflows (1,058), so the target of none is not
+  met. The trial route's 419 left after the M6 change lie in and beside
+  the middle channel over the inner tiles and are real.
+- Repair on global routes and all but the first round of detailed routing
+  are left out, for their run time.
+- Hold at FF was repaired on placement parasitics only, and stopped at its
+  buffer budget.
+- The tile's GDS does not exist yet, so nothing is merged for it and its
+  cell is empty in the top's GDS.
+- Sign-off (``signoff/hb_dce.toml``) was not run on the routed top.
+- Every figure comes from the placed tile's views. The tree is to be built
+  again from the routed tile's views, whose clock pin and clock tree path
+  are those of a built tree.
