@@ -267,25 +267,33 @@ Tile outline. At the planned height of 68.04 um this core would be 209.88 um
 wide and the block 920 um long, 6.3 : 1. The height rule below allows
 68.04 + k x 2.16 um, so we take 76.68 um (142 rows). The core is then
 76.14 um high (a 0.27 um margin top and bottom keeps the rails inside the
-die) and 14,167 / 76.14 = 186.07 um wide, rounded up on the grid rule to
-186.12 um. After the RTL changes that placement called for, synthesis gave
-37,787 cells and 5,409 um2, and the same rule gives 184.68 um (run
-tile-place-3).
+die).
+
+The RTL was frozen at commit 6a0627e, after the changes that the first
+clock trees and routes of the tile called for (``runs/tile_route.rst``).
+Its synthesis gives 38,061 cells, 8,069 of them flops, with 5,464.8 um2 of
+cells. With 79 um2 of taps and the three SRAMs the core needs
+(5,464.8 + 79 + 2,106.7) / 0.54 = 14,168 um2, so it is
+14,168 / 76.14 = 186.07 um wide. The grid rule rounds that up to
+186.072 um (3,876 pitches plus 0.024 um). The tile outline is therefore
+186.072 x 76.68 um.
 
 Grid rule. M4 and M5 tracks start at 0.012 um on a 0.048 um pitch at both
 levels. A tile placed MY or R180 is mirrored about its own width, so its pins
 stay on the top's tracks only if the width is 0.024 um more than a multiple of
 0.048 um. The same holds for the height under MX, which must also be a
 multiple of two 0.27 um rows (0.54 um). 76.68 um meets both rules (1,597
-pitches plus 0.024, 142 rows) and so does 186.12 um (3,877 pitches plus
-0.024) and so does 184.68 um; 67.5 um meets neither.
+pitches plus 0.024, 142 rows) and so does 186.072 um; 67.5 um meets
+neither.
 
-Block size. Four tiles, two plain channels of at most 10 um and a center
-column of about 60 um give about 4 x 184.68 + 2 x 10 + 60 = 819 um; the
-placed die is 818.64 um. Two rows and a 10 um middle channel give
-2 x 76.68 + 10 = 163.4 um; the die is 163.08 um. The strip is
-818.64 / 163.08 = 5.0 : 1. The outline is fixed at RTL freeze from the tile's
-synthesized area then.
+Block size. The top's floorplan script places the tiles on multiples of
+0.432 um in x and 4.32 um in y, so that mirrored copies keep their pins on
+the top's tracks and their rails on its rows. From the frozen tile it takes
+the largest plain channel under 10 um, 9.624 um, a center column of at
+least 60 um (60.168 um on the grid) and a middle channel of 9.72 um. The
+block is then 4 x 186.072 + 2 x 9.624 + 60.168 = 823.704 um long,
+823.824 um on the grid, and 2 x 76.68 + 9.72 = 163.08 um high. The die is
+823.824 x 163.08 um (134,349 um2), 5.05 : 1.
 
 SRAMs. In each tile the three SRAMs stand unrotated (R0 or MY) along the edge
 away from the middle channel, flush with it, with their M4 pin edge facing
@@ -335,3 +343,17 @@ has one chain; the top stitches each tile's chain and a share of its own
 registers into one of eight block chains (``scan_in[7:0]``,
 ``scan_out[7:0]``), balanced within 10%. Clock-gate test enables are driven by
 ``scan_en``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6a0627e. The last changes before the freeze came
+from the first clock trees and routes of the tile (``runs/tile_route.rst``):
+the ring slots take their pixel from a held register one edge after the
+response, and the response registers lost their clock gates. At the freeze
+the bench gives 5.27 samples per cycle and a round trip of 7 cycles on RTL,
+coverage is 100% of lines and branches at both levels, and the mutant
+scores are 90% and 85% (``hb_dce``) and 97% and 80% (``hb_tile``). The tile
+and block outlines above follow from this RTL's synthesis. A later RTL change
+needs a reason from a report, a review or a failing test, and is recorded
+here with it.
