@@ -98,12 +98,56 @@ so every slack here is an estimate. Areas are die areas.
      - not routed
      - not routed
      - 14,268 (186.072 x 76.68)
+   * - tile-route-4
+     - 6a0627e RTL, scripts of e89995b
+     - hb_tile
+     - detailed route stopped after two rounds, fill, GDS, hand-off views, sign-off
+     - -279.8 (signoff, SS)
+     - -22.42
+     - -84.0 (FF)
+     - 0
+     - 31,226 router markers, 2,545 deck
+     - 14,268 (186.072 x 76.68)
+   * - top-route-1
+     - 423ec59, tile views of tile-place-3
+     - hb_dce
+     - global route (detailed route stopped in its first round)
+     - -107.2 (GR)
+     - -2.79
+     - -50.5 (GR, SS); -68.6 after FF repair on placement wires
+     - 561 after ten rounds
+     - not routed
+     - 133,502 (818.64 x 163.08)
+   * - flat-1
+     - 423ec59
+     - hb_dce with eight tile-route-4 tiles
+     - flat timing in sta, top wires estimated from placement
+     - -266.9 (func SS); +25.3 (func FF)
+     - -122.41 (func SS)
+     - -58.7 (func SS), -84.4 (func FF), -567.9 (shift SS), -410.3 (shift FF)
+     - not applicable
+     - not applicable
+     - not applicable
 
 ci-1 is the landing check (``make test``) run on a clean clone of the
 commit named.
 
-Pictures: ``hb_tile_placed.png`` (tile-place-3, ``make tile-picture``) and
+Pictures: ``hb_tile_placed.png`` (tile-place-3, ``make tile-picture``),
+``hb_tile_routed.png`` (tile-route-4, ``make tile-routed-picture``) and
 ``hb_dce_placed.png`` (top-place-2, ``make top-picture``).
 
+tile-route-4 is timed by the sign-off command on extracted wires at SS, TT
+and FF; the figures above are its. flat-1 timed the top's global-route
+netlist with parasitics estimated from placement against the tile-route-4
+netlist and SPEF, each tile's read by its instance path, in one session per
+mode and corner (``make flat-timing``). Its figures rest on a top whose
+clock tree was built against the placed tile's views, which have ideal
+clocks inside, so they are no measure of the final top. The shift-mode hold
+misses come from that tree, which balances the top's registers to an
+allowance of 0 ps for the tiles' own trees.
+
 Records: ``tile_place.rst`` (tile outline and the first placement paths),
-``top_place.rst`` (top floorplan and trial route).
+``top_place.rst`` (top floorplan and trial route), ``tile_route.rst`` (tile
+clock tree, routing and the first sign-off run), ``top_route.rst`` (M6 over
+the tiles, the top's clock tree and global route). Excerpts of the
+sign-off report of tile-route-4 are in ``tile_route_signoff.txt``.

@@ -131,3 +131,65 @@ the tile, since it comes from the block's north edge over the tile.
      - 65%
      - 63%
      - 63%
+
+tile-route-4
+------------
+
+tile-route-4 took tile-route-3's tree database (RTL of 6a0627e) through
+global route, a detailed route stopped after two rounds, fill and GDS, with
+the stage scripts of e89995b. It is the first tile with a GDS and hand-off
+views, and the sign-off command ran on it in both modes. It is a trial: its
+timing and routing are far from clean.
+
+Global route. The tile's first route needs about 30 rounds against overflow
+and then ends with none (M2 58%, M3 50%, M4 36%, M5 14% after the 10%
+reserve). After ``repair_design`` and legalization, an incremental route
+had not ended after 25 minutes and a full second route ended with 155
+overflow. The stage therefore routes once and repairs nothing, and that cost
+more than expected: nets that the tree stage had left within the slew limit
+on placement parasitics are far over it on the routes. The worst path ends
+at a corner entry's clock-gate enable with a 741 ps transition::
+
+    Startpoint: u_reorder/response_valid[1]$_SDFF_PN0_
+    Endpoint: u_reorder/corner[3].part[1].u_gate/u_icg
+      496.7   clock network delay (propagated)    launch
+      338.9   clock network delay (propagated)    capture at the gate
+      740.8  174.8 1448.9 ^ u_reorder/corner[3].part[1].u_gate/u_icg/ENA
+     -279.8   slack (VIOLATED)
+
+The next ones are the same enables of other corner entries, ``reset_n``
+into the held registers' gates, and ``run_clear`` into the offset read
+counters. ``flow/hb_tile/finish.tcl`` lists 1,100 lines of slew and
+capacitance violators and 400 of clock-slew violators at TT.
+
+Detailed route. The full route (6 threads) had 52,118 violations after its
+first round and 44,094 at 60% of its second, 70 minutes in, so it was
+stopped and run again with ``DRT_END_ITER=1`` on 10 threads (53 minutes).
+It ended with 34,695 violations, most of them shorts and end-of-line
+spacing on M2 and M3 (10,000 shorts and 10,000 end-of-line keep-outs in the
+report's first 10,000 of each kind).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile-route-4, flow's own report on extracted wires
+   * - setup WNS / TNS (SS)
+     - -279.8 ps / -23.33 ns
+   * - hold WNS / TNS (FF)
+     - -84.0 ps / -2.56 ns
+   * - utilization
+     - 63%
+   * - global route overflow
+     - 0
+   * - router violations
+     - 34,695 after two rounds
+   * - scan shift simulation (``make tile-scan-sim``)
+     - pass, one chain of 8,069 registers, 320 bits, no mismatch
+
+What decided the next run: the repair on the global routes must come back.
+The incremental route after it did not end, so the repair has to leave the
+routes less crowded, with a lower placement density at the south edge where
+the first route's overflow sat, or be followed by a route that the router
+can finish. The clock-gate enables from ``response_valid`` and ``reset_n``
+need their slew repaired before their timing can be judged.

@@ -164,7 +164,8 @@ no progress in ten minutes and is left out of the stage for now.
 Detailed routing (``detail_route.tcl``) takes about ten minutes for pin
 access and track assignment and over half an hour for its first round on
 this database, which had some 20,000 violations at 30%. It runs that round
-only.
+only. top-route-1's detailed route was stopped 11 minutes into that round,
+so there is no routed top yet.
 
 Not run or not checked
 ----------------------
@@ -178,7 +179,10 @@ Not run or not checked
   buffer budget.
 - The tile's GDS does not exist yet, so nothing is merged for it and its
   cell is empty in the top's GDS.
-- Sign-off (``signoff/hb_dce.toml``) was not run on the routed top.
+- There is no routed database, GDS or final netlist of the top, so the
+  full sign-off run (``signoff/hb_dce.toml``) and the top's scan shift
+  simulation on a routed netlist were not run. The top's early sign-off
+  runs in CI on its placed database.
 - Every figure comes from the placed tile's views. The tree is to be built
   again from the routed tile's views, whose clock pin and clock tree path
   are those of a built tree.

@@ -10,32 +10,42 @@ and two input-tile banks of fakeram_256x64 each) around a top level
 (`hb_dce`) that holds four bank crossbars, the load path and the AXI4-Lite
 registers.
 
-![Placed top level](runs/hb_dce_placed.png)
+![Routed tile](runs/hb_tile_routed.png)
 
-The design is **not signed off**. Both levels are placed at full size; clock
-trees, routing, GDS and the full `signoff` runs are still to come.
+The design is **not signed off**. The RTL is frozen (commit 6a0627e, see
+`doc/plan.rst`). The tile has been taken to GDS and hand-off views once, as
+a trial whose detailed route was stopped after two rounds, and the sign-off
+command ran on it in both modes (`SIGNOFF FAIL`, misses in
+`signoff/pending`). The top has been taken through its clock tree and
+global route only. The picture shows the trial tile's wires on M2 to M5,
+with its three SRAMs.
 
 ## Targets and results
 
 Figures come from the run and commit named in each row; the runs are
-described in `runs/`. Timing before the clock tree and routing uses ideal
-clocks and estimated wires, and the SRAM has a typical-only timing model, so
-every timing figure here is an estimate.
+described in `runs/`. The SRAM has a typical-only timing model, so every
+timing figure here is an estimate.
 
 | target | specification | result | run (commit) |
 |---|---|---|---|
-| sustained rate, 40/50/10 mix | at least 5 samples/cycle | 5.27 on RTL (model: 5.60 steady, 5.37 whole run) | bench `test=workload` in ci-1 (5eb7863) |
-| read round trip, no contention | at most 8 cycles | 7 on RTL, every tile and bank | bench `test=latency` in ci-1 (5eb7863) |
-| all-fractional rate | bank bound 4 | 2.92 on RTL (model: 3.08) | bench `test=all_fractional` in ci-1 (5eb7863) |
-| core clock at SS, placed tile | 937 ps, WNS at least -47 ps at placement | WNS +6.5 ps, TNS 0 | tile-place-3 in ci-1 (5eb7863) |
-| core clock at SS, placed top | 937 ps, WNS at least -47 ps at placement | WNS +5.3 ps against the placed tile's views | top-place-2 in ci-1 (5eb7863) |
-| tile size | about 24,000 cells | 37,787 cells, 7,797 flops | tile-place-3 in ci-1 (5eb7863) |
-| top size | about 15,000 cells | 24,779 cells with the eight tile instances | top-place-2 in ci-1 (5eb7863) |
-| outline | strip about 5:1 | tile 184.68 x 76.68 um, block 818.64 x 163.08 um (5.0:1) | tile-place-3, top-place-2 |
-| SLVT share | at most 25% of cells | 14.3% of placed tile cells | tile-place-3 in ci-1 (5eb7863) |
-| coverage | 90% lines and branches | 100% and 100% | signoff coverage (9d34bea) |
-| mutants caught | 85% of 30, 70% of 20 in control | hb_dce 90% and 90%, hb_tile 97% and 85% | signoff mutants in ci-1 (5eb7863) |
-| hold at FF, routing, DRC, LVS, IR drop (1% tile, 2% top), gate-level runs | clean, within limits | not run yet | |
+| sustained rate, 40/50/10 mix | at least 5 samples/cycle | 5.27 on RTL (model: 5.60 steady, 5.34 whole run) | bench `test=workload`, RTL of 6a0627e |
+| read round trip, no contention | at most 8 cycles | 7 on RTL, every tile and bank | bench `test=latency`, RTL of 6a0627e |
+| all-fractional rate | bank bound 4 | 2.92 on RTL (model: 3.08) | bench `test=all_fractional`, RTL of 6a0627e |
+| coverage | 90% lines and branches | 100% and 100% at both levels | signoff coverage, RTL of 6a0627e |
+| mutants caught | 26 of 30, 14 of 20 in control | hb_dce 90% and 85%, hb_tile 97% and 80% | signoff mutants, RTL of 6a0627e |
+| tile size | about 24,000 cells | 38,061 cells at synthesis, 8,069 flops; 42,632 placed | tile-route-4 (6a0627e) |
+| gate-level runs, routed tile | every bench run passes | 20 of 20 (synthesized and routed netlists, four starts each), so the bench's bounds (at least 5 samples/cycle, a 7-cycle round trip) hold on the routed tile's netlist, simulated without cell delays | signoff gatesim on tile-route-4 |
+| block outline | strip about 5:1, channels at most 10 um | 823.824 x 163.08 um, 5.05:1, from the frozen tile | doc/plan.rst |
+| tile outline | 54% starting utilization | 186.072 x 76.68 um | tile-route-4 (6a0627e) |
+| SLVT share | at most 25% of cells | 13.7% of the routed tile's 42,632 cells | tile-route-4 |
+| core clock at SS, routed tile | 937 ps, no negative slack | WNS -279.8 ps, 484 endpoints miss (trial, detailed route stopped after two rounds) | signoff on tile-route-4 (scripts of e89995b) |
+| hold, routed tile | clean at SS, TT and FF | WNS -84.0 ps at FF, 186 endpoints | signoff on tile-route-4 |
+| IR drop, tile | 1% (tile's share of 3%) | 0.81% on VSS, 0.53% on VDD, fed at the via-stack rows only, SRAMs at 5 mW (estimate) | signoff on tile-route-4 |
+| routing, DRC and LVS, tile | clean | 31,226 router markers, 2,545 deck violations, 337 LVS shorts | signoff on tile-route-4 |
+| top | every target | clock tree and global route only: 561 overflow, WNS -107.2 ps at global route; no detailed route or sign-off run yet | top-route-1 (423ec59) |
+| flat timing, SS and FF | clean | ran on the top's global-route netlist (estimated wires) with the trial tile: func SS WNS -266.9 ps, func FF hold -84.4 ps | flat-1 |
+| scan shift through every chain | no mismatch | tile: pass, 8,069 registers on its routed netlist; top: SCAN_TOP | `make tile-scan-sim`, `make top-scan-sim` |
+| four-state reset check | no unknown control output | pass, 500 cycles after both resets | `make xcheck`, RTL of 6a0627e |
 
 Open items are listed in `signoff/pending`.
 
@@ -44,30 +54,33 @@ Open items are listed in `signoff/pending`.
 | folder | contents |
 |---|---|
 | `rtl/` | Verilog RTL, one module per file |
-| `tb/` | self-checking block testbench (Verilator) |
+| `tb/` | self-checking block testbench (Verilator), scan shift bench, four-state reset bench |
 | `model/` | bit-exact reference model, throughput model, Murphi protocol models |
-| `tests/cases/` | cases generated by `model/gen_cases.py`, and test inputs of the flow checks |
+| `tests/cases/` | cases generated by `model/gen_cases.py`, and bad inputs of the project's own checks |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | synthesis settings and the flow's own Tcl stages per level, floorplan check |
-| `signoff/` | sign-off configurations and the specification's limits |
-| `doc/` | specification (`interface.rst`), plan, microarchitecture, model, design review |
+| `scripts/` | landing checks, `make signoff`, scan shift simulation, flat timing |
+| `signoff/` | sign-off configurations, the specification's limits, open items |
+| `doc/` | specification (`interface.rst`), plan, integration notes, microarchitecture, model, design review |
 | `runs/` | run table, run records, layout pictures |
 
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off),
-OpenROAD with OpenROAD-flow-scripts and the ASAP7 platform, Yosys, Verilator,
-Python 3 and, for `make model` only, the Debian package `rumur`. `build/` is
-a scratch folder that `make` fills.
+OpenROAD with OpenROAD-flow-scripts and the ASAP7 platform, OpenSTA (`sta`),
+Yosys, Verilator, Icarus Verilog, KLayout, Python 3 and, for `make model`
+only, the Debian package `rumur`. `build/` is a scratch folder that `make`
+fills.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make test` | the checks of every landing (CI): lock, model tests, bench and mutants at both levels, tile through placement with its floorplan check and early sign-off, top through placement and early sign-off |
-| `make bench` | the testbench through `signoff` |
-| `make model` | the Murphi models (outside CI) |
-| `make tile-place`, `make tile-views` | the tile through detailed placement, and its LEF and Liberty views |
+| `make test` | the checks of every landing (CI): lock, model tests, bench, coverage and mutants at both levels, four-state reset check, tile through placement with its floorplan check and early sign-off, top through placement and early sign-off |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, scan shift simulation, four-state check and flat timing (hours, outside CI) |
+| `make tile-handoff` | the tile to GDS and its hand-off views: LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF and SDC |
 | `make top-place`, `make top-picture` | the top through detailed placement, and its picture |
+| `make tile-scan-sim`, `make top-scan-sim`, `make xcheck`, `make flat-timing` | the project's own checks on the final netlists |
+| `make bench`, `make model` | the testbench through `signoff`; the Murphi models |
 
 The test command is `make test`.
