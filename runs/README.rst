@@ -150,4 +150,6 @@ Records: ``tile_place.rst`` (tile outline and the first placement paths),
 ``top_place.rst`` (top floorplan and trial route), ``tile_route.rst`` (tile
 clock tree, routing and the first sign-off run), ``top_route.rst`` (M6 over
 the tiles, the top's clock tree and global route). Excerpts of the
-sign-off report of tile-route-4 are in ``tile_route_signoff.txt``.
+sign-off report of tile-route-4 are in ``tile_route_signoff.txt``; that run
+was made before its misses were entered in ``signoff/pending``, so its
+verdict line reads FAIL. ``signoff.csv`` holds its recorded figures.

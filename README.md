@@ -15,10 +15,10 @@ registers.
 The design is **not signed off**. The RTL is frozen (commit 6a0627e, see
 `doc/plan.rst`). The tile has been taken to GDS and hand-off views once, as
 a trial whose detailed route was stopped after two rounds, and the sign-off
-command ran on it in both modes (`SIGNOFF FAIL`, misses in
-`signoff/pending`). The top has been taken through its clock tree and
-global route only. The picture shows the trial tile's wires on M2 to M5,
-with its three SRAMs.
+command ran on it in both modes (misses in `signoff/pending`). The top has been taken through its clock tree and
+global route only. `make signoff` chains every step, but has not yet
+run to the end, since the top's route does not finish. The picture shows the
+trial tile's wires on M2 to M5, with its three SRAMs.
 
 ## Targets and results
 
@@ -44,7 +44,7 @@ timing figure here is an estimate.
 | routing, DRC and LVS, tile | clean | 31,226 router markers, 2,545 deck violations, 337 LVS shorts | signoff on tile-route-4 |
 | top | every target | clock tree and global route only: 561 overflow, WNS -107.2 ps at global route; no detailed route or sign-off run yet | top-route-1 (423ec59) |
 | flat timing, SS and FF | clean | ran on the top's global-route netlist (estimated wires) with the trial tile: func SS WNS -266.9 ps, func FF hold -84.4 ps | flat-1 |
-| scan shift through every chain | no mismatch | tile: pass, 8,069 registers on its routed netlist; top: SCAN_TOP | `make tile-scan-sim`, `make top-scan-sim` |
+| scan shift through every chain | no mismatch | tile: pass, 8,069 registers on its routed netlist; top: pass, 8 chains of 8,780 or 8,781 registers (70,244) on its global-route netlist with the routed tiles | `make tile-scan-sim`, `make top-scan-sim` |
 | four-state reset check | no unknown control output | pass, 500 cycles after both resets | `make xcheck`, RTL of 6a0627e |
 
 Open items are listed in `signoff/pending`.
