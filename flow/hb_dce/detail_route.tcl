@@ -7,8 +7,13 @@ file mkdir $build/reports
 # DETAILED ROUTE
 # The router follows the global route's guides, kept in the database, on
 # the layers that set_routing_layers gives. Its first round alone takes
-# about a quarter of an hour at this size, and for now it is the only one.
-detailed_route -droute_end_iter 1 \
+# about half an hour at this size. A trial may stop after a few rounds
+# (DRT_END_ITER), with the violations left in the report.
+set rounds {}
+if {[info exists ::env(DRT_END_ITER)]} {
+    set rounds [list -droute_end_iter $::env(DRT_END_ITER)]
+}
+detailed_route {*}$rounds \
     -output_drc $build/reports/detail_route_drc.rpt -verbose 1
 
 # REPORTS

@@ -8,12 +8,13 @@ file mkdir $build/reports
 
 # GLOBAL ROUTE
 # Signals stay on M2 to M7, since M8 and M9 carry the grid alone. Each round
-# of rip-up takes over a minute at this size, so the router gets three and
-# the detailed router settles what overflow is left. The light adjustments
-# leave it the tracks to do so.
+# of rip-up takes over a minute at this size. Three rounds left 1,058
+# overflow on top-route-1 and ten left 561, which the detailed router could
+# not settle, so the router now gets thirty. Overflow that is still left is
+# reported, and the stage goes on so that its map can be read.
 set_global_routing_layer_adjustment M2-M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.05
-global_route_over_tiles -verbose -allow_congestion -congestion_iterations 3 \
+global_route_over_tiles -verbose -allow_congestion -congestion_iterations 30 \
     -congestion_report_file $build/reports/global_route_congestion.rpt
 
 # Repair on global routes (repair_design, then repair_timing) made no

@@ -23,8 +23,11 @@ foreach inst [$block getInsts] {
 # M4 and M5, which have about 20.
 set_wire_rc -clock -layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Leaf clusters of up to 20 registers within 25 um: at 40 um, on
+# tile-route-4, some leaves ran long wires at up to 233 ps of slew once
+# routed, and a clock gate's input wire alone took 83 ps.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
-    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 25 \
     -balance_levels -repair_clock_nets
 
 # SCAN CHAIN BY CLOCK LEAF
@@ -138,6 +141,14 @@ build_fanout_tree $gate_enable_net [[ord::get_db] findMaster $fanout_tree_buffer
 utl::report "$gates clock gate enables on ${scan_enable}_gates"
 estimate_parasitics -placement
 
+# CLOCK ARRIVAL BALANCE
+# Registers on port paths must stay within 5% of the period of the mean
+# arrival (flow/common/clock_balance.tcl).
+source flow/common/clock_balance.tcl
+proc estimate_parasitics_again {} { estimate_parasitics -placement }
+balance_clock_arrivals $clock_balance_window 4 $clock_delay_cells
+estimate_parasitics -placement
+
 report_clock_latency -scenes slow -digits 1 > $reports/cts_latency_before_repair.rpt
 report_clock_skew -setup -scenes slow -digits 1
 report_worst_slack -max
@@ -147,13 +158,16 @@ report_tns -min
 
 # REPAIR
 # The new scan links add wire to a few register outputs that were already
-# near the slew limit, so the electrical rules are repaired first.
-repair_design
+# near the slew limit, so the electrical rules are repaired first. The
+# global route is not followed by repair (global_route.tcl), so slew and
+# capacitance keep a margin here for routes that are longer than the
+# placement's estimate.
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # The SRAM inputs need 50 ps of hold at every corner, 55 ps with the
 # derate. The 5 ps margin covers the difference between this tile alone
 # and the flat block.
-repair_timing -setup -setup_margin $setup_slack_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+repair_timing -setup -setup_margin $cts_setup_slack_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
 set_dont_use $hold_cells
@@ -163,7 +177,7 @@ set_dont_use $hold_cells
 # that no hold buffer is taken out again.
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_slack_margin -sequence "sizeup,swap,vt_swap"
+repair_timing -setup -setup_margin $cts_setup_slack_margin -sequence "sizeup,swap,vt_swap"
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
 set_dont_use $hold_cells

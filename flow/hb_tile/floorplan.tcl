@@ -88,10 +88,21 @@ proc place_sram {name x y orientation} {
 # Offset SRAM at the west end, pins facing east into the offset front end.
 place_sram $offset_sram 0 $sram_y MY
 
-# Banks back to back, set back from the east edge: bank 0 faces west into
-# the datapath, bank 1 faces east into the port registers.
+# Banks back to back. With bank_placement "east" they stand set back from
+# the east edge, bank 0 facing west into the datapath and bank 1 east into
+# the port registers. There they cut the horizontal tracks between the two
+# halves of the logic by more than half: on tile-route-4 every one of the
+# detailed router's 24,000 remaining violations lay in the 34.7 um channel
+# under them, which carried about 1,000 M2 and 800 M4 wires across.
+# With "west" they stand beside the offset SRAM at the outer end, behind a
+# channel for both pin edges (bank 0 faces west into it, bank 1 east into
+# the logic), and only the logic under the three SRAMs is cut off.
 set x_step 0.432
-set bank1_x [expr {$x_step * floor(($tile_width - $sram_east_setback - $sram_width) / $x_step)}]
+if {$bank_placement eq "west"} {
+    set bank1_x [expr {$x_step * ceil((2 * $sram_width + $bank_pin_channel) / $x_step)}]
+} else {
+    set bank1_x [expr {$x_step * floor(($tile_width - $sram_east_setback - $sram_width) / $x_step)}]
+}
 set bank0_x [expr {$bank1_x - $sram_width}]
 place_sram [lindex $bank_srams 0] $bank0_x $sram_y R0
 place_sram [lindex $bank_srams 1] $bank1_x $sram_y MY

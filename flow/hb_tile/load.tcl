@@ -1,7 +1,11 @@
 set build $::env(TILE_BUILD)
+# The platform's variables carry the thread count of the run that wrote
+# them. The count given to this stage wins.
+set threads $::env(THREADS)
 source $build/orfs/objects/asap7/hb_tile/base/vars.tcl
+set ::env(THREADS) $threads
 source flow/hb_tile/settings.tcl
-set_thread_count $::env(THREADS)
+set_thread_count $threads
 
 proc read_libraries {} {
     define_corners slow fast

@@ -5,7 +5,9 @@ set target_utilization 0.54
 set core_margin_y 0.27
 set sram_master fakeram_256x64
 set sram_halo 2.0
-set sram_east_setback 30.0
+set bank_placement west                 ;# west: beside the offset SRAM; east: set back from the east edge
+set bank_pin_channel 18.0               ;# west: channel between the offset SRAM's and bank 0's pin edges
+set sram_east_setback 30.0              ;# east: bank 1's distance from the east edge
 set pin_edge_strip 3.0
 
 # TAPS
@@ -44,6 +46,18 @@ set fanout_tree_threshold 200
 set fanout_tree_buffer BUFx12f_ASAP7_75t_L
 set fanout_group_size 24
 set setup_slack_margin 0.0
+# Setup margin at the clock tree stage, for the timing lost between the
+# placement's wire estimate and the routes (in ps, as the SDC).
+set cts_setup_slack_margin 25.0
+set repair_slew_margin 20
+set repair_cap_margin 20
+
+# CLOCK BALANCE
+# Window around the mean register clock arrival at SS (ps) that the tree
+# stage aims at, inside the limit of 5% of the period (46.9 ps), and delay
+# cells with their rough added delay at SS.
+set clock_balance_window 30.0
+set clock_delay_cells {{BUFx4_ASAP7_75t_L 25.0} {BUFx2_ASAP7_75t_L 35.0}}
 
 # HOLD
 # The platform bars every cell below x1 drive, the delay cells too. They
