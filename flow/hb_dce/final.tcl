@@ -12,7 +12,7 @@ write_spef $build/6_final.spef
 read_spef $build/6_final.spef
 
 # NETLIST AND LAYOUT
-set physical_only {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+set physical_only {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL DECAPx1_ASAP7_75t_L
     DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 write_verilog -remove_cells $physical_only $build/6_final.v
 write_def $build/6_final.def

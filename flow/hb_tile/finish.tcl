@@ -9,7 +9,7 @@ foreach file $::env(SLOW_LIB_FILES) { read_liberty -corner slow $file }
 foreach file $::env(FAST_LIB_FILES) { read_liberty -corner fast $file }
 foreach file [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] { read_liberty -corner typical $file }
 
-read_db $build/5_2_detail_route.odb
+read_db $build/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/hb_tile.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -1,24 +1,28 @@
 TILE_CTS     = $(TILE_BUILD)/4_1_cts.odb
 TILE_ROUTED  = $(TILE_BUILD)/5_2_detail_route.odb
+TILE_ECO     = $(TILE_BUILD)/5_3_eco.odb
 TILE_FINAL   = $(TILE_BUILD)/6_final.odb
 TILE_GDS     = $(TILE_BUILD)/6_final.gds
 TILE_HANDOFF = $(addprefix $(TILE_BUILD)/handoff/,hb_tile.lef hb_tile_slow.lib hb_tile_fast.lib hb_tile_typical.lib \
     hb_tile.gds hb_tile.v hb_tile.spef hb_tile.sdc)
 
-.PHONY: tile-cts tile-route tile-final tile-gds tile-handoff
+.PHONY: tile-cts tile-route tile-eco tile-final tile-gds tile-handoff
 
 tile-cts: $(TILE_CTS)
 tile-route: $(TILE_ROUTED)
+tile-eco: $(TILE_ECO)
 tile-final: $(TILE_FINAL)
 tile-gds: $(TILE_GDS)
 tile-handoff: $(TILE_HANDOFF)
 
 # INPUT HASHES
 TILE_INPUTS_4_1_cts          = $(TILE_PLACED) flow/hb_tile/cts.tcl flow/common/fanout_tree.tcl flow/common/scan_stitch.tcl \
+                               flow/common/clock_balance.tcl \
                                $(TILE_COMMON)
 TILE_INPUTS_5_1_global_route = $(TILE_CTS) flow/hb_tile/global_route.tcl $(TILE_COMMON)
 TILE_INPUTS_5_2_detail_route = $(TILE_BUILD)/5_1_global_route.odb flow/hb_tile/detail_route.tcl $(TILE_COMMON)
-TILE_INPUTS_6_final          = $(TILE_ROUTED) flow/hb_tile/finish.tcl $(TILE_COMMON)
+TILE_INPUTS_5_3_eco          = $(TILE_ROUTED) flow/hb_tile/eco.tcl flow/common/clock_balance.tcl $(TILE_COMMON)
+TILE_INPUTS_6_final          = $(TILE_ECO) flow/hb_tile/finish.tcl $(TILE_COMMON)
 TILE_INPUTS_handoff          = $(TILE_FINAL) flow/hb_tile/views.tcl flow/hb_tile/settings.tcl constraints/hb_tile.sdc
 
 # CLOCK TREE AND ROUTING
@@ -30,6 +34,10 @@ $(TILE_BUILD)/5_1_global_route.odb: $(TILE_BUILD)/hash/5_1_global_route.sha1
 
 $(TILE_ROUTED): $(TILE_BUILD)/hash/5_2_detail_route.sha1
 	$(call tile_stage,detail_route,,5_2_detail_route)
+
+# ECO ON THE ROUTED DATABASE
+$(TILE_ECO): $(TILE_BUILD)/hash/5_3_eco.sha1
+	$(call tile_stage,eco,,5_3_eco)
 
 $(TILE_FINAL): $(TILE_BUILD)/hash/6_final.sha1
 	$(call tile_stage,finish,,6_final)
