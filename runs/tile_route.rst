@@ -193,3 +193,105 @@ routes less crowded, with a lower placement density at the south edge where
 the first route's overflow sat, or be followed by a route that the router
 can finish. The clock-gate enables from ``response_valid`` and ``reset_n``
 need their slew repaired before their timing can be judged.
+
+tile-route-5: the detailed route of tile-route-4 to the end
+------------------------------------------------------------
+
+tile-route-5 ran the detailed router on tile-route-4's global route with no
+round limit, at 8 threads (about 14 minutes and 15 GB a round). It did not
+converge, and was stopped in its ninth round::
+
+    round          0       1       2       3       4       5       6       7
+    violations  52,118  34,695  33,923  27,326  25,525  24,534  24,156  23,907
+
+The round-5 report places every violation in one region. Counts per
+10 x 10 um cell, x to the right, y up (the bank SRAMs stood at x = 122.4 to
+155.8 um, y = 34.7 um to the north edge)::
+
+     y\x   100   110   120   130   140   150   160   170
+     30      3   255   392   165   217   198   113     7
+     20      2   832  2964  2689  2515   722    24     8
+     10      0   123  1867  2814  2265   598    17     0
+      0      0   142  1209  1848  2022   454     2     4
+
+The rest of the tile had 60 violations in all. 87% of them are between two
+signal nets (shorts on M2, end-of-line rules on M2, M3 and M4); 13% touch
+the supply. The cell density under the banks (50 to 68% per 10 x 10 um
+cell) was no higher than elsewhere, so the cause is the wiring that passes
+there. Counting the global route's horizontal guides that cross a vertical
+line (tile-route-6, same floorplan)::
+
+     x (um)                      30     90    130    140    150    180
+     M2, south of y = 34.7      550    608  1,116  1,007  1,157    601
+     M4, south of y = 34.7      118    211    795    734    826    250
+     M2 + M4, north of it     1,028  1,505     13     11      8    889
+
+Some 1,700 to 2,300 wires cross every line of the tile. Under the banks
+they all squeeze into the 34.7 um south of them, where M4 has 722 tracks
+and M2 about 830 that the rails and cell pins leave. The tile routes
+horizontal wires on M2 and M4 only (M1 to M5, with M3 and M5 vertical), so
+nothing else takes them. The banks stood in the middle of the logic and
+cut its two halves apart.
+
+tile-route-6: clock balance, banks still in the middle
+------------------------------------------------------
+
+tile-route-6 (783ecba's tree stage, banks still set back from the east
+edge) tried the clock changes first:
+
+- leaf clusters of 25 um (40 before), which took the late ungated leaves
+  from +66 ps to +46 ps of the mean at placement;
+- ``flow/common/clock_balance.tcl``: a delay buffer ahead of each early leaf
+  group (71), and late clock gates lifted a level (7). On tile-route-4's
+  tree, stronger leaf drivers and lifted leaf drivers were tried too; both
+  loaded the parent net and made the sibling leaves later (up to +152 ps),
+  so they were dropped, and a pass that widens the spread is now taken back;
+- repair at the tree stage with 20% slew and capacitance margins and 25 ps
+  of setup margin.
+
+After the tree the registers lay from -29.7 to +25.8 ps of the mean at SS
+(placement parasitics), setup +3.7 ps, hold -4.0 ps, clock pin slew at most
+52.2 ps. The global route, again 30 rounds, then gave -81.3 ps (TNS
+-31.7 ns) and 495 lines of slew violators, on the same crowded channel. It
+was not routed further.
+
+tile-route-7: banks at the west end
+-----------------------------------
+
+tile-route-7 (783ecba) puts both banks beside the offset SRAM at the west
+end: offset SRAM (MY, pins east), an 18.3 um pin channel, bank 0 (R0, pins
+west into the channel), bank 1 (MY, pins east into the logic). Only the
+logic south of the three SRAMs is cut off now. The floorplan check passes
+(``make tile-check``), as does ``signoff run --early`` on the placed
+database.
+
+.. list-table:: Global route, tile-route-6 against tile-route-7
+   :header-rows: 1
+
+   * - figure
+     - tile-route-6 (banks in the middle)
+     - tile-route-7 (banks at the west end)
+   * - rounds to clear overflow
+     - 30
+     - 8
+   * - wire length
+     - 449,671 um
+     - 405,449 um
+   * - M2 / M3 / M4 / M5 use
+     - 58 / 50 / 36 / 14%
+     - 55 / 43 / 39 / 6%
+   * - setup WNS / TNS (SS, global routes)
+     - -81.3 ps / -31.70 ns
+     - -9.6 ps / -0.58 ns
+   * - hold WNS (FF, global routes)
+     - -80.2 ps
+     - -8.1 ps
+   * - slew and capacitance report
+     - 495 lines
+     - 44 lines
+   * - clock spread after the tree (SS)
+     - -29.7 / +25.8 ps
+     - -32.1 / +30.9 ps
+
+Under the SRAMs (x = 60 um) 650 M2 and 273 M4 guides now cross, within
+their tracks.

@@ -186,3 +186,39 @@ Not run or not checked
 - Every figure comes from the placed tile's views. The tree is to be built
   again from the routed tile's views, whose clock pin and clock tree path
   are those of a built tree.
+
+top-route-2: the top against the 186.072 um tile
+------------------------------------------------
+
+top-route-2 (783ecba's top scripts) rebuilt ``hb_dce`` from synthesis on
+the 823.824 x 163.08 um die, against the views of the routed trial tile
+tile-route-4 (``TOP_TILE_VIEWS`` = that run's ``handoff`` folder: its LEF,
+and Liberty written from extracted parasitics, one corner a session). The
+tile's pins and abstract are those of every later tile, since the outline
+and the pin script have not changed; its timing is not the final tile's.
+
+Clock tree. The tile view's clock tree path gives an allowance of about
+385 ps, so the tiles' pins are now reached at 478 to 502 ps (skew 23 ps)
+against the top registers' 873 ps, where top-route-1 had to drive a placed
+tile's 1 pF pin. Setup after the tree +5.0 ps; hold at FF -182.4 ps, which
+hold repair (``hold.tcl``, FF alone) took to -0.6 ps with 7,167 buffers.
+
+Global route. Thirty rounds were allowed; the overflow was gone after
+twelve (11.8 minutes for the stage)::
+
+    M2   611227   272101   44.52%
+    M3   763803   237503   31.09%
+    M4   595282   296064   49.74%
+    M5   574382   189186   32.94%
+    M6  3251947   802849   24.69%
+    M7  3247548   421358   12.97%
+    Total        9044189  2219061   24.54%   overflow 0
+
+Setup on the global routes is -46.7 ps (TNS -0.92 ns), hold -29.4 ps.
+
+Detailed route, 6 threads: violations after each round::
+
+    round          0       1       2      3      4      5      6      7
+    violations  37,363  17,463  16,450  5,161  2,969  2,013  1,470  1,218
+
+The first round took 27 minutes, later ones 6 to 18.
