@@ -125,9 +125,14 @@ utl::report "ECO: $changed_cells new, resized or moved cells; wires taken off $d
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # DETAILED ROUTE
+# A trial may stop after a few rounds (DRT_END_ITER), as the first route.
+set rounds {}
+if {[info exists ::env(DRT_END_ITER)]} {
+    set rounds [list -droute_end_iter $::env(DRT_END_ITER)]
+}
 detailed_route \
     -output_drc $reports/eco_route_drc.rpt -output_maze $build/logs/5_3_maze.log \
-    -drc_report_iter_step 5 -verbose 1
+    -drc_report_iter_step 5 -verbose 1 {*}$rounds
 if {![design_is_routed -verbose]} {
     utl::error FLW 41 "Unrouted nets remain after the ECO's detailed route."
 }
