@@ -304,6 +304,16 @@ east edge, so the east-edge pins keep their M4 tracks. Gaps between SRAMs are
 at least 14 um, for the tap reach, or blocked, and each pin edge leaves room
 for about five hold buffers per input.
 
+The banks stand beside the offset SRAM at the west end: offset SRAM (MY,
+pins east), an 18 um channel for two pin edges, bank 0 (R0, pins west into
+the channel) and bank 1 (MY, pins east into the logic). The tile routes
+horizontal wires on M2 and M4 only, and 1,700 to 2,300 of them cross every
+vertical line of it. Banks in the middle of the tile (30 um from the east
+edge, as first planned) left those wires the 34.7 um south of the SRAMs,
+and the detailed router stalled there near 24,000 violations (tile-route-5
+in ``runs/tile_route.rst``). At the west end they cut off only the logic
+beneath them.
+
 Wiring. M6 is the only horizontal layer over a tile. Each row's outer tile
 sends about 490 wires (crossbar buses, configuration, status, scan, reset) over
 its inner tile, against about 1,198 M6 tracks over a 76.68 um row (64 nm pitch). The load buses and the

@@ -128,6 +128,46 @@ so every slack here is an estimate. Areas are die areas.
      - not applicable
      - not applicable
      - not applicable
+   * - tile-route-5
+     - e89995b (tile-route-4's global route)
+     - hb_tile
+     - detailed route, stopped in round 8 (not converging)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 23,907 router violations, all under the banks
+     - 14,268 (186.072 x 76.68)
+   * - tile-route-6
+     - 783ecba tree stage, banks still 30 um off the east edge
+     - hb_tile
+     - global route
+     - -81.3 (GR); +3.7 (tree)
+     - -31.70 (GR)
+     - -80.2 (GR); -4.0 (FF, tree)
+     - 0 after 30 rounds
+     - not routed
+     - 14,268 (186.072 x 76.68)
+   * - tile-route-7
+     - 783ecba, banks at the west end
+     - hb_tile
+     - detailed route, 247 violations after 46 rounds (still running when recorded)
+     - -9.6 (GR); -5.7 (tree)
+     - -0.58 (GR)
+     - -8.1 (GR); +2.9 (FF, tree)
+     - 0 after 8 rounds
+     - 247 router violations, all at the load-bus pins in the south-west corner
+     - 14,268 (186.072 x 76.68)
+   * - top-route-2
+     - 783ecba, tile views of tile-route-4
+     - hb_dce
+     - detailed route, stopped in round 17 (tile pins moved since)
+     - -46.7 (GR); +5.0 (tree)
+     - -0.92 (GR)
+     - -29.4 (GR); -0.6 (FF, after 7,167 hold buffers)
+     - 0 after 12 rounds
+     - 161 router violations after round 16
+     - 134,349 (823.824 x 163.08)
 
 ci-1 is the landing check (``make test``) run on a clean clone of the
 commit named.
@@ -149,7 +189,7 @@ allowance of 0 ps for the tiles' own trees.
 Records: ``tile_place.rst`` (tile outline and the first placement paths),
 ``top_place.rst`` (top floorplan and trial route), ``tile_route.rst`` (tile
 clock tree, routing and the first sign-off run), ``top_route.rst`` (M6 over
-the tiles, the top's clock tree and global route). Excerpts of the
+the tiles, the top's clock tree, global and detailed route). Excerpts of the
 sign-off report of tile-route-4 are in ``tile_route_signoff.txt``; that run
 was made before its misses were entered in ``signoff/pending``, so its
 verdict line reads FAIL. ``signoff.csv`` holds its recorded figures.

@@ -295,3 +295,42 @@ database.
 
 Under the SRAMs (x = 60 um) 650 M2 and 273 M4 guides now cross, within
 their tracks.
+
+Detailed route of tile-route-7 (8 threads), violations after each round::
+
+    rounds  0-9    31,324 11,980 10,065 2,672 1,315 673 437 304 261 222
+    rounds 10-19   124 113 110 110 102 99 98 164 93 75
+    rounds 20-29   64 61 61 60 60 151 94 94 89 88
+    rounds 30-39   335 173 173 152 149 125 110 110 373 270
+    rounds 40-45   254 254 248 247
+
+Round 0 took 11 minutes, rounds 1 to 10 about 2 each, and from round 34 on
+a single region kept one thread busy for 6 to 7 minutes a round. The
+channel under the banks of tile-route-5 is gone. From round 10 on, all but
+a handful of the violations lie in one corner: of the 248 in the round-45
+report, 247 lie south of y = 2 um and west of x = 22 um, all on the load
+bus (``ld_*``), mostly end-of-line keep-outs, shorts and cut spacing on M4
+and V3 to V4.
+
+The cause is the pins. ``flow/hb_tile/pins.tcl`` lets ``place_pins`` put
+each pin near its loads after a placement that ignores the pins, with one
+track (0.048 um) between pins. With the banks at the west end, the offset
+front end's input registers lie there, and the placer put the 260 load-bus
+pins on M5 between x = 2.2 and 27 um: nearly every M5 track of that stretch.
+Their wires must turn onto M4 within a few micrometres of the edge, where
+the cells' rows start. The same corner held some 60 violations of
+tile-route-5 as well.
+
+The same script also moved 1,253 of the tile's 1,293 pin shapes between
+tile-route-4 and tile-route-7, since the placement under them changed.
+The top's routes end on the tile's pins, so top-route-2, routed against
+tile-route-4's abstract, does not fit the new tile (``top_route.rst``).
+
+What decides the next run:
+
+- The tile's pins are frozen with its outline: placed once with a wider
+  spacing (the load bus over a stretch of about 100 um of the south edge)
+  and kept from then on, so that the top is routed once against them.
+- The detailed route and the ECO round stop after a set number of rounds
+  (``DRT_END_ITER``) once only pin-corner violations are left, since a
+  route runs up to 64 rounds and each takes minutes there.

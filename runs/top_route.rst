@@ -221,4 +221,22 @@ Detailed route, 6 threads: violations after each round::
     round          0       1       2      3      4      5      6      7
     violations  37,363  17,463  16,450  5,161  2,969  2,013  1,470  1,218
 
-The first round took 27 minutes, later ones 6 to 18.
+The first round took 27 minutes, later ones 6 to 18. Rounds 8 to 16::
+
+    round          8     9    10    11    12    13    14    15    16
+    violations   919   759   367   304   216   196   196   185   161
+
+Rounds 10 to 16 took about 6.5 minutes each with under two threads busy.
+The run was stopped in round 17 (218 violations at 90% of it), for two
+reasons: at that rate the 64 rounds would have taken another five hours,
+and the tile's pins had moved in the meantime (tile-route-7 placed them
+again after its SRAMs moved; ``tile_route.rst``), so its routes no longer
+end on the tile's pins. Nothing of it was saved.
+
+What it showed: the top's global route clears with thirty rounds allowed,
+and its detailed route comes down to a few hundred violations in ten
+rounds. The top is to be routed once against frozen tile pins.
+
+top-route-3 was started from synthesis against tile-route-7's views from
+its clock tree stage (``VIEW_SOURCE=cts``), whose pins are those of the
+new tile.
