@@ -240,3 +240,24 @@ rounds. The top is to be routed once against frozen tile pins.
 top-route-3 was started from synthesis against tile-route-7's views from
 its clock tree stage (``VIEW_SOURCE=cts``), whose pins are those of the
 new tile.
+
+top-route-3: the top against tile-route-7's pins
+------------------------------------------------
+
+top-route-3 (783ecba's top scripts) took ``hb_dce`` from synthesis through
+global route against tile-route-7's views from its clock tree stage.
+
+- Clock tree: the tiles' pins at 474 to 496 ps (skew 22 ps) against the top
+  registers' 834 ps at SS, placement parasitics; setup -13.6 ps after the
+  tree, hold -201.4 ps at FF.
+- Hold repair at FF stopped at its budget after 7,857 buffers with
+  -107.9 ps (TNS -5.30 ns) left. The tile view taken from the clock tree
+  stage has a clock tree path of a tile that was not routed yet.
+- Global route: overflow gone after 18 rounds (21 minutes for the stage),
+  1,438,750 um of wire, M4 51.6%, M6 25.4%, M7 13.7%. Setup -114.9 ps on
+  the global routes (``s_axi_araddr`` to the AXI read data register, TNS
+  -2.44 ns), hold -193.2 ps; the tiles' pins now arrive at 532 to 581 ps
+  (skew 48 ps).
+
+Its detailed route was not started: it would have outlasted this record,
+and the tile's pins are to be frozen before the top is routed again.
