@@ -151,12 +151,12 @@ so every slack here is an estimate. Areas are die areas.
    * - tile-route-7
      - 783ecba, banks at the west end
      - hb_tile
-     - detailed route, 247 violations after 46 rounds (still running when recorded)
+     - detailed route, stopped in round 49 with 195 violations
      - -9.6 (GR); -5.7 (tree)
      - -0.58 (GR)
      - -8.1 (GR); +2.9 (FF, tree)
      - 0 after 8 rounds
-     - 247 router violations, all at the load-bus pins in the south-west corner
+     - 195 router violations (247 in the round-45 report, all but one at the load-bus pins in the south-west corner)
      - 14,268 (186.072 x 76.68)
    * - top-route-2
      - 783ecba, tile views of tile-route-4
@@ -167,6 +167,16 @@ so every slack here is an estimate. Areas are die areas.
      - -29.4 (GR); -0.6 (FF, after 7,167 hold buffers)
      - 0 after 12 rounds
      - 161 router violations after round 16
+     - 134,349 (823.824 x 163.08)
+   * - top-route-3
+     - 783ecba, tile views of tile-route-7's clock tree stage
+     - hb_dce
+     - global route
+     - -114.9 (GR); -13.6 (tree)
+     - -2.44 (GR)
+     - -193.2 (GR); -107.9 (FF, hold repair stopped at its budget)
+     - 0 after 18 rounds
+     - not routed
      - 134,349 (823.824 x 163.08)
 
 ci-1 is the landing check (``make test``) run on a clean clone of the

@@ -302,10 +302,13 @@ Detailed route of tile-route-7 (8 threads), violations after each round::
     rounds 10-19   124 113 110 110 102 99 98 164 93 75
     rounds 20-29   64 61 61 60 60 151 94 94 89 88
     rounds 30-39   335 173 173 152 149 125 110 110 373 270
-    rounds 40-45   254 254 248 247
+    rounds 40-48   254 254 248 247 247 247 1,038 195 195
 
 Round 0 took 11 minutes, rounds 1 to 10 about 2 each, and from round 34 on
-a single region kept one thread busy for 6 to 7 minutes a round. The
+a single region kept one thread busy for 6 to 7 minutes a round. The run
+was stopped in round 49, 3 h 20 min in, with 195 violations: the 15 rounds
+left to the router's limit of 64 would have taken well over an hour more,
+and its pins are to change (below). Nothing of it was saved. The
 channel under the banks of tile-route-5 is gone. From round 10 on, all but
 a handful of the violations lie in one corner: of the 248 in the round-45
 report, 247 lie south of y = 2 um and west of x = 22 um, all on the load
