@@ -337,3 +337,32 @@ What decides the next run:
 - The detailed route and the ECO round stop after a set number of rounds
   (``DRT_END_ITER``) once only pin-corner violations are left, since a
   route runs up to 64 rounds and each takes minutes there.
+
+tile-route-8: the load bus spread along the south edge
+------------------------------------------------------
+
+tile-route-8 is tile-route-7 with the load-bus pins laid out by
+``flow/hb_tile/pins.tcl`` itself: on every third free M5 track from
+x = 20 um, clear of the M5 straps by 0.1 um, in the order of their names.
+The 270 pins took x = 20 to 77 um. The floorplan check, the early sign-off
+run and the landing checks pass with it (``make test`` on a clean clone with
+the change: 11 passed, 0 failed).
+
+Its global route cleared in 8 rounds, as before. Setup on the global routes
+was -125.4 ps (TNS -9.05 ns), hold -14.1 ps. The worst paths run from the
+offset front end's tap registers to the reorder queue's clock-gate enables,
+behind a register output at 249 ps of slew: the placement moved with the
+pins, and nothing repairs slew on the global routes. That is for the ECO
+round on the routed tile.
+
+Detailed route, 6 threads, stopped after 12 rounds (``DRT_END_ITER=12``)::
+
+    rounds 0-10   31,351 12,398 10,858 3,186 1,590 851 605 371 281 270 174
+
+The corner is gone. No violation in the round-5 or round-10 report lies on
+a load-bus net, against 97 and 90 in tile-route-7's. The 147 of round 10
+lie in a few cells between x = 120 and 160 um and y = 30 and 50 um, where
+tile-route-7's had also cleared by round 20.
+
+The pins still follow the placement for the other buses, so they are not
+yet frozen for the top.

@@ -30,6 +30,9 @@ set supply_pin_length 0.576
 set east_pins {xreq_* xrsp_* bank_* cfg_* sts_* core_clk rst_n scan_*}
 set south_pins {ld_* smp_*}
 set pin_corner_avoidance 2.0
+set load_pin_from 20.0                  ;# first M5 track of the load bus on the south edge (um)
+set load_pin_step 3                     ;# load-bus pins on every third free M5 track
+set load_pin_strap_clearance 0.1        ;# free M5 tracks keep this clear of the straps (um)
 
 # SCAN
 set scan_enable scan_en
