@@ -158,6 +158,16 @@ so every slack here is an estimate. Areas are die areas.
      - 0 after 8 rounds
      - 195 router violations (247 in the round-45 report, all but one at the load-bus pins in the south-west corner)
      - 14,268 (186.072 x 76.68)
+   * - tile-route-8
+     - 44a70d6 (load-bus pins spread)
+     - hb_tile
+     - detailed route, 12 rounds
+     - -125.4 (GR, unrepaired slew)
+     - -9.05 (GR)
+     - -14.1 (GR)
+     - 0 after 8 rounds
+     - 174 router violations after round 10, none on the load bus
+     - 14,268 (186.072 x 76.68)
    * - top-route-2
      - 783ecba, tile views of tile-route-4
      - hb_dce

@@ -41,7 +41,7 @@ timing figure here is an estimate.
 | core clock at SS, routed tile | 937 ps, no negative slack | WNS -279.8 ps, 484 endpoints miss (trial, detailed route stopped after two rounds) | signoff on tile-route-4 (scripts of e89995b) |
 | hold, routed tile | clean at SS, TT and FF | WNS -84.0 ps at FF, 186 endpoints | signoff on tile-route-4 |
 | IR drop, tile | 1% (tile's share of 3%) | 0.81% on VSS, 0.53% on VDD, fed at the via-stack rows only, SRAMs at 5 mW (estimate) | signoff on tile-route-4 |
-| routing, DRC and LVS, tile | clean | signed off on tile-route-4: 31,226 router markers, 2,545 deck violations, 337 LVS shorts. With the banks moved to the west end, tile-route-7's detailed route came down to 195 violations after 48 rounds, nearly all at the load-bus pins in one corner; it was stopped and is not signed off | signoff on tile-route-4; tile-route-7 (783ecba) |
+| routing, DRC and LVS, tile | clean | signed off on tile-route-4: 31,226 router markers, 2,545 deck violations, 337 LVS shorts. With the banks moved to the west end, tile-route-7's detailed route came down to 195 violations after 48 rounds, nearly all at the load-bus pins in one corner; it was stopped and is not signed off. With the load-bus pins spread (tile-route-8), no violation of the first ten rounds lies there: 174 after round 10 | signoff on tile-route-4; tile-route-7 (783ecba); tile-route-8 (44a70d6) |
 | top | every target | global route with no overflow (12 rounds) and detailed route down to 161 violations after 16 rounds, against the trial tile's pins; stopped, since the tile's pins have moved since. No routed top, GDS or full sign-off run yet | top-route-2 (783ecba) |
 | flat timing, SS and FF | clean | ran on the top's global-route netlist (estimated wires) with the trial tile: func SS WNS -266.9 ps, func FF hold -84.4 ps | flat-1 |
 | scan shift through every chain | no mismatch | tile: pass, 8,069 registers on its routed netlist; top: pass, 8 chains of 8,780 or 8,781 registers (70,244) on its global-route netlist with the routed tiles | `make tile-scan-sim`, `make top-scan-sim` |
