@@ -131,7 +131,12 @@ proc balance_clock_arrivals {window passes delay_cells} {
                 }
                 lassign $cell name delay
                 if {$last + $delay > $high} continue
+                # Names stay apart from those of an earlier balance, such as
+                # the tree stage's when an ECO round balances again.
                 set buffer_name "clock_delay_${pass}_[incr inserted]"
+                while {[$block findInst $buffer_name] ne "NULL" || [$block findNet ${buffer_name}_net] ne "NULL"} {
+                    set buffer_name "clock_delay_${pass}_[incr inserted]"
+                }
                 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $name] $buffer_name]
                 set delayed [odb::dbNet_create $block ${buffer_name}_net]
                 $delayed setSigType CLOCK
