@@ -366,3 +366,26 @@ tile-route-7's had also cleared by round 20.
 
 The pins still follow the placement for the other buses, so they are not
 yet frozen for the top.
+
+ECO round on tile-route-8
+-------------------------
+
+The first ECO round (``make tile-eco``, ``DRT_END_ITER=4``, 12 threads) ran
+on tile-route-8's database after its twelve rounds of detailed routing.
+Extracted before the ECO: setup -163.2 ps (TNS -15.97 ns) at SS, hold
+-20.8 ps at FF. Its first attempt stopped at the first delay cell of the
+clock balance, whose name the tree stage had already used (fixed in
+23d6ad9). In the second, the balance's one pass measured -63.5/+33.4 ps
+about the mean against -37.6/+51.8 before and was taken back;
+``repair_design`` mended 16 slew violations with 11 buffers, setup repair
+resized 102 cells, and hold repair added 6 buffers and stopped with misses
+left (RSZ-0064). 168 cells were new, resized or moved, and 280 nets lost
+their wires.
+
+The detailed route then stopped in its first round. It reported 10,508
+nets with a pin that its wires do not reach and 9,700 connectivity breaks
+(``checkConnectivity break``), far more than the 280 nets that lost their
+wires, among them nets whose drivers did not change (``_00_`` from a
+configuration register to a repeater). The round therefore left no
+database, and the ECO stage is not yet usable. What was not tried: taking
+the wires off every net and keeping the guides, as a full reroute.
