@@ -6,7 +6,9 @@ TILE_GDS     = $(TILE_BUILD)/6_final.gds
 TILE_HANDOFF = $(addprefix $(TILE_BUILD)/handoff/,hb_tile.lef hb_tile_slow.lib hb_tile_fast.lib hb_tile_typical.lib \
     hb_tile.gds hb_tile.v hb_tile.spef hb_tile.sdc)
 
-.PHONY: tile-cts tile-route tile-eco tile-final tile-gds tile-handoff
+TILE_VIEWS_ROUTED = $(addprefix $(TILE_BUILD)/views_routed/,hb_tile.lef hb_tile_slow.lib hb_tile_fast.lib hb_tile_typical.lib)
+
+.PHONY: tile-cts tile-route tile-eco tile-final tile-gds tile-handoff tile-views-routed
 
 tile-cts: $(TILE_CTS)
 tile-route: $(TILE_ROUTED)
@@ -14,6 +16,7 @@ tile-eco: $(TILE_ECO)
 tile-final: $(TILE_FINAL)
 tile-gds: $(TILE_GDS)
 tile-handoff: $(TILE_HANDOFF)
+tile-views-routed: $(TILE_VIEWS_ROUTED)
 
 # INPUT HASHES
 TILE_INPUTS_4_1_cts          = $(TILE_PLACED) flow/hb_tile/cts.tcl flow/common/fanout_tree.tcl flow/common/scan_stitch.tcl \
@@ -23,6 +26,7 @@ TILE_INPUTS_5_1_global_route = $(TILE_CTS) flow/hb_tile/global_route.tcl $(TILE_
 TILE_INPUTS_5_2_detail_route = $(TILE_BUILD)/5_1_global_route.odb flow/hb_tile/detail_route.tcl $(TILE_COMMON)
 TILE_INPUTS_5_3_eco          = $(TILE_ROUTED) flow/hb_tile/eco.tcl flow/common/clock_balance.tcl $(TILE_COMMON)
 TILE_INPUTS_6_final          = $(TILE_ECO) flow/hb_tile/finish.tcl $(TILE_COMMON)
+TILE_INPUTS_views_routed     = $(TILE_ROUTED) flow/hb_tile/views.tcl flow/hb_tile/settings.tcl constraints/hb_tile.sdc
 TILE_INPUTS_handoff          = $(TILE_FINAL) flow/hb_tile/views.tcl flow/hb_tile/settings.tcl constraints/hb_tile.sdc
 
 # CLOCK TREE AND ROUTING
@@ -52,6 +56,15 @@ $(TILE_GDS): $(TILE_FINAL)
 	    || { tail -30 $(TILE_BUILD)/logs/6_gds.log; exit 1; }; \
 	echo "6_gds $$(( $$(date +%s) - start )) s" >> $(TILE_BUILD)/logs/runtime.txt
 	cp $(TILE_ORFS_RESULTS)/6_final.gds $@
+
+# VIEWS OF THE ROUTED TILE
+# Written from the detailed route and its extracted wires, so that the top
+# can be placed and its tree balanced to the routed tile's latency before
+# the tile's ECO round and fill; pins and outline are those of the hand-off.
+$(TILE_VIEWS_ROUTED) &: $(TILE_BUILD)/hash/views_routed.sha1
+	$(call tile_stage,views,VIEW_SOURCE=routed VIEW_CORNER=slow,views_routed_slow)
+	$(call tile_stage,views,VIEW_SOURCE=routed VIEW_CORNER=fast,views_routed_fast)
+	$(call tile_stage,views,VIEW_SOURCE=routed VIEW_CORNER=typical,views_routed_typical)
 
 # HAND-OFF VIEWS
 # Each corner's timing model is written in a session of its own, from the

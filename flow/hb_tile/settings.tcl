@@ -27,6 +27,7 @@ set supply_pin_rows 6
 set supply_pin_length 0.576
 
 # PINS
+set pin_plan flow/hb_tile/pin_plan.tcl  ;# frozen pins (freeze_pins.tcl); empty: placed by the rules below
 set east_pins {xreq_* xrsp_* bank_* cfg_* sts_* core_clk rst_n scan_*}
 set south_pins {ld_* smp_*}
 set pin_corner_avoidance 2.0

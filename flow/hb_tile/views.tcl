@@ -1,7 +1,11 @@
 set build $::env(TILE_BUILD)
+# The platform's variables carry the thread count of the run that wrote
+# them. The count given to this stage wins.
+set threads $::env(THREADS)
 source $build/orfs/objects/asap7/hb_tile/base/vars.tcl
+set ::env(THREADS) $threads
 source flow/hb_tile/settings.tcl
-set_thread_count $::env(THREADS)
+set_thread_count $threads
 set corner $::env(VIEW_CORNER)
 set source $::env(VIEW_SOURCE)
 
@@ -25,6 +29,10 @@ if {$source eq "placed"} {
     set views $build/views_cts
     read_db $build/4_1_cts.odb
     set ::clock_tree_built 1
+} elseif {$source eq "routed"} {
+    set views $build/views_routed
+    read_db $build/5_2_detail_route.odb
+    set ::clock_tree_built 1
 } else {
     set views $build/handoff
     read_db $build/6_final.odb
@@ -44,8 +52,10 @@ read_sdc $views/hb_tile_views.sdc
 # Before the tree, the views' clock paths and clock pin load are those of
 # the unbuffered clock and clock-gate nets, so the top can place against
 # them but must not balance its tree to them. The views after the tree
-# carry its latency on estimated wires, and the routed views the extracted
-# wires.
+# carry its latency on estimated wires. The views of the detailed route,
+# before the ECO round and fill, carry its extracted wires, so that the top
+# can start with the routed tile's latency; the hand-off views carry those
+# of the final database.
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$source eq "placed"} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -54,6 +64,10 @@ if {$source eq "placed"} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
+} elseif {$source eq "routed"} {
+    set_propagated_clock [all_clocks]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
 } else {
     set_propagated_clock [all_clocks]
     read_spef $build/6_final.spef
