@@ -25,16 +25,9 @@ foreach inst [$block getInsts] {
 }
 
 # PARASITICS
-# The flow's final stage extracts with the same rules, and its slack has
-# equalled the sign-off run's on this tile.
-define_process_corner -ext_model_index 0 X
-proc extract {} {
-    global build
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $build/eco.spef
-    foreach corner {slow fast} { read_spef -corner $corner $build/eco.spef }
-}
-extract
+# From extract.tcl, run on the same stage in a session of its own, since
+# extraction here would reorder the wires that the detailed route keeps.
+foreach corner {slow fast} { read_spef -corner $corner $build/$eco_from.spef }
 
 proc report_state {label} {
     utl::report "== $label"
@@ -47,13 +40,30 @@ proc report_state {label} {
 report_state "before the ECO"
 
 # SNAPSHOT
-# Master, place and orientation of every cell before the edits.
+# Master, place, orientation and the net on each pin of every cell before
+# the edits: pin swapping changes the last without the others.
+proc cell_state {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend nets [expr {$net eq "NULL" ? "-" : [$net getName]}]
+    }
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    dict set before [$inst getName] [cell_state $inst]
 }
 
 # EDITS
+# The incremental global route works with the layer adjustments of the
+# first route (global_route.tcl). With the platform's, it found overflow
+# and gave thousands of untouched nets new guides that their wires no
+# longer matched, and the detailed route stopped on them (tile-route-8).
+set_global_routing_layer_adjustment M2 0.10
+set_global_routing_layer_adjustment M3 0.10
+set_global_routing_layer_adjustment M4 0.0
+set_global_routing_layer_adjustment M5 0.0
 global_route -start_incremental
 
 # Clock arrivals first, in one pass on the extracted tree, since the
@@ -99,8 +109,7 @@ set touched [dict create]
 set changed_cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
     incr changed_cells
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -120,9 +129,33 @@ dict for {name net} $touched {
         incr destroyed
     }
 }
-utl::report "ECO: $changed_cells new, resized or moved cells; wires taken off $destroyed of [dict size $touched] nets"
+utl::report "ECO: $changed_cells new, resized, moved or reconnected cells; wires taken off $destroyed of [dict size $touched] nets"
 
+# A net whose guides the incremental global route changes loses its wires
+# too, so that no wire runs outside its net's guides.
+proc guide_state {net} {
+    set boxes {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend boxes [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return [lsort $boxes]
+}
+set guides_before [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    dict set guides_before [$net getName] [guide_state $net]
+}
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+set reguided 0
+dict for {name boxes} $guides_before {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    if {[guide_state $net] eq $boxes} continue
+    odb::dbWire_destroy [$net getWire]
+    incr reguided
+}
+utl::report "ECO: wires taken off $reguided more nets whose guides changed"
 
 # DETAILED ROUTE
 # A trial may stop after a few rounds (DRT_END_ITER), as the first route.
@@ -130,21 +163,42 @@ set rounds {}
 if {[info exists ::env(DRT_END_ITER)]} {
     set rounds [list -droute_end_iter $::env(DRT_END_ITER)]
 }
-detailed_route \
-    -output_drc $reports/eco_route_drc.rpt -output_maze $build/logs/5_3_maze.log \
-    -drc_report_iter_step 5 -verbose 1 {*}$rounds
+# The route can stop on a pin without an access point (DRT-1231): a net
+# that lost its wires needs new access to all its pins, and the wires of
+# nets that kept theirs can cover every access point of one of them
+# (tile-route-8, a scan-enable pin). The wires then come off every signal
+# net and the route starts again on the guides, as a full detailed route.
+set stage_log $build/logs/5_3_eco.log
+if {[info exists ::env(STAGE_LOG)]} { set stage_log $::env(STAGE_LOG) }
+proc eco_detailed_route {} {
+    global reports build rounds
+    detailed_route \
+        -output_drc $reports/eco_route_drc.rpt -output_maze $build/logs/5_3_maze.log \
+        -drc_report_iter_step 5 -verbose 1 {*}$rounds
+}
+if {[catch eco_detailed_route message]} {
+    # The error names its pin only in the log.
+    set pin ""
+    if {[file exists $stage_log]} {
+        set log [open $stage_log]
+        foreach line [split [read $log] \n] {
+            regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+        }
+        close $log
+    }
+    if {$pin eq ""} { utl::error FLW 42 "ECO detailed route: $message" }
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+    utl::warn FLW 44 "ECO detailed route: no access point on $pin; wires taken off all $cleared signal nets, routing again on the guides"
+    eco_detailed_route
+}
 if {![design_is_routed -verbose]} {
     utl::error FLW 41 "Unrouted nets remain after the ECO's detailed route."
 }
 
-# REPORTS
-extract
-report_state "after the ECO"
-report_design_area
-report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
-    -fields {slew cap fanout} -digits 1 > $reports/eco_setup_slow.rpt
-report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
-    -fields {slew cap fanout} -digits 1 > $reports/eco_hold_fast.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
-
+# The extracted timing after the round is reported by the final stage.
 save_stage 5_3_eco

@@ -9,7 +9,12 @@ foreach file $::env(SLOW_LIB_FILES) { read_liberty -corner slow $file }
 foreach file $::env(FAST_LIB_FILES) { read_liberty -corner fast $file }
 foreach file [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] { read_liberty -corner typical $file }
 
-read_db $build/5_3_eco.odb
+# The final stage starts from the ECO round (5_3_eco), or, where a run
+# leaves the ECO out, from the detailed route: FINISH_FROM.
+set finish_from 5_3_eco
+if {[info exists ::env(FINISH_FROM)]} { set finish_from $::env(FINISH_FROM) }
+utl::report "Final stage from $finish_from"
+read_db $build/$finish_from.odb
 set ::clock_tree_built 1
 read_sdc constraints/hb_tile.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl

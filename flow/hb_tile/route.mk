@@ -24,8 +24,10 @@ TILE_INPUTS_4_1_cts          = $(TILE_PLACED) flow/hb_tile/cts.tcl flow/common/f
                                $(TILE_COMMON)
 TILE_INPUTS_5_1_global_route = $(TILE_CTS) flow/hb_tile/global_route.tcl $(TILE_COMMON)
 TILE_INPUTS_5_2_detail_route = $(TILE_BUILD)/5_1_global_route.odb flow/hb_tile/detail_route.tcl $(TILE_COMMON)
-TILE_INPUTS_5_3_eco          = $(TILE_ROUTED) flow/hb_tile/eco.tcl flow/common/clock_balance.tcl $(TILE_COMMON)
-TILE_INPUTS_6_final          = $(TILE_ECO) flow/hb_tile/finish.tcl $(TILE_COMMON)
+TILE_INPUTS_5_3_eco          = $(TILE_ROUTED) flow/hb_tile/eco.tcl flow/hb_tile/extract.tcl flow/common/clock_balance.tcl $(TILE_COMMON)
+# A run may leave the ECO round out: make tile-final TILE_FINISH_FROM=5_2_detail_route.
+TILE_FINISH_FROM ?= 5_3_eco
+TILE_INPUTS_6_final          = $(TILE_BUILD)/$(TILE_FINISH_FROM).odb flow/hb_tile/finish.tcl $(TILE_COMMON)
 TILE_INPUTS_views_routed     = $(TILE_ROUTED) flow/hb_tile/views.tcl flow/hb_tile/settings.tcl constraints/hb_tile.sdc
 TILE_INPUTS_handoff          = $(TILE_FINAL) flow/hb_tile/views.tcl flow/hb_tile/settings.tcl constraints/hb_tile.sdc
 
@@ -40,11 +42,15 @@ $(TILE_ROUTED): $(TILE_BUILD)/hash/5_2_detail_route.sha1
 	$(call tile_stage,detail_route,,5_2_detail_route)
 
 # ECO ON THE ROUTED DATABASE
+# Extraction runs in a session of its own (extract.tcl). A second round
+# starts from the first one's result: make tile-eco ECO_FROM=5_3_eco.
+ECO_FROM ?= 5_2_detail_route
 $(TILE_ECO): $(TILE_BUILD)/hash/5_3_eco.sha1
-	$(call tile_stage,eco,,5_3_eco)
+	$(call tile_stage,extract,EXTRACT_STAGE=$(ECO_FROM),5_3_extract)
+	$(call tile_stage,eco,ECO_FROM=$(ECO_FROM),5_3_eco)
 
 $(TILE_FINAL): $(TILE_BUILD)/hash/6_final.sha1
-	$(call tile_stage,finish,,6_final)
+	$(call tile_stage,finish,FINISH_FROM=$(TILE_FINISH_FROM),6_final)
 
 # GDS
 # The platform flow streams the DEF that finish.tcl left in its results
