@@ -389,3 +389,35 @@ wires, among them nets whose drivers did not change (``_00_`` from a
 configuration register to a repeater). The round therefore left no
 database, and the ECO stage is not yet usable. What was not tried: taking
 the wires off every net and keeping the guides, as a full reroute.
+
+ECO round: three trials on tile-route-8's database
+--------------------------------------------------
+
+The ECO round was taken apart on tile-route-8's routed database (12
+rounds, 4 threads, ``DRT_END_ITER=1`` for every trial):
+
+- A detailed route with no edits, after an incremental global route or
+  without one, kept the wires: about 50 violations at 40% of its first
+  round, no unvisited pin. The routed database and its guides are sound.
+- The ECO round with the global route's layer adjustments in its session
+  (the earlier attempt had the platform's) and extraction in the same
+  session as before had no unvisited pin, but found 941,811 violations at
+  40% of its first round and over two million at 80%. Extraction orders the database's wires again, and the detailed
+  route does not keep wires so reordered. ``extract.tcl`` now writes the
+  SPEF in a session of its own (88758fc), as the final stage already did.
+- With the SPEF read from that session, the global route's layer
+  adjustments in the ECO session and pin swaps counted as changes, 300
+  cells were changed and 555 nets lost their wires; no other net's guides
+  changed in the incremental global route. The first round ran to 60% with
+  2,287 violations and then stopped on ``DRT-1231`` (no access point) at
+  the scan-enable pin of ``u_reorder/corner_arrived[11]``, a flop that the
+  ECO had not changed.
+- Taking the wires off the nets of every cell within 1 um of a changed
+  cell as well (4,732 nets) stopped on the same pin at 60%.
+
+A net that loses its wires needs new access to all its pins, and the
+wires kept on other nets can cover every access point of one of them. The
+ECO round now takes the wires off every signal net when the route stops
+on ``DRT-1231`` and routes again on the guides, as a full detailed route.
+That path has not been run yet. The runs below go from the detailed route
+straight to the final stage (``TILE_FINISH_FROM=5_2_detail_route``).
