@@ -261,3 +261,29 @@ global route against tile-route-7's views from its clock tree stage.
 
 Its detailed route was not started: it would have outlasted this record,
 and the tile's pins are to be frozen before the top is routed again.
+
+top-route-4: the top against the frozen tile pins
+-------------------------------------------------
+
+top-route-4 (6d006c3's top scripts, 6 threads) takes ``hb_dce`` from
+synthesis against tile-route-8's views from its detailed route
+(``VIEW_SOURCE=routed``: Liberty per corner in sessions of their own, on
+wires extracted from the 12-round route; ``TOP_TILE_VIEWS`` =
+that run's ``views_routed``). Those pins are the frozen ones of
+``flow/hb_tile/pin_plan.tcl``.
+
+- Clock tree: the tile view's clock path is 169 to 238 ps at SS (385 ps in
+  the view from the tile's clock tree stage), so the allowance is 204 ps.
+  The tiles' pins are reached at 469.0 to 487.7 ps (skew 18.8 ps, mean
+  476.6 ps) against the core_clk registers' 686.9 ps. Setup -6.9 ps after
+  the tree, hold -213.8 ps at FF.
+- Hold repair at FF: -157.0 ps before, +7.7 ps after, with 4,488 buffers
+  (top-route-3, against the view from the tile's clock tree stage, stopped
+  at its budget after 7,857 with -107.9 ps left). Area 120,068 um2, 89% of
+  the core including the tiles.
+- Global route: overflow gone after 24 rounds (38 minutes for the
+  stage, with other runs beside it), 1,374,050 um of wire, M2 44.6%, M4
+  48.1%, M6 24.6%, M7 13.3%. Setup -118.7 ps on the global routes (TNS
+  -1.64 ns), all from ``s_axi_araddr`` to the AXI read data registers,
+  whose input is launched on the clock tree's 716.7 ps and captured at
+  623 ps; hold +15.6 ps.

@@ -28,12 +28,29 @@ set_global_routing_layer_adjustment M4 0.0
 set_global_routing_layer_adjustment M5 0.0
 global_route -verbose -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt
 
-# Slew and capacitance are repaired at the tree stage only. Repair buffers
-# added here needed a second route: incremental, it had not ended after
-# 15 minutes, and in full it ended with 155 overflow where the first had
-# none, since this tile's first route needs about 30 rounds against
-# overflow. Timing and the electrical rules left open here are repaired on
-# the routed database.
+# REPAIR ON THE GLOBAL ROUTES
+# The placement's wire estimate left register outputs at up to 249 ps of
+# slew on the global routes, and setup at -125.4 ps (tile-route-8). With
+# the banks at the west end the first route clears in 8 rounds, and an
+# incremental route after each repair took about two minutes on the same
+# database: slew repair took setup to -102.9 ps with 42 buffers, timing
+# repair to -1.7 ps with 38 cells sized up and 8 buffers. Hold repair
+# there left -13.7 ps (RSZ-0064).
+estimate_parasitics -global_routing
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_slack_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 5
+set_dont_use $hold_cells
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+check_placement -verbose
 
 # REPORTS
 estimate_parasitics -global_routing
