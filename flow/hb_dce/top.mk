@@ -165,14 +165,15 @@ $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.def: $(TOP
 
 # GDS
 # The tile's GDS is merged once the routed tile's views carry one. Until
-# then its cell stays empty, and the log says so.
+# then its cell stays empty, and the log says so. The SRAM inside the tile
+# has no layout (its cell is empty in the tile's GDS too).
 TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(abspath $(TOP_TILE_LEF))
 TOP_CELL_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
 
 $(TOP_GDS): $(TOP_BUILD)/hash/gds.sha1
 	@mkdir -p $(TOP_BUILD)/logs
 	@start=$$(date +%s); \
-	if [ -f $(TOP_TILE_GDS) ]; then gds=$(TOP_CELL_GDS),$(abspath $(TOP_TILE_GDS)); empty=; \
+	if [ -f $(TOP_TILE_GDS) ]; then gds=$(TOP_CELL_GDS),$(abspath $(TOP_TILE_GDS)); empty=fakeram_256x64; \
 	else gds=$(TOP_CELL_GDS); empty=hb_tile; echo "No $(TOP_TILE_GDS): hb_tile stays empty in $@."; fi; \
 	$(KLAYOUT) -b -r flow/hb_dce/gds.py -rd design=hb_dce -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	    -rd def_file=$(abspath $(TOP_BUILD))/6_final.def -rd lefs=$(TOP_LEFS) -rd gds_files=$$gds -rd allow_empty=$$empty \
