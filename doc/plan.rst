@@ -314,6 +314,14 @@ and the detailed router stalled there near 24,000 violations (tile-route-5
 in ``runs/tile_route.rst``). At the west end they cut off only the logic
 beneath them.
 
+Pins. The tile's 837 signal pins are frozen in ``flow/hb_tile/pin_plan.tcl``,
+written by ``flow/hb_tile/freeze_pins.tcl`` from tile-route-8's pin stage:
+the east-edge buses on M4 as the pin placer set them against that run's
+placement, and the load bus on every third free M5 track of the south edge
+from x = 20 um, clear of the straps. The pin stage places them from that
+file whatever the placement, so the top is routed once against them; a port
+that the file lacks stops the stage. A new plan means a new top route.
+
 Wiring. M6 is the only horizontal layer over a tile. Each row's outer tile
 sends about 490 wires (crossbar buses, configuration, status, scan, reset) over
 its inner tile, against about 1,198 M6 tracks over a 76.68 um row (64 nm pitch). The load buses and the

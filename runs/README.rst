@@ -168,6 +168,16 @@ so every slack here is an estimate. Areas are die areas.
      - 0 after 8 rounds
      - 174 router violations after round 10, none on the load bus
      - 14,268 (186.072 x 76.68)
+   * - tile-route-9
+     - 48ae1d3 (frozen pins, repair on the global routes)
+     - hb_tile
+     - detailed route, 24 rounds, fill, GDS, hand-off views, sign-off (no ECO round)
+     - -48.5 (signoff, SS); -1.7 (GR)
+     - -1.71 (signoff)
+     - -14.4 (FF, func), -18.8 (FF, shift)
+     - 0 after 8 rounds
+     - 13 router markers, 6 deck markers (36 of 152 windows), 6 LVS shorts
+     - 14,268 (186.072 x 76.68)
    * - top-route-2
      - 783ecba, tile views of tile-route-4
      - hb_dce
@@ -193,7 +203,7 @@ ci-1 is the landing check (``make test``) run on a clean clone of the
 commit named.
 
 Pictures: ``hb_tile_placed.png`` (tile-place-3, ``make tile-picture``),
-``hb_tile_routed.png`` (tile-route-4, ``make tile-routed-picture``) and
+``hb_tile_routed.png`` (tile-route-9, ``make tile-routed-picture``) and
 ``hb_dce_placed.png`` (top-place-2, ``make top-picture``).
 
 tile-route-4 is timed by the sign-off command on extracted wires at SS, TT

@@ -454,3 +454,39 @@ minutes each, and the stage 251 s in all. The detailed route runs 24
 rounds (``DRT_END_ITER=24``), and the final stage starts from it
 (``TILE_FINISH_FROM=5_2_detail_route``), since the ECO round's fallback
 has not been run.
+
+tile-route-9 results. The detailed route (8 threads, beside the top's)
+took 115 minutes for its 24 rounds::
+
+    rounds 0-11   33,491 14,253 12,665 4,076 2,103 1,282 877 714 563 461 291 187
+    rounds 12-23  134 99 87 74 74 40 38 38 14 13 13 13
+
+The final stage (fill, extraction) started from it, then the GDS and the
+hand-off views, one corner a session (``make tile-handoff
+TILE_FINISH_FROM=5_2_detail_route``); the abstract equals tile-route-8's
+views' LEF line for line. Extracted at the final stage: setup -48.6 ps at
+SS (TNS -1.26 ns), hold -19.8 ps at FF. The scan shift simulation of its
+netlist passed (one chain of 8,069 registers, 320 bits checked, no
+mismatch).
+
+Sign-off (``signoff run signoff/hb_tile.toml -D
+tile_build=build/tile_r9/hb_tile``, 11 minutes at 8 cores): OPEN in
+routing, drc, lvs, slack, clocks and electrical; 21 groups pass, among them
+ir (0.55% on VDD and 0.88% on VSS against 1%, fed at the supply pins on M5
+only; an estimate, with the SRAMs at 5 mW), gatesim (20 of 20), bench,
+coverage and equivalence. Port-register skew passes at every corner:
+41.5 ps at SS against 46.9 ps.
+
+- setup -48.5 ps at SS, 160 of 24,767 endpoints, -1.71 ns in all; the
+  worst run from ``u_interp``'s accumulator to its product sums.
+- hold: func -14.4 ps at FF on 4 endpoints from ``scan_in``; shift -18.8 ps
+  at FF on 199 endpoints from data inputs (``ld_data``, ``xrsp_data``).
+- 22 pins over the 320 ps slew limit at SS (worst 338.9 ps); clock pin slew
+  63.9 ps at TT on 6 of 8,069 pins (limit 60).
+- 13 router markers: 8 shorts and 5 spacing, 11 of them between x = 127
+  and 154 um, y = 30 and 43 um (``u_reorder``), two at x = 42 to 45 um; the
+  deck found 6 markers beyond a stock block's in the 36 windows it drew,
+  and LVS 6 shorts, at the same places.
+
+Against tile-route-4 (the last signed-off tile): setup -279.8 to -48.5 ps,
+router markers 31,226 to 13, LVS shorts 337 to 6.

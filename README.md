@@ -13,12 +13,14 @@ registers.
 ![Routed tile](runs/hb_tile_routed.png)
 
 The design is **not signed off**. The RTL is frozen (commit 6a0627e, see
-`doc/plan.rst`). The tile has been taken to GDS and hand-off views once, as
-a trial whose detailed route was stopped after two rounds, and the sign-off
-command ran on it in both modes (misses in `signoff/pending`). The top has been taken through its clock tree and
-global route only. `make signoff` chains every step, but has not yet
-run to the end, since the top's route does not finish. The picture shows the
-trial tile's wires on M2 to M5, with its three SRAMs.
+`doc/plan.rst`). The tile's pins are frozen (`flow/hb_tile/pin_plan.tcl`).
+The tile has been taken to GDS and hand-off views with 24 rounds of detailed
+routing and repair on the global routes (tile-route-9), and the sign-off
+command ran on it in both modes: setup -48.5 ps at SS, 13 router markers
+left, misses in `signoff/pending`. The top has been taken through global
+route against the frozen pins (top-route-4). `make signoff` chains every step, but has not yet run to the
+end. The picture shows tile-route-9's wires on M2 to M5, with its three
+SRAMs at the west end.
 
 ## Targets and results
 
@@ -34,17 +36,17 @@ timing figure here is an estimate.
 | coverage | 90% lines and branches | 100% and 100% at both levels | signoff coverage, RTL of 6a0627e |
 | mutants caught | 26 of 30, 14 of 20 in control | hb_dce 90% and 85%, hb_tile 97% and 80% | signoff mutants, RTL of 6a0627e |
 | tile size | about 24,000 cells | 38,061 cells at synthesis, 8,069 flops; 42,632 placed | tile-route-4 (6a0627e) |
-| gate-level runs, routed tile | every bench run passes | 20 of 20 (synthesized and routed netlists, four starts each), so the bench's bounds (at least 5 samples/cycle, a 7-cycle round trip) hold on the routed tile's netlist, simulated without cell delays | signoff gatesim on tile-route-4 |
+| gate-level runs, routed tile | every bench run passes | 20 of 20 (synthesized and routed netlists, four starts each), so the bench's bounds (at least 5 samples/cycle, a 7-cycle round trip) hold on the routed tile's netlist, simulated without cell delays | signoff gatesim on tile-route-4 and on tile-route-9 |
 | block outline | strip about 5:1, channels at most 10 um | 823.824 x 163.08 um, 5.05:1, from the frozen tile | doc/plan.rst |
 | tile outline | 54% starting utilization | 186.072 x 76.68 um | tile-route-4 (6a0627e) |
 | SLVT share | at most 25% of cells | 13.7% of the routed tile's 42,632 cells | tile-route-4 |
-| core clock at SS, routed tile | 937 ps, no negative slack | WNS -279.8 ps, 484 endpoints miss (trial, detailed route stopped after two rounds) | signoff on tile-route-4 (scripts of e89995b) |
-| hold, routed tile | clean at SS, TT and FF | WNS -84.0 ps at FF, 186 endpoints | signoff on tile-route-4 |
-| IR drop, tile | 1% (tile's share of 3%) | 0.81% on VSS, 0.53% on VDD, fed at the via-stack rows only, SRAMs at 5 mW (estimate) | signoff on tile-route-4 |
-| routing, DRC and LVS, tile | clean | signed off on tile-route-4: 31,226 router markers, 2,545 deck violations, 337 LVS shorts. With the banks moved to the west end, tile-route-7's detailed route came down to 195 violations after 48 rounds, nearly all at the load-bus pins in one corner; it was stopped and is not signed off. With the load-bus pins spread (tile-route-8), no violation of the first ten rounds lies there: 174 after round 10 | signoff on tile-route-4; tile-route-7 (783ecba); tile-route-8 (44a70d6) |
+| core clock at SS, routed tile | 937 ps, no negative slack | WNS -48.5 ps, 160 of 24,767 endpoints miss (TNS -1.71 ns); no ECO round yet | signoff on tile-route-9 (48ae1d3) |
+| hold, routed tile | clean at SS, TT and FF | func: WNS -14.4 ps at FF, 4 endpoints from `scan_in`; shift: -18.8 ps at FF, 199 endpoints | signoff on tile-route-9 |
+| IR drop, tile | 1% (tile's share of 3%) | 0.88% on VSS, 0.55% on VDD, fed at the supply pins on M5 only, SRAMs at 5 mW (estimate) | signoff on tile-route-9 |
+| routing, DRC and LVS, tile | clean | 13 router markers after 24 rounds of detailed routing, 6 deck markers in the 36 windows drawn, 6 LVS shorts, all at the same places in `u_reorder` and `u_interp` | signoff on tile-route-9 (48ae1d3) |
 | top | every target | global route with no overflow (12 rounds) and detailed route down to 161 violations after 16 rounds, against the trial tile's pins; stopped, since the tile's pins have moved since. No routed top, GDS or full sign-off run yet | top-route-2 (783ecba) |
 | flat timing, SS and FF | clean | ran on the top's global-route netlist (estimated wires) with the trial tile: func SS WNS -266.9 ps, func FF hold -84.4 ps | flat-1 |
-| scan shift through every chain | no mismatch | tile: pass, 8,069 registers on its routed netlist; top: pass, 8 chains of 8,780 or 8,781 registers (70,244) on its global-route netlist with the routed tiles | `make tile-scan-sim`, `make top-scan-sim` |
+| scan shift through every chain | no mismatch | tile: pass, 8,069 registers on tile-route-9's routed netlist; top: pass, 8 chains of 8,780 or 8,781 registers (70,244) on its global-route netlist with the routed tiles | `make tile-scan-sim`, `make top-scan-sim` |
 | four-state reset check | no unknown control output | pass, 500 cycles after both resets | `make xcheck`, RTL of 6a0627e |
 
 Open items are listed in `signoff/pending`.
