@@ -2,15 +2,15 @@ name,figure,value
 hb_tile,bench_all_fractional_samples_per_cycle,2.918
 hb_tile,bench_round_trip_cycles,7
 hb_tile,bench_sustained_samples_per_cycle,5.272
-hb_tile,cell_area_um2,6751.28
+hb_tile,cell_area_um2,6762.71
 hb_tile,core_area_um2,14164.3
 hb_tile,die_area_um2,14268
 hb_tile,excepted_endpoints,0
 hb_tile,exceptions,1
-hb_tile,hold_slack_ns,-0.084002
+hb_tile,hold_slack_ns,-0.018802
 hb_tile,period_ns,0.937
-hb_tile,power_mw,39.0514
-hb_tile,setup_slack_ns,-0.279797
+hb_tile,power_mw,38.7882
+hb_tile,setup_slack_ns,-0.048548
 hb_tile,synth_cells,38058
 hb_tile,timed_endpoints,41782
-hb_tile,wire_length_um,369155
+hb_tile,wire_length_um,347232

@@ -287,3 +287,22 @@ that run's ``views_routed``). Those pins are the frozen ones of
   -1.64 ns), all from ``s_axi_araddr`` to the AXI read data registers,
   whose input is launched on the clock tree's 716.7 ps and captured at
   623 ps; hold +15.6 ps.
+
+Detailed route. The first start (6 threads, 20 rounds) was stopped after
+two rounds, since beside the tile's routes it would have ended after this
+record; a second start (7 threads, ``DRT_END_ITER=7``) repeated round 0
+exactly (34,328 violations) and ran rounds 0 to 7 in 130 minutes::
+
+    round          0       1       2      3      4      5      6      7
+    violations  34,328  14,420  13,764  3,904  1,851  1,258  1,013    886
+
+Fill took 15 s. The final stage (extraction, 56 s) read setup -135.7 ps
+at SS (TNS -4.73 ns) and hold -17.1 ps. Its make rule then failed on its
+own check for unmatched names: the SPEF reader did not find the eight
+``scan_out[N]_buffer`` cells (58 warnings). ``scan_stitch.tcl`` names each
+chain's output buffer after its port, and the fill stage renames it apart
+from the port's net; the bracket inside the new name is what the reader
+misses. This is open. The database, netlist, DEF and SPEF of the final
+stage were written before the failing check, and the top's GDS was
+streamed from them (``make top-gds``, the tile's cell left empty since the
+routed tile views that top-route-4 was built against carry no GDS).
