@@ -490,3 +490,23 @@ coverage and equivalence. Port-register skew passes at every corner:
 
 Against tile-route-4 (the last signed-off tile): setup -279.8 to -48.5 ps,
 router markers 31,226 to 13, LVS shorts 337 to 6.
+
+ECO round on tile-route-9
+-------------------------
+
+The ECO round (88758fc's ``eco.tcl`` after ``extract.tcl``, 4 threads,
+``DRT_END_ITER=24``) ran on a copy of tile-route-9's routed database
+(``build/tile_r9e``), beside the top's runs. Before it, on the extracted
+wires: setup -48.55 ps at SS (TNS -1.26 ns), hold -19.84 ps at FF. Slew
+repair added 3 buffers on 5 nets, setup repair sized up 24 cells, and hold
+repair added 24 buffers and stopped with misses left (RSZ-0064): 201 cells
+changed, and 351 nets lost their wires. No guide of another net changed.
+
+This time the incremental detailed route did not stop: no unvisited pin,
+no ``DRT-1231``. Violations after each round::
+
+    rounds 0-10   2,637 388 266 114 51 44 44 6 6 5 5
+
+It was still running when this record was written, so its final count,
+its timing on extracted wires and its sign-off are not known; the hand-off
+and the sign-off figures above are those of tile-route-9 without it.
