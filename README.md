@@ -44,7 +44,7 @@ timing figure here is an estimate.
 | hold, routed tile | clean at SS, TT and FF | func: WNS -14.4 ps at FF, 4 endpoints from `scan_in`; shift: -18.8 ps at FF, 199 endpoints | signoff on tile-route-9 |
 | IR drop, tile | 1% (tile's share of 3%) | 0.88% on VSS, 0.55% on VDD, fed at the supply pins on M5 only, SRAMs at 5 mW (estimate) | signoff on tile-route-9 |
 | routing, DRC and LVS, tile | clean | 13 router markers after 24 rounds of detailed routing, 6 deck markers in the 36 windows drawn, 6 LVS shorts, all at the same places in `u_reorder` and `u_interp` | signoff on tile-route-9 (48ae1d3) |
-| top | every target | global route with no overflow (12 rounds) and detailed route down to 161 violations after 16 rounds, against the trial tile's pins; stopped, since the tile's pins have moved since. No routed top, GDS or full sign-off run yet | top-route-2 (783ecba) |
+| top | every target | routed against the frozen tile pins: global route with no overflow (24 rounds), detailed route stopped after 8 rounds with 886 violations, fill, final stage (setup -135.7 ps at SS, hold -17.1 ps, extracted) and a GDS with the tile cell left empty; the final stage's own name check failed on the scan output buffers | top-route-4 (6d006c3 scripts) |
 | flat timing, SS and FF | clean | ran on the top's global-route netlist (estimated wires) with the trial tile: func SS WNS -266.9 ps, func FF hold -84.4 ps | flat-1 |
 | scan shift through every chain | no mismatch | tile: pass, 8,069 registers on tile-route-9's routed netlist; top: pass, 8 chains of 8,780 or 8,781 registers (70,244) on its global-route netlist with the routed tiles | `make tile-scan-sim`, `make top-scan-sim` |
 | four-state reset check | no unknown control output | pass, 500 cycles after both resets | `make xcheck`, RTL of 6a0627e |
