@@ -306,3 +306,30 @@ misses. This is open. The database, netlist, DEF and SPEF of the final
 stage were written before the failing check, and the top's GDS was
 streamed from them (``make top-gds``, the tile's cell left empty since the
 routed tile views that top-route-4 was built against carry no GDS).
+
+Sign-off of top-route-4 (``signoff run signoff/hb_dce.toml -D
+top_build=build/top_r4/hb_dce -D tile_views=build/tile_r9/hb_tile/handoff``,
+10 cores, about 30 minutes): SIGNOFF FAIL. 16 groups pass, among them
+bench, coverage, equivalence, rtl, mutants, placement, grid, macros and
+sdc. Failed, as read from its log:
+
+- gatesim: every bench test fails on the synthesized and the final
+  netlist, first at cycle 45: ``IN_SIZE`` reads 0x00000008 after power-on,
+  where 0x003f003f is expected. Not yet traced.
+- structure: 20 constant outputs (``s_axi_rdata``, ``s_axi_bresp``) and 19
+  unread inputs (``s_axi_wdata``) not listed under ``[[allow]]``;
+  crossings: ``core_rst_n`` and ``axi_rst_n`` match no crossing entry.
+- lvs and drc: the top's GDS leaves the tile cell empty, so the cells
+  differ and no connection was traced; 7 wires of the database are
+  missing from the GDS.
+- routing: 27,886 lines in the router's violation list, most of them
+  corner spacing on M2 to M5, after the 8 rounds.
+- parasitics: 16 nets with no or partial parasitics (open routes).
+- slack (tile views of tile-route-9, against which the top was not
+  built): setup -332.4 ps at SS (214 endpoints, ``u_tile3/ld_ready`` to
+  the load path's clock gate), hold -143.4 ps at SS and -140.5 ps at FF
+  (1,612 and 2,460 endpoints, into the tiles' inputs).
+- electrical: 378 pins over the slew limit at SS (worst 592 ps); clocks:
+  ``u_clock_div2/phase_sample`` 155 ps from the mean port-register arrival
+  at SS.
+- power, ir and record also failed; levels is open.
