@@ -505,8 +505,10 @@ changed, and 351 nets lost their wires. No guide of another net changed.
 This time the incremental detailed route did not stop: no unvisited pin,
 no ``DRT-1231``. Violations after each round::
 
-    rounds 0-10   2,637 388 266 114 51 44 44 6 6 5 5
+    rounds 0-11   2,637 388 266 114 51 44 44 6 6 5 5 4
+    rounds 12-22  4 4 4 3 3 3 3 3 3 3 3
 
-It was still running when this record was written, so its final count,
-its timing on extracted wires and its sign-off are not known; the hand-off
-and the sign-off figures above are those of tile-route-9 without it.
+It ended without error (about 100 minutes in all) with 3 violations, and
+saved its database. Its timing on extracted wires and its sign-off have not
+been run; the hand-off and the sign-off figures above are those of
+tile-route-9 without it.
