@@ -40,7 +40,10 @@ proc stitch_output_buffer {out_net net out_port last} {
             }
         }
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${out_port}_buffer]
+    # Brackets in an instance name are read as a bus index by the SPEF
+    # reader, so the buffer of scan_out[3] is named scan_out_3_buffer.
+    set buffer_name "[string map {\[ _ \] {}} $out_port]_buffer"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $buffer_name]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $out_net
     set last_box [$last getBBox]
