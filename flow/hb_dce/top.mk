@@ -19,7 +19,9 @@ TOP_COMMON  = flow/hb_dce/load.tcl constraints/hb_dce.sdc $(TOP_TILE_LEF) $(TOP_
 TOP_PLACED  = $(TOP_BUILD)/3_5_detail_place.odb
 TOP_PICTURE = $(TOP_BUILD)/hb_dce_placed.png
 
-TOP_TILE_GDS = $(TOP_TILE_VIEWS)/hb_tile.gds
+# The tile's layout may come from another set of views than the one the
+# top was built against, as long as the abstracts agree.
+TOP_TILE_GDS ?= $(TOP_TILE_VIEWS)/hb_tile.gds
 TOP_CTS     = $(TOP_BUILD)/4_3_hold.odb
 TOP_ROUTED  = $(TOP_BUILD)/5_3_fill.odb
 TOP_FINAL   = $(TOP_BUILD)/6_final.odb
@@ -164,7 +166,7 @@ $(TOP_FINAL): $(TOP_BUILD)/hash/6_final.sha1
 $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.def: $(TOP_FINAL)
 
 # GDS
-# The tile's GDS is merged once the routed tile's views carry one. Until
+# The tile's GDS is merged from TOP_TILE_GDS when that file exists. Until
 # then its cell stays empty, and the log says so. The SRAM inside the tile
 # has no layout (its cell is empty in the tile's GDS too).
 TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(abspath $(TOP_TILE_LEF))

@@ -7,8 +7,9 @@ TILE_HANDOFF = $(addprefix $(TILE_BUILD)/handoff/,hb_tile.lef hb_tile_slow.lib h
     hb_tile.gds hb_tile.v hb_tile.spef hb_tile.sdc)
 
 TILE_VIEWS_ROUTED = $(addprefix $(TILE_BUILD)/views_routed/,hb_tile.lef hb_tile_slow.lib hb_tile_fast.lib hb_tile_typical.lib)
+TILE_VIEWS_GR     = $(addprefix $(TILE_BUILD)/views_global_route/,hb_tile.lef hb_tile_slow.lib hb_tile_fast.lib hb_tile_typical.lib)
 
-.PHONY: tile-cts tile-route tile-eco tile-final tile-gds tile-handoff tile-views-routed
+.PHONY: tile-cts tile-route tile-eco tile-final tile-gds tile-handoff tile-views-routed tile-views-global-route
 
 tile-cts: $(TILE_CTS)
 tile-route: $(TILE_ROUTED)
@@ -17,6 +18,7 @@ tile-final: $(TILE_FINAL)
 tile-gds: $(TILE_GDS)
 tile-handoff: $(TILE_HANDOFF)
 tile-views-routed: $(TILE_VIEWS_ROUTED)
+tile-views-global-route: $(TILE_VIEWS_GR)
 
 # INPUT HASHES
 TILE_INPUTS_4_1_cts          = $(TILE_PLACED) flow/hb_tile/cts.tcl flow/common/fanout_tree.tcl flow/common/scan_stitch.tcl \
@@ -28,6 +30,7 @@ TILE_INPUTS_5_3_eco          = $(TILE_ROUTED) flow/hb_tile/eco.tcl flow/hb_tile/
 # A run may leave the ECO round out: make tile-final TILE_FINISH_FROM=5_2_detail_route.
 TILE_FINISH_FROM ?= 5_3_eco
 TILE_INPUTS_6_final          = $(TILE_BUILD)/$(TILE_FINISH_FROM).odb flow/hb_tile/finish.tcl $(TILE_COMMON)
+TILE_INPUTS_views_gr         = $(TILE_BUILD)/5_1_global_route.odb flow/hb_tile/views.tcl flow/hb_tile/settings.tcl constraints/hb_tile.sdc
 TILE_INPUTS_views_routed     = $(TILE_ROUTED) flow/hb_tile/views.tcl flow/hb_tile/settings.tcl constraints/hb_tile.sdc
 TILE_INPUTS_handoff          = $(TILE_FINAL) flow/hb_tile/views.tcl flow/hb_tile/settings.tcl constraints/hb_tile.sdc
 
@@ -62,6 +65,14 @@ $(TILE_GDS): $(TILE_FINAL)
 	    || { tail -30 $(TILE_BUILD)/logs/6_gds.log; exit 1; }; \
 	echo "6_gds $$(( $$(date +%s) - start )) s" >> $(TILE_BUILD)/logs/runtime.txt
 	cp $(TILE_ORFS_RESULTS)/6_final.gds $@
+
+# VIEWS OF THE GLOBAL ROUTE
+# The top's tree is balanced to the tile's latency, which these views give
+# on the global routes about two hours before the detailed route ends.
+$(TILE_VIEWS_GR) &: $(TILE_BUILD)/hash/views_gr.sha1
+	$(call tile_stage,views,VIEW_SOURCE=global_route VIEW_CORNER=slow,views_gr_slow)
+	$(call tile_stage,views,VIEW_SOURCE=global_route VIEW_CORNER=fast,views_gr_fast)
+	$(call tile_stage,views,VIEW_SOURCE=global_route VIEW_CORNER=typical,views_gr_typical)
 
 # VIEWS OF THE ROUTED TILE
 # Written from the detailed route and its extracted wires, so that the top

@@ -29,6 +29,10 @@ if {$source eq "placed"} {
     set views $build/views_cts
     read_db $build/4_1_cts.odb
     set ::clock_tree_built 1
+} elseif {$source eq "global_route"} {
+    set views $build/views_global_route
+    read_db $build/5_1_global_route.odb
+    set ::clock_tree_built 1
 } elseif {$source eq "routed"} {
     set views $build/views_routed
     read_db $build/5_2_detail_route.odb
@@ -52,7 +56,9 @@ read_sdc $views/hb_tile_views.sdc
 # Before the tree, the views' clock paths and clock pin load are those of
 # the unbuffered clock and clock-gate nets, so the top can place against
 # them but must not balance its tree to them. The views after the tree
-# carry its latency on estimated wires. The views of the detailed route,
+# carry its latency on estimated wires, and those of the global route its
+# latency on the routed guides, which comes close to the routed tile's. The
+# views of the detailed route,
 # before the ECO round and fill, carry its extracted wires, so that the top
 # can start with the routed tile's latency; the hand-off views carry those
 # of the final database.
@@ -64,6 +70,12 @@ if {$source eq "placed"} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
+} elseif {$source eq "global_route"} {
+    set_propagated_clock [all_clocks]
+    if {![grt::have_routes]} {
+        utl::error FLW 41 "5_1_global_route.odb holds no global routes."
+    }
+    estimate_parasitics -global_routing
 } elseif {$source eq "routed"} {
     set_propagated_clock [all_clocks]
     define_process_corner -ext_model_index 0 X
