@@ -37,12 +37,6 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into the chains after global placement"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "in shift every synchronizer flop is a link of a scan chain, and both resets are held inactive by the tester"
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
@@ -78,3 +72,13 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_rdata[6]", "s_axi_rdata[7]", "s_axi_rdata[10]", "s_axi_rdata[11]", "s_axi_rdata[12]", "s_axi_rdata[13]", "s_axi_rdata[14]", "s_axi_rdata[15]", "s_axi_rdata[22]", "s_axi_rdata[23]", "s_axi_rdata[24]", "s_axi_rdata[25]", "s_axi_rdata[26]", "s_axi_rdata[27]", "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[30]", "s_axi_rdata[31]", "s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "reserved bits read 0 (doc/interface.rst, Registers), and the only responses are OKAY and SLVERR, whose low bit is zero"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wstrb[3]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "write data bits in reserved positions are not stored, and byte 3 of every register is reserved, so its strobe is not read either (doc/interface.rst, Registers)"
