@@ -333,3 +333,31 @@ sdc. Failed, as read from its log:
   ``u_clock_div2/phase_sample`` 155 ps from the mean port-register arrival
   at SS.
 - power, ir and record also failed; levels is open.
+
+Gate-level runs and the sign-off configuration
+----------------------------------------------
+
+The gate-level failure was traced on a fresh synthesis of the top. The
+synthesized ``hb_regs`` alone, simulated in Icarus beside its RTL with the
+kit's cell models, read ``IN_SIZE`` correctly, and so did the whole
+synthesized top under a short Icarus bench. The project's bench under
+Verilator failed the same way with cell models written by Yosys from the
+Liberty files. A trace showed the AXI read address at the block's pins
+never changing: the bench class writes the inputs through a virtual
+interface, and Verilator does not always re-evaluate the netlist's
+continuous assignments after such a write. The RTL's processes were
+evaluated anyway, so the RTL bench passed.
+
+The bench now drives the block from module variables, copied from the
+interface 1 ps after each falling edge (``tb/hb_dce_tb.sv``). All ten runs
+then passed on the synthesized netlist in ``signoff run --only gatesim``,
+and the RTL bench gave the same figures as before (5.272 samples per
+cycle, a 7-cycle round trip).
+
+On the placed top (``signoff run --only structure,crossings`` with the
+placed database standing in for the final one), the structure check also
+found ``s_axi_wstrb[3]`` unread. The reserved read-data and response bits
+and the reserved write-data and strobe bits are now listed under
+``[[allow]]``. Shift mode is not searched for crossings, so the shift-mode
+entry for the resets matched nothing and failed. It was removed, and both
+checks then passed.
