@@ -361,3 +361,49 @@ and the reserved write-data and strobe bits are now listed under
 ``[[allow]]``. Shift mode is not searched for crossings, so the shift-mode
 entry for the resets matched nothing and failed. It was removed, and both
 checks then passed.
+
+top-route-5: the top against the tile's global-route views
+----------------------------------------------------------
+
+top-route-5 (d511926's scripts, 6 threads) took ``hb_dce`` from synthesis
+against a rebuilt tile-route-9's views from its global route
+(``TOP_TILE_VIEWS`` = that build's ``views_global_route``). Their clock
+tree path on ``core_clk`` is 279.6 to 361.3 ps at SS, against 169 to 238 ps
+in tile-route-8's views from extracted wires, and tile-route-9's sign-off
+had found hold misses of -143 ps into the tiles' inputs with top-route-4
+balanced to the smaller figure.
+
+- Clock tree: allowance 320.5 ps. The tiles' pins are reached at 474 to
+  495 ps (mean 483 ps) against the core_clk registers' 810 ps. Setup
+  -15.65 ps after the tree.
+- Hold repair at FF: -175.8 ps before, +7.8 ps after, with 5,338 buffers.
+- Global route: the thirty rounds of rip-up ran out with an overflow of 8
+  (M5 4, M7 4), 98 minutes for the stage beside other runs; 1,398,533 um of
+  wire, M2 43.9%, M4 50.2%. Setup -102.0 ps (TNS -0.68 ns), hold +0.38 ps.
+
+The worst path on the global routes ran from the divider's phase register
+``u_clock_div2/phase_sample`` (at x = 19 um, beside the ``axi_phase`` pin,
+clocked at 1,032 ps) through 340 um of buffers to the enable of the
+divider's clock gate at x = 363 um (clocked at 464.6 ps): -81.7 ps. The
+next were ``s_axi_araddr`` to the read data registers, -20 to -64 ps. The
+phase register is also the 'clocks' miss of top-route-4's sign-off, 155 ps
+from the port registers' mean. Three causes were read from the reports:
+
+- The placer puts the gate among the center column's 26 axi_clk registers,
+  far from the phase register that drives its enable.
+- The tree builder leaves the phase register, the only core_clk register
+  at the west edge, some 220 ps after the others.
+- ``cts.tcl`` balanced the two axi_clk groups by delaying the center group
+  only. With the gate in the center the west group came out early, and
+  every AXI input path, budgeted from the axi_clk mean, lost the
+  difference (about 94 ps on top-route-4).
+
+``cts.tcl`` now moves the gate to the phase register before the tree,
+with the inverter and buffers of its enable path (the inverter also feeds
+the run control's ``phase`` in the center column, a path with the whole
+period). It carries the gate's output to the far group with a repeater
+every 80 um, delays whichever group is early, and brings the phase
+register's clock pin to the core_clk registers' mean as it does the
+gate's. top-route-5's detailed
+route was stopped in its first round when the machine was shut down, and
+nothing of the run was kept.

@@ -45,6 +45,33 @@ set axi_net [$gate_output getNet]
 $axi_net setDoNotTouch 0
 $gate_output disconnect
 
+# AXI GATE BESIDE ITS PHASE REGISTER
+# Left where the placer put it, among the center column's axi_clk
+# registers, the gate's enable came from the phase register at the west
+# edge over some 340 um and missed setup by 82 ps on the global routes. The
+# gate is moved to the phase register, and the far group gets repeaters.
+set phase_registers [lmap inst [$block getInsts] {
+    expr {[regexp {^u_clock_div2/phase_sample} [$inst getName]] && [[$inst getMaster] isSequential] ? $inst : [continue]}
+}]
+if {[llength $phase_registers] != 1} {
+    utl::error FLW 63 "[llength $phase_registers] instances match u_clock_div2/phase_sample, not one."
+}
+set phase_register [lindex $phase_registers 0]
+set phase_box [$phase_register getBBox]
+$gate setLocation [$phase_box xMin] [$phase_box yMin]
+
+# The inverter and buffers between them follow. The inverter also drives
+# the run control's phase input in the center column, which can take the
+# long wire, since that path has the whole period.
+set sink [$gate findITerm ENA]
+set moved 0
+while {[set driver [driver_of $sink]] ne $phase_register && $moved < 10} {
+    $driver setLocation [$phase_box xMin] [$phase_box yMin]
+    incr moved
+    set sink [lindex [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+}
+utl::report "axi_clk gate and $moved cells of its enable path moved to the phase register."
+
 # CLOCK TREE
 # The tree builder balances the top's registers and the gates below them.
 estimate_parasitics -placement
@@ -144,13 +171,15 @@ foreach pin $tile_pins {
 }
 
 # AXI CLOCK GROUPS
-# Each group of axi_clk registers gets a buffer at its middle.
+# Each group of axi_clk registers gets a buffer at its middle. The center
+# group's feed runs from the gate along the middle channel with a repeater
+# every 80 um, as the tiles' trunk does.
 $gate_output connect $axi_net
 set gate_x [[$gate getBBox] xMin]
 set groups [dict create west {} center {}]
 foreach iterm [$axi_net getITerms] {
     if {[$iterm getInst] eq $gate} continue
-    dict lappend groups [expr {[[[$iterm getInst] getBBox] xMin] < $gate_x / 2 ? "west" : "center"}] $iterm
+    dict lappend groups [expr {[[[$iterm getInst] getBBox] xMin] < $center_x / 2 ? "west" : "center"}] $iterm
 }
 set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 dict for {group members} $groups {
@@ -161,18 +190,31 @@ dict for {group members} $groups {
         incr x [expr {[[[$iterm getInst] getBBox] xMin] / [llength $members]}]
         incr y [expr {[[[$iterm getInst] getBBox] yMin] / [llength $members]}]
     }
+    set feed $axi_net
+    set count 0
+    for {set repeater_x [expr {$gate_x + $trunk_step}]} {$repeater_x < $x - $trunk_step / 2} {incr repeater_x $trunk_step} {
+        incr count
+        set repeater [odb::dbInst_create $block $buffer_master axi_clock_${group}_repeater_$count]
+        $repeater setLocation $repeater_x $port_y
+        $repeater setPlacementStatus PLACED
+        set repeater_net [odb::dbNet_create $block axi_clock_${group}_repeater_$count]
+        $repeater_net setSigType CLOCK
+        [$repeater findITerm A] connect $feed
+        [$repeater findITerm Y] connect $repeater_net
+        set feed $repeater_net
+    }
     set net [odb::dbNet_create $block axi_clock_$group]
     $net setSigType CLOCK
     set buffer [odb::dbInst_create $block $buffer_master axi_clock_$group]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $axi_net
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     foreach iterm $members {
         $iterm disconnect
         $iterm connect $net
     }
-    utl::report "axi_clock_$group drives [llength $members] registers."
+    utl::report "axi_clock_$group drives [llength $members] registers after $count repeaters."
 }
 repair_clock_nets
 
@@ -246,8 +288,9 @@ utl::report [format "%d delay buffers ahead of the tree for a register mean of %
     $delays $register_mean $target]
 
 # AXI GROUPS BALANCED
-# The west group's buffer sits at the end of a long wire from the gate, so
-# the center group gets delay buffers until the two meet.
+# The earlier group gets delay buffers until the two meet. The AXI ports'
+# budgets count from the mean, so an early west group loses its difference
+# on every path from an s_axi_ input.
 proc group_mean {group} {
     set late {}
     foreach iterm [[[ord::get_db_block] findNet axi_clock_$group] getITerms] {
@@ -262,9 +305,10 @@ proc group_mean {group} {
 }
 sta::worst_slack_cmd max
 set axi_delays 0
-while {[group_mean west] - [group_mean center] > 15 && $axi_delays < 20} {
+while {abs([group_mean west] - [group_mean center]) > 15 && $axi_delays < 20} {
     incr axi_delays
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins axi_clock_center/A] \
+    set early [expr {[group_mean west] < [group_mean center] ? "west" : "center"}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins axi_clock_$early/A] \
         -buffer_name axi_clock_delay_$axi_delays -net_name axi_clock_delay_$axi_delays
     estimate_parasitics -placement
     sta::worst_slack_cmd max
@@ -272,44 +316,60 @@ while {[group_mean west] - [group_mean center] > 15 && $axi_delays < 20} {
 utl::report [format "axi_clk groups at %.1f ps (west) and %.1f ps (center) after %d delay buffers." \
     [group_mean west] [group_mean center] $axi_delays]
 
-# AXI GATE ON THE TREE
-# The gate moves to the clock net near it whose arrival is the latest not
-# past the one that brings the axi_clk registers to the core_clk
-# registers' mean, and delay buffers ahead of it make up the rest.
-set core_mean [register_mean_arrival core_clk]
-set axi_mean [register_mean_arrival axi_clk]
-set gate_clock [$gate findITerm CLK]
-set target [expr {[clock_arrival [get_pins u_clock_div2/u_gate/u_icg/CLK] max] + $core_mean - $axi_mean}]
-set best_net ""
-set best_arrival -inf
-foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    if {![regexp {^(clock_trunk_|clock_west_|clock_east_|clkbuf_.*core_clk$)} [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} continue
+# CLOCK PIN TO A TARGET ARRIVAL
+# The pin moves to the clock net within 60 um whose arrival is the latest
+# not past the target, and delay buffers ahead of it make up the rest.
+proc clock_pin_to_target {inst pin_name target} {
+    set block [ord::get_db_block]
     set box [$inst getBBox]
-    if {abs([$box xMin] - $gate_x) + abs([$box yMin] - [[$gate getBBox] yMin]) > [ord::microns_to_dbu 60.0]} continue
-    set arrival [clock_arrival [get_pins [$inst getName]/Y] max]
-    if {$arrival ne "" && $arrival <= $target && $arrival > $best_arrival} {
-        set best_net $net
-        set best_arrival $arrival
+    set best_net ""
+    set best_arrival -inf
+    foreach driver [$block getInsts] {
+        if {![string match BUF* [[$driver getMaster] getName]]} continue
+        if {![regexp {^(clock_root$|clock_delay_|clock_trunk_|clock_west_|clock_east_|clkbuf_.*core_clk$)} [$driver getName]]} continue
+        set net [[$driver findITerm Y] getNet]
+        if {$net eq "NULL"} continue
+        set driver_box [$driver getBBox]
+        if {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMin]) > [ord::microns_to_dbu 60.0]} continue
+        set arrival [clock_arrival [get_pins [$driver getName]/Y] max]
+        if {$arrival ne "" && $arrival <= $target && $arrival > $best_arrival} {
+            set best_net $net
+            set best_arrival $arrival
+        }
     }
-}
-if {$best_net eq ""} {
-    utl::error FLW 60 "No clock net within 60 um of the axi_clk gate arrives before $target ps."
-}
-$gate_clock disconnect
-$gate_clock connect $best_net
-estimate_parasitics -placement
-set gate_delays 0
-while {[register_mean_arrival axi_clk] < [register_mean_arrival core_clk] - 15 && $gate_delays < 30} {
-    incr gate_delays
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins u_clock_div2/u_gate/u_icg/CLK] \
-        -buffer_name axi_gate_delay -net_name axi_gate_delay
+    if {$best_net eq ""} {
+        utl::error FLW 60 "No clock net within 60 um of [$inst getName] arrives before $target ps."
+    }
+    set iterm [$inst findITerm $pin_name]
+    $iterm disconnect
+    $iterm connect $best_net
     estimate_parasitics -placement
+    set pin [get_pins [$inst getName]/$pin_name]
+    set delays 0
+    while {[clock_arrival $pin max] < $target - 10 && $delays < 40} {
+        incr delays
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+            -buffer_name [$inst getName]_clock_delay -net_name [$inst getName]_clock_delay
+        estimate_parasitics -placement
+    }
+    utl::report [format "%s/%s on %s with %d delay buffers, at %.1f ps against %.1f ps." \
+        [$inst getName] $pin_name [$best_net getName] $delays [clock_arrival $pin max] $target]
 }
-utl::report [format "axi_clk gate on %s with %d delay buffers, registers at %.1f ps against %.1f ps." \
-    [$best_net getName] $gate_delays [register_mean_arrival axi_clk] [register_mean_arrival core_clk]]
+
+# PHASE REGISTER ON THE TREE
+# The tree builder left the phase register, alone at the west edge, some
+# 220 ps after the other core_clk registers, and axi_phase is budgeted from
+# their mean.
+clock_pin_to_target $phase_register CLK [register_mean_arrival core_clk]
+
+# AXI GATE ON THE TREE
+# The gate's clock is brought to the arrival that puts the axi_clk
+# registers at the core_clk registers' mean.
+set gate_target [expr {[clock_arrival [get_pins u_clock_div2/u_gate/u_icg/CLK] max] \
+    + [register_mean_arrival core_clk] - [register_mean_arrival axi_clk]}]
+clock_pin_to_target $gate CLK $gate_target
+utl::report [format "axi_clk registers at %.1f ps against the core_clk registers' %.1f ps." \
+    [register_mean_arrival axi_clk] [register_mean_arrival core_clk]]
 
 detailed_placement -max_displacement {500 150}
 estimate_parasitics -placement
