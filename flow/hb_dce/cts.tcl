@@ -304,17 +304,19 @@ proc group_mean {group} {
     return [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
 }
 sta::worst_slack_cmd max
-set axi_delays 0
-while {abs([group_mean west] - [group_mean center]) > 15 && $axi_delays < 20} {
-    incr axi_delays
-    set early [expr {[group_mean west] < [group_mean center] ? "west" : "center"}]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins axi_clock_$early/A] \
-        -buffer_name axi_clock_delay_$axi_delays -net_name axi_clock_delay_$axi_delays
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
+if {[llength [dict get $groups west]] && [llength [dict get $groups center]]} {
+    set axi_delays 0
+    while {abs([group_mean west] - [group_mean center]) > 15 && $axi_delays < 20} {
+        incr axi_delays
+        set early [expr {[group_mean west] < [group_mean center] ? "west" : "center"}]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins axi_clock_$early/A] \
+            -buffer_name axi_clock_delay_$axi_delays -net_name axi_clock_delay_$axi_delays
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+    }
+    utl::report [format "axi_clk groups at %.1f ps (west) and %.1f ps (center) after %d delay buffers." \
+        [group_mean west] [group_mean center] $axi_delays]
 }
-utl::report [format "axi_clk groups at %.1f ps (west) and %.1f ps (center) after %d delay buffers." \
-    [group_mean west] [group_mean center] $axi_delays]
 
 # CLOCK PIN TO A TARGET ARRIVAL
 # The pin moves to the clock net within 60 um whose arrival is the latest

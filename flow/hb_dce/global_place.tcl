@@ -49,6 +49,28 @@ foreach inst [$block getInsts] {
 }
 utl::report "[llength [$group getInsts]] cells fenced into the center column."
 
+# AXI REGION
+# The register block's configuration and command registers feed the run
+# control in the center column, and left free the placer split the block
+# in two, with the read-data decoder in the center. Each AXI read then
+# crossed the strip twice between s_axi_araddr and the read-data registers
+# (-214 ps on top-route-6's global routes). The register block, the AXI
+# reset synchronizer and the clock divider are fenced into the west end of
+# the middle channel, beside their pins. The paths to the center start and
+# end on registers and have a core period.
+set axi_reach [ord::microns_to_dbu 120.0]
+set axi_region [odb::dbRegion_create $block axi_registers]
+$axi_region setRegionType INCLUSIVE
+odb::dbBox_create $axi_region [[$block getDieArea] xMin] $south_top \
+    [expr {[[$block getDieArea] xMin] + $axi_reach}] $north_bottom
+set axi_group [odb::dbGroup_create $axi_region axi_registers]
+foreach inst [$block getInsts] {
+    if {[regexp {^(u_regs|u_axi_reset_sync|u_clock_div2)/} [$inst getName]]} {
+        $axi_group addInst $inst
+    }
+}
+utl::report "[llength [$axi_group getInsts]] cells fenced into the west end of the middle channel."
+
 # GLOBAL PLACEMENT
 # A target density of 0.6 leaves room in the fence for the buffers that
 # timing-driven placement adds. A step coefficient of 1.0, below the 1.05
