@@ -512,3 +512,35 @@ It ended without error (about 100 minutes in all) with 3 violations, and
 saved its database. Its timing on extracted wires and its sign-off have not
 been run; the hand-off and the sign-off figures above are those of
 tile-route-9 without it.
+
+tile-route-10: tile-route-9 rebuilt, and the tile's latency by view
+-------------------------------------------------------------------
+
+The machine was replaced, so the tile was built again from c3f070b
+(``make tile-route THREADS=8 DRT_END_ITER=24``, then ``make tile-handoff
+TILE_FINISH_FROM=5_2_detail_route``). Its scripts are tile-route-9's, and
+it gave the same figures at every stage: setup -1.70 ps and hold -13.69 ps
+on the global routes, the same violations after each of the 24 rounds
+(ending 14 13 13 13), and setup -48.55 ps at SS and hold -19.84 ps at FF
+in the final stage. Synthesis through global route took 20 minutes and the
+detailed route 182 minutes, beside the top's runs.
+
+The clock tree path that each set of views gives on ``core_clk`` at SS,
+which the top's tree allows for:
+
+    ========================================  ==================
+    views                                     clock tree path
+    ========================================  ==================
+    tile-route-8, detailed route (extracted)  169 to 238 ps
+    tile-route-10, global route               279.6 to 361.3 ps
+    tile-route-10, hand-off (final SPEF)      280.0 to 369.4 ps
+    ========================================  ==================
+
+The views from the global route are within 8 ps of the hand-off's, and
+those that top-route-4 was balanced to were some 120 ps short, which
+matches the -143 ps hold misses into the tiles' inputs in its sign-off.
+The top is now balanced to the global route's views.
+
+The ECO round on a copy (``build/tile_eco``, 6 threads) was killed by the
+kernel for want of memory at 80% of its first round (996 violations),
+beside the top's detailed route and the tile's sign-off.

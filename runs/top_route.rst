@@ -407,3 +407,73 @@ register's clock pin to the core_clk registers' mean as it does the
 gate's. top-route-5's detailed
 route was stopped in its first round when the machine was shut down, and
 nothing of the run was kept.
+
+top-route-6: the gate beside its phase register
+-----------------------------------------------
+
+top-route-6 (c3f070b, 6 threads to global route, 7 for the detailed
+route) took ``hb_dce`` from synthesis against tile-route-10's views from
+its global route.
+
+- Clock tree: the gate and four cells of its enable path were moved to
+  the phase register. The phase register's clock pin went onto an early
+  net with 22 delay buffers (790.4 ps against 800.3 ps), the gate's with 5,
+  and the axi_clk registers came to 818.6 ps against the core_clk
+  registers' 815.9 ps. The tiles' pins are reached at 472.0 to 494.9 ps.
+  Setup after the tree +13.7 ps (top-route-5: -15.7 ps).
+- Hold repair at FF: -70.4 ps before, +7.6 ps after, with 6,271 buffers.
+- Global route: thirty rounds of rip-up (81 minutes) left an overflow of 6
+  (M4 2, M5 2, M6 1, M7 1); 1,400,084 um of wire. Setup -214.3 ps (TNS
+  -2.12 ns), hold -24.1 ps.
+
+The gate's enable path is gone from the worst paths. All of them now run
+from ``s_axi_araddr`` to the read-data registers::
+
+    s_axi_araddr[6] (in)                          1824.3
+    u_regs/wire23448/Y (BUFx12f_ASAP7_75t_L)      2080.7   x = 205 um
+    u_regs/_0728_/Y (OR4x1_ASAP7_75t_L)           2360.0   x = 299 um
+    u_regs/_0732_/Y (OR3x4_ASAP7_75t_L)           2502.8   x = 371 um
+    u_regs/wire23203/Y (BUFx16f_ASAP7_75t_L)      2758.2   x = 108 um
+    u_regs/s_axi_rdata[18]$_SDFFE_PP0P_/D         2889.2   x = 14 um
+    slack (VIOLATED)                              -214.3
+
+The placer had split ``u_regs`` in two, 332 cells at the west end and 293
+in the center column, because its configuration and command registers
+feed the run control there. The read-data decoder went with them, so
+every AXI read crossed the strip twice. The register block, the AXI reset
+synchronizer and the clock divider are now fenced into the west end of
+the middle channel (``global_place.tcl``, 8f68898).
+
+The detailed route was started on this database anyway (10 rounds), to
+take the top to GDS and flat timing once on routed wires, since the fix
+changes placement and needs a full rebuild.
+
+top-route-7: the register block fenced at the west edge
+-------------------------------------------------------
+
+top-route-7 (8f68898, 2 threads, beside the others) is top-route-6 with
+the AXI fence. 547 cells are fenced, and all 86 axi_clk registers are now
+in one group at the west end, so the repeaters to a center group are not
+built. After the tree, on estimated wires:
+
+    ====================================  ===========  ===========
+    after the tree                        top-route-6  top-route-7
+    ====================================  ===========  ===========
+    setup WNS                             +13.7 ps     +11.4 ps
+    worst s_axi_araddr to read data       +23.1 ps     +325.3 ps
+    axi_clk registers against core_clk    818.6/815.9  841.1/849.0
+    ====================================  ===========  ===========
+
+The worst axi_clk path is now the round-trip monitor in the run control
+to the read data, +295.3 ps.
+
+Global route of top-route-7 (96 minutes at 2 threads): overflow 28 after
+thirty rounds (M7 16, M5 10, M3 1, M6 1), against top-route-6's 6. Setup
+-119.0 ps (TNS -2.60 ns), hold -30.1 ps. The AXI paths keep their margin
+on the global routes (``s_axi_araddr`` to read data +276.5 ps, the worst
+axi_clk path +200.6 ps). The worst paths are now ``u_tile3``'s
+``ld_ready`` to the load path's clock gates and lane registers (-119.0 to
+-89.6 ps), the class that top-route-4's sign-off found at -332.4 ps. The
+tiles' pins are reached at 590.1 to 620.8 ps on the global routes against
+the core_clk registers' 910.4 ps, some 110 ps later than the tree stage
+estimated. Its detailed route has not been run.

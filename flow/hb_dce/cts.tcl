@@ -320,8 +320,10 @@ if {[llength [dict get $groups west]] && [llength [dict get $groups center]]} {
 
 # CLOCK PIN TO A TARGET ARRIVAL
 # The pin moves to the clock net within 60 um whose arrival is the latest
-# not past the target, and delay buffers ahead of it make up the rest.
-proc clock_pin_to_target {inst pin_name target} {
+# not past the target, and delay buffers ahead of it make up the rest. The
+# buffers take a plain label, since a name with the instance's path in it
+# is doubled inside a kept module and the SPEF reader misses it.
+proc clock_pin_to_target {inst pin_name target label} {
     set block [ord::get_db_block]
     set box [$inst getBBox]
     set best_net ""
@@ -351,7 +353,7 @@ proc clock_pin_to_target {inst pin_name target} {
     while {[clock_arrival $pin max] < $target - 10 && $delays < 40} {
         incr delays
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
-            -buffer_name [$inst getName]_clock_delay -net_name [$inst getName]_clock_delay
+            -buffer_name ${label}_clock_delay -net_name ${label}_clock_delay
         estimate_parasitics -placement
     }
     utl::report [format "%s/%s on %s with %d delay buffers, at %.1f ps against %.1f ps." \
@@ -362,14 +364,14 @@ proc clock_pin_to_target {inst pin_name target} {
 # The tree builder left the phase register, alone at the west edge, some
 # 220 ps after the other core_clk registers, and axi_phase is budgeted from
 # their mean.
-clock_pin_to_target $phase_register CLK [register_mean_arrival core_clk]
+clock_pin_to_target $phase_register CLK [register_mean_arrival core_clk] phase_register
 
 # AXI GATE ON THE TREE
 # The gate's clock is brought to the arrival that puts the axi_clk
 # registers at the core_clk registers' mean.
 set gate_target [expr {[clock_arrival [get_pins u_clock_div2/u_gate/u_icg/CLK] max] \
     + [register_mean_arrival core_clk] - [register_mean_arrival axi_clk]}]
-clock_pin_to_target $gate CLK $gate_target
+clock_pin_to_target $gate CLK $gate_target axi_gate
 utl::report [format "axi_clk registers at %.1f ps against the core_clk registers' %.1f ps." \
     [register_mean_arrival axi_clk] [register_mean_arrival core_clk]]
 
