@@ -4,23 +4,21 @@
 set -u
 cd "$(dirname "$0")/.."
 
-THREADS=${THREADS:-8}
+THREADS=${THREADS:-6}
 OUT=build/signoff_all
 mkdir -p "$OUT"
-passed=0
-failed=0
-failures=()
+rm -f "$OUT"/*.status
 
+# A step leaves its exit status in a file, so that steps can run side by side.
 step() {
     local name=$1
     shift
     local start=$SECONDS
     if "$@" > "$OUT/$name.log" 2>&1; then
-        passed=$((passed + 1))
+        echo 0 > "$OUT/$name.status"
         echo "PASS  $name  ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo 1 > "$OUT/$name.status"
         echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $OUT/$name.log:"
         tail -n 25 "$OUT/$name.log" | sed 's/^/      /'
     fi
@@ -33,14 +31,27 @@ verdict() {
     grep -E '^SIGNOFF ' "$log" | tail -1
 }
 
-# TILE
-step tile_handoff make tile-handoff THREADS="$THREADS"
-step tile_signoff signoff run signoff/hb_tile.toml -j "$THREADS"
-echo "      $(verdict "$OUT/tile_signoff.log")"
+TILE_GR_VIEWS=build/hb_tile/views_global_route
+TILE_HANDOFF=build/hb_tile/handoff
 
-# TOP, AGAINST THE ROUTED TILE
-step top_gds make top-gds THREADS="$THREADS" TOP_TILE_VIEWS=build/hb_tile/handoff
-step top_signoff signoff run signoff/hb_dce.toml -D tile_views=build/hb_tile/handoff -j "$THREADS"
+# TILE TO GLOBAL ROUTE
+# The top's tree is balanced to the latency that the tile's global-route
+# views give, so the top is built from them while the tile is routed.
+step tile_views_gr make tile-views-global-route THREADS="$THREADS"
+
+# TILE HAND-OFF AND TOP ROUTE, SIDE BY SIDE
+# Each uses THREADS threads. Their detailed routes need about 18 GB each.
+{
+    step tile_handoff make tile-handoff THREADS="$THREADS"
+    step tile_signoff signoff run signoff/hb_tile.toml -j "$THREADS"
+    echo "      $(verdict "$OUT/tile_signoff.log")"
+} &
+step top_final make top-final THREADS="$THREADS" TOP_TILE_VIEWS="$TILE_GR_VIEWS"
+wait
+
+# TOP GDS AND SIGN-OFF, AGAINST THE ROUTED TILE
+step top_gds make top-gds THREADS="$THREADS" TOP_TILE_VIEWS="$TILE_GR_VIEWS" TOP_TILE_GDS="$TILE_HANDOFF/hb_tile.gds"
+step top_signoff signoff run signoff/hb_dce.toml -D tile_views="$TILE_HANDOFF" -j "$THREADS"
 echo "      $(verdict "$OUT/top_signoff.log")"
 
 # OWN CHECKS
@@ -50,11 +61,14 @@ step xcheck make xcheck
 step flat_timing make flat-timing
 
 echo
-if [ $failed -ne 0 ]; then
-    echo "failed: ${failures[*]}"
+failures=$(grep -l 1 "$OUT"/*.status | xargs -r -n1 basename | sed 's/\.status$//' | tr '\n' ' ')
+passed=$(grep -l 0 "$OUT"/*.status | wc -l)
+failed=$(grep -l 1 "$OUT"/*.status | wc -l)
+if [ "$failed" -ne 0 ]; then
+    echo "failed: $failures"
 fi
 echo "signoff steps: $passed passed, $failed failed"
 for log in "$OUT/tile_signoff.log" "$OUT/top_signoff.log"; do
     grep -q '^SIGNOFF PASS' "$log" 2>/dev/null || { echo "not signed off: $(basename "$log" .log)"; failed=$((failed + 1)); }
 done
-[ $failed -eq 0 ]
+[ "$failed" -eq 0 ]
