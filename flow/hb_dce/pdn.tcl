@@ -49,9 +49,29 @@ dict for {y net} $strap_rows {
 }
 utl::report "[dict size $strap_rows] M8 straps over the tile rows."
 
-# The middle channel's rows reach M8 only through a strap pair of their own.
+# A net's patch straps stand 25.56 um apart, and the center column's M5
+# stripes carried their rows' current up to 12.8 um to the nearest one
+# (29 mV, 4.2% of VDD, in top-route-6's sign-off). A VDD and VSS pair in
+# each gap between patch straps of one tile row halves that distance. Over
+# the tiles these straps meet no M5 and take no vias.
 set tile_height [[[ord::get_db] findMaster hb_tile] getHeight]
 set tile_bottoms [lsort -integer -unique $tile_bottoms]
+set patch_rows [lsort -integer [dict keys $strap_rows]]
+set pairs 0
+foreach lower [lrange $patch_rows 0 end-1] upper [lrange $patch_rows 1 end] {
+    set same_row 0
+    foreach bottom $tile_bottoms {
+        if {$lower >= $bottom && $upper <= $bottom + $tile_height} { set same_row 1 }
+    }
+    if {!$same_row} continue
+    set middle [ord::dbu_to_microns [expr {($lower + $upper) / 2}]]
+    add_m8_strap VDD [expr {$middle - 0.6}]
+    add_m8_strap VSS [expr {$middle + 0.6}]
+    incr pairs
+}
+utl::report "$pairs M8 strap pairs between them."
+
+# The middle channel's rows reach M8 only through a strap pair of their own.
 set channel_center [ord::dbu_to_microns [expr {([lindex $tile_bottoms 0] + $tile_height + [lindex $tile_bottoms end]) / 2}]]
 add_m8_strap VDD [expr {$channel_center - 1.5}]
 add_m8_strap VSS [expr {$channel_center + 1.5}]
@@ -69,7 +89,11 @@ add_pdn_connect -grid top -layers {M5 M8} -max_rows 2 -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # TILE CONNECTIONS
-define_pdn_grid -name tiles -macro -cells hb_tile -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+# The halo is three rows. At four the M5 stripes stopped short of the VSS
+# rails on the middle channel's edges, which then drew their current along
+# M1 and M2 from the center column (319 mV, 45.6%, in top-route-6's
+# sign-off).
+define_pdn_grid -name tiles -macro -cells hb_tile -voltage_domains CORE -halo {0.81 0.81 0.81 0.81}
 add_pdn_connect -grid tiles -layers {M5 M8} -max_rows 2 -cut_pitch {0.078 0.078}
 
 pdngen
