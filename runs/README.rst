@@ -198,13 +198,75 @@ so every slack here is an estimate. Areas are die areas.
      - 0 after 18 rounds
      - not routed
      - 134,349 (823.824 x 163.08)
+   * - top-route-4
+     - 6d006c3 top scripts, tile views of tile-route-8
+     - hb_dce
+     - detailed route stopped after 8 rounds, fill, final stage, GDS (tile cell empty), sign-off
+     - -332.4 (signoff, SS); -135.7 (final stage)
+     - -4.73 (final stage)
+     - -143.4 (signoff, SS); -17.1 (final stage)
+     - 0 after 24 rounds
+     - 886 router violations
+     - 134,349 (823.824 x 163.08)
+   * - top-route-5
+     - d511926, tile views of tile-route-9's global route
+     - hb_dce
+     - global route (detailed route stopped in its first round)
+     - -102.0 (GR); -15.7 (tree)
+     - -0.68 (GR)
+     - +0.4 (GR)
+     - 8 after 30 rounds
+     - not routed
+     - 134,349 (823.824 x 163.08)
+   * - tile-route-10
+     - c3f070b (tile-route-9's scripts)
+     - hb_tile
+     - detailed route, 24 rounds, fill, GDS, hand-off views, sign-off (no ECO round)
+     - -48.5 (signoff, SS); -1.7 (GR)
+     - -1.71 (signoff)
+     - -14.4 (FF, func), -18.8 (FF, shift)
+     - 0 after 8 rounds
+     - 13 router markers, 6 deck markers (36 windows), 6 LVS shorts
+     - 14,268 (186.072 x 76.68)
+   * - top-route-6
+     - c3f070b, tile views of tile-route-10's global route
+     - hb_dce
+     - detailed route, 10 rounds, fill, final stage, GDS with the routed tile, sign-off
+     - -207.6 (signoff, SS); -214.3 (GR); +13.7 (tree)
+     - -8.15 (signoff)
+     - -55.0 (signoff, SS), -65.2 (signoff, FF)
+     - 6 after 30 rounds
+     - 468 router markers; 34,966 deck markers beyond a stock block's in 283 of 1,411 windows
+     - 134,349 (823.824 x 163.08)
+   * - flat-2
+     - c3f070b, top-route-6 with tile-route-10
+     - hb_dce with eight tile-route-10 tiles
+     - flat timing in sta, both final netlists and SPEF files
+     - -207.6 (func SS); +29.0 (func FF)
+     - -19.34 (func SS)
+     - -55.0 (func SS), -86.8 (func FF); shift -449.9 (SS), -330.7 (FF), not understood
+     - not applicable
+     - not applicable
+     - not applicable
+   * - top-route-7
+     - 8f68898 (AXI block fenced at the west end)
+     - hb_dce
+     - global route
+     - -119.0 (GR); +11.4 (tree)
+     - -2.60 (GR)
+     - -30.1 (GR)
+     - 28 after 30 rounds
+     - not routed
+     - 134,349 (823.824 x 163.08)
 
 ci-1 is the landing check (``make test``) run on a clean clone of the
 commit named.
 
 Pictures: ``hb_tile_placed.png`` (tile-place-3, ``make tile-picture``),
-``hb_tile_routed.png`` (tile-route-9, ``make tile-routed-picture``) and
-``hb_dce_placed.png`` (top-place-2, ``make top-picture``).
+``hb_tile_routed.png`` (tile-route-9, ``make tile-routed-picture``),
+``hb_dce_placed.png`` (top-place-2, ``make top-picture``) and
+``hb_dce_routed.png`` (top-route-6, ``flow/hb_dce/picture.py`` called as
+``make top-routed-picture`` does).
 
 tile-route-4 is timed by the sign-off command on extracted wires at SS, TT
 and FF; the figures above are its. flat-1 timed the top's global-route
@@ -223,3 +285,6 @@ the tiles, the top's clock tree, global and detailed route). Excerpts of the
 sign-off report of tile-route-4 are in ``tile_route_signoff.txt``; that run
 was made before its misses were entered in ``signoff/pending``, so its
 verdict line reads FAIL. ``signoff.csv`` holds its recorded figures.
+Excerpts of top-route-6's sign-off report are in ``top_route_signoff.txt``;
+its misses were entered in ``signoff/pending`` after it, and it has no
+recorded figures yet, so it too reads FAIL.

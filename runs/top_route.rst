@@ -477,3 +477,94 @@ axi_clk path +200.6 ps). The worst paths are now ``u_tile3``'s
 tiles' pins are reached at 590.1 to 620.8 ps on the global routes against
 the core_clk registers' 910.4 ps, some 110 ps later than the tree stage
 estimated. Its detailed route has not been run.
+
+top-route-6: detailed route, GDS and sign-off
+---------------------------------------------
+
+The detailed route of top-route-6 (c3f070b, 7 threads, ``DRT_END_ITER=10``,
+302 minutes beside the tile's runs) ended with 468 violations::
+
+    round          0       1       2      3      4      5      6    7    8    9   10
+    violations  36,011  15,488  14,398  4,145  2,072  1,337  1,042  872  788  711  468
+
+Fill took 45 s. The final stage read setup -202.5 ps at SS (TNS -8.28 ns)
+and hold -50.6 ps, and its make rule failed on the name check: the SPEF
+reader missed the 11 delay buffers on the AXI clock gate's pin (46
+warnings), whose names carried the gate's path twice, since the gate sits
+in a kept module. Later runs name them from a plain label (3b25f66). The
+database, netlist, DEF and SPEF were written before the check.
+
+The GDS was streamed from that DEF with tile-route-10's hand-off GDS merged
+into the tile cell (``flow/hb_dce/gds.py`` called as in ``top.mk``, 43 s;
+``make top-gds`` would have placed the top again with the later
+``global_place.tcl``). Only the SRAM cell is left empty.
+
+Sign-off (``signoff run signoff/hb_dce.toml -D top_build=build/hb_dce -D
+tile_views=build/hb_tile/handoff -j 8``, the tile views of tile-route-10)
+passed lock, size, design, structure, crossings, placement, grid, equiv,
+bench, rtl, parasitics, corners, coverage, power, macros, gatesim (20 of
+20 on the synthesized and final netlists), exceptions, constrained, sdc and
+mutants. It failed:
+
+    ==========  =========================================================
+    group       first lines of the report
+    ==========  =========================================================
+    slack       setup -207.6 ps at SS, s_axi_araddr[6] to the read data
+                (210 of 16,117 endpoints, -8.15 ns); hold -55.0 ps at SS,
+                -65.2 ps at FF (1,671 endpoints, smp_ready into the
+                tiles); scan_out[0] output hold -30.6 ps at FF
+    electrical  458 pins over the 320 ps slew limit at SS, worst 529 ps
+                (place17738/A)
+    clocks      port-register skew 59.7 ps at SS against 46.85 ps (268 of
+                289 port registers), 93.5 ps at FF (the divider's phase
+                register)
+    ir          VSS 45.6% (319 mV at u_xbar1, x = 301 um, y = 85.32 um),
+                VDD 4.16% (29.1 mV at x = 383 um, y = 58 um), against 2%
+    routing     28,003 lines in the router check's list, mostly corner
+                spacing on M2 to M5
+    lvs         39 shorts at those markers; 6 database wires missing from
+                the GDS (M2, x = 396 to 430 um)
+    ==========  =========================================================
+
+The IR figures have two causes, read from the voltage maps and the grid:
+
+- The middle channel's VSS rails at y = 77.76 and 85.32 um, the rows next
+  to the tiles, had no via to M5. The M5 stripes stop at the tiles' grid
+  halo of four rows, and pdngen trimmed them to the last rail inside it, so
+  these two rails drew their current along M1 and M2 from the center column
+  and the west end, some 250 um away.
+- In the center column a net's M8 straps, one per tile patch row, stand
+  25.56 um apart, so the 0.12 um M5 stripes carry a row's current up to
+  12.8 um.
+
+``pdn.tcl`` (b2691a7) now uses a halo of three rows and adds a VDD and VSS
+strap pair in each gap between a tile row's patch straps. A static analysis
+of the placed top with OpenROAD's own power-grid analysis (the kit's
+default activity, so its absolute figures mean nothing) compared the two
+grids on the same netlist: the edge rails' worst voltage at x = 250 to
+330 um fell from 0.876 V to 0.009 V, level with the inner rails, and the
+median drop in the center column fell by 60% on VSS and 55% on VDD. The new
+grid has not been routed yet.
+
+Flat timing of top-route-6 (``make flat-timing`` with both final netlists
+and SPEF files, 8 to 13 minutes a session, flat-2):
+
+    =====  ======  ============  ==========  ===========
+    mode   corner  setup WNS     setup TNS   hold WNS
+    =====  ======  ============  ==========  ===========
+    func   SS      -207.6 ps     -19.34 ns   -55.0 ps
+    func   FF      +29.0 ps      0           -86.8 ps
+    shift  SS      +507.3 ps     0           -449.9 ps
+    shift  FF      +648.2 ps     0           -330.7 ps
+    =====  ======  ============  ==========  ===========
+
+Every driver with a load had parasitics. The worst func paths are those of
+the sign-off run. The func FF hold misses run from the crossbars' response
+registers into the tiles' reorder registers (-60 to -65 ps) and from the
+AXI registers to ``scan_out`` (-86.8 ps). The shift figures do not match
+the sign-off command's shift timing of the same top (hold -55.0 ps at SS):
+in the flat session the axi_clk registers are clocked at 204.9 ps at SS,
+where the core_clk registers the scan outputs are timed against stand at
+778 ps, and the generated clock's source latency through the divider's
+gate appears to be missing. This has not been traced, so the flat shift
+figures are recorded but not used.

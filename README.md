@@ -10,17 +10,19 @@ and two input-tile banks of fakeram_256x64 each) around a top level
 (`hb_dce`) that holds four bank crossbars, the load path and the AXI4-Lite
 registers.
 
-![Routed tile](runs/hb_tile_routed.png)
+![Routed block](runs/hb_dce_routed.png)
 
 The design is **not signed off**. The RTL is frozen (commit 6a0627e, see
-`doc/plan.rst`). The tile's pins are frozen (`flow/hb_tile/pin_plan.tcl`).
-The tile has been taken to GDS and hand-off views with 24 rounds of detailed
-routing and repair on the global routes (tile-route-9), and the sign-off
-command ran on it in both modes: setup -48.5 ps at SS, 13 router markers
-left, misses in `signoff/pending`. The top has been taken through global
-route against the frozen pins (top-route-4). `make signoff` chains every step, but has not yet run to the
-end. The picture shows tile-route-9's wires on M2 to M5, with its three
-SRAMs at the west end.
+`doc/plan.rst`), and so are the tile's pins (`flow/hb_tile/pin_plan.tcl`).
+Both levels have been taken to GDS once and the sign-off command has run on
+each in both modes: the tile on tile-route-10 (24 rounds of detailed
+routing, no ECO round; setup -48.5 ps at SS, 13 router markers), the block
+on top-route-6 (10 rounds; setup -207.6 ps at SS, 468 router markers, IR
+drop over its share). Flat timing has run on both final netlists (flat-2).
+Every miss is listed with its figure in `signoff/pending`. `make signoff`
+chains every step but has not yet run to its end. The picture shows
+top-route-6's wires on M2 to M7 over the eight tiles, with the crossbars in
+the center column.
 
 ## Targets and results
 
@@ -40,12 +42,13 @@ timing figure here is an estimate.
 | block outline | strip about 5:1, channels at most 10 um | 823.824 x 163.08 um, 5.05:1, from the frozen tile | doc/plan.rst |
 | tile outline | 54% starting utilization | 186.072 x 76.68 um | tile-route-4 (6a0627e) |
 | SLVT share | at most 25% of cells | 13.7% of the routed tile's 42,632 cells | tile-route-4 |
-| core clock at SS, routed tile | 937 ps, no negative slack | WNS -48.5 ps, 160 of 24,767 endpoints miss (TNS -1.71 ns); no ECO round yet | signoff on tile-route-9 (48ae1d3) |
-| hold, routed tile | clean at SS, TT and FF | func: WNS -14.4 ps at FF, 4 endpoints from `scan_in`; shift: -18.8 ps at FF, 199 endpoints | signoff on tile-route-9 |
-| IR drop, tile | 1% (tile's share of 3%) | 0.88% on VSS, 0.55% on VDD, fed at the supply pins on M5 only, SRAMs at 5 mW (estimate) | signoff on tile-route-9 |
-| routing, DRC and LVS, tile | clean | 13 router markers after 24 rounds of detailed routing, 6 deck markers in the 36 windows drawn, 6 LVS shorts, all at the same places in `u_reorder` and `u_interp` | signoff on tile-route-9 (48ae1d3) |
-| top | every target | routed against the frozen tile pins: global route with no overflow (24 rounds), detailed route stopped after 8 rounds with 886 violations, fill, final stage (setup -135.7 ps at SS, hold -17.1 ps, extracted) and a GDS with the tile cell left empty; the final stage's own name check failed on the scan output buffers | top-route-4 (6d006c3 scripts) |
-| flat timing, SS and FF | clean | ran on the top's global-route netlist (estimated wires) with the trial tile: func SS WNS -266.9 ps, func FF hold -84.4 ps | flat-1 |
+| core clock at SS, routed tile | 937 ps, no negative slack | WNS -48.5 ps, 160 of 24,767 endpoints miss (TNS -1.71 ns); no ECO round yet | signoff on tile-route-9 (48ae1d3) and tile-route-10 (c3f070b) |
+| hold, routed tile | clean at SS, TT and FF | func: WNS -14.4 ps at FF, 4 endpoints from `scan_in`; shift: -18.8 ps at FF, 199 endpoints | signoff on tile-route-9 and tile-route-10 |
+| IR drop, tile | 1% (tile's share of 3%) | 0.88% on VSS, 0.55% on VDD, fed at the supply pins on M5 only, SRAMs at 5 mW (estimate) | signoff on tile-route-9 and tile-route-10 |
+| routing, DRC and LVS, tile | clean | 13 router markers after 24 rounds of detailed routing, 6 deck markers in the 36 windows drawn, 6 LVS shorts, all at the same places in `u_reorder` and `u_interp` | signoff on tile-route-9 (48ae1d3) and tile-route-10 (c3f070b) |
+| top, routed | every target | detailed route of 10 rounds with 468 router markers, fill, GDS with the routed tile merged (the SRAM cell empty); sign-off in both modes: setup -207.6 ps at SS (s_axi_araddr to the read data), hold -65.2 ps at FF, 458 slew misses, port-register skew 59.7 ps, 39 LVS shorts; gatesim 20 of 20 on the synthesized and routed netlists | top-route-6 (c3f070b), sign-off configuration of 05d6e64 |
+| IR drop, top | 2% (top's share of 3%) | VSS 45.6%, VDD 4.16% (estimate); the VSS rails on the middle channel's edges had no via to M5, fixed in b2691a7's grid, which is not routed yet | signoff on top-route-6 |
+| flat timing, SS and FF | clean | both final netlists with their SPEF: func SS WNS -207.6 ps (TNS -19.34 ns), hold -55.0 ps; func FF WNS +29.0 ps, hold -86.8 ps; shift holds of -449.9 and -330.7 ps not yet understood | flat-2 (top-route-6 with tile-route-10) |
 | scan shift through every chain | no mismatch | tile: pass, 8,069 registers on tile-route-9's routed netlist; top: pass, 8 chains of 8,780 or 8,781 registers (70,244) on its global-route netlist with the routed tiles | `make tile-scan-sim`, `make top-scan-sim` |
 | four-state reset check | no unknown control output | pass, 500 cycles after both resets | `make xcheck`, RTL of 6a0627e |
 
