@@ -258,6 +258,16 @@ so every slack here is an estimate. Areas are die areas.
      - 28 after 30 rounds
      - not routed
      - 134,349 (823.824 x 163.08)
+   * - top-route-8
+     - 3b25f66 top scripts, top-route-7's placement
+     - hb_dce
+     - global route (detailed route not started)
+     - -166.7 (GR); +11.2 (tree)
+     - -4.00 (GR)
+     - -18.0 (GR); +9.1 (FF, after 5,702 hold buffers)
+     - 95 after 30 rounds
+     - not routed
+     - 134,349 (823.824 x 163.08)
 
 ci-1 is the landing check (``make test``) run on a clean clone of the
 commit named.

@@ -568,3 +568,33 @@ where the core_clk registers the scan outputs are timed against stand at
 778 ps, and the generated clock's source latency through the divider's
 gate appears to be missing. This has not been traced, so the flat shift
 figures are recorded but not used.
+
+top-route-8: top-route-7 again, to decide on a detailed route
+--------------------------------------------------------------
+
+top-route-8 (3b25f66's top scripts, the clock-delay buffers named from a
+plain label, 6 threads) took top-route-7's placement through the tree and
+global route, to be routed in detail beside the sign-off of top-route-6.
+
+- Clock tree: the gate's clock pin at 730.7 ps against a target of
+  731.3 ps, the axi_clk registers at 841.1 ps against the core_clk
+  registers' 849.0 ps; the tiles' pins at 472.2 to 493.6 ps.
+- Hold repair at FF: -83.3 ps before, +9.1 ps after, with 5,702 buffers.
+- Global route (118 minutes): overflow 95 after thirty rounds (M7 61,
+  M5 29), 1,426,070 um of wire. Setup -166.7 ps (TNS -4.00 ns), hold
+  -18.0 ps. The tiles' pins now arrive at 538.9 to 635.9 ps (skew 97 ps).
+
+Every path under -100 ps runs from a tile's ``ld_ready`` to the load
+path's clock gates (skid -166.7, east -147.4, west -144.3 ps) and to the
+lane and valid registers behind them (-138 to -145 ps), now from the
+westmost tile, ``u_tile0``, whose pin is the latest::
+
+    u_tile0/core_clk                         635.9
+    u_tile0/ld_ready (hb_tile)              1149.2
+    u_load_path/place22843/Y (5 buffers)    1449.0
+    u_load_path/u_skid_gate/u_icg/ENA       1685.0   required 1518.4
+
+With the same scripts and placement as top-route-7, the global route at
+6 threads came out with more overflow (95 against 28 at 2 threads). The
+detailed route was not started: the run is neither free of overflow nor
+near its timing, and top-route-6 already gives the first routed top.
