@@ -598,3 +598,35 @@ With the same scripts and placement as top-route-7, the global route at
 6 threads came out with more overflow (95 against 28 at 2 threads). The
 detailed route was not started: the run is neither free of overflow nor
 near its timing, and top-route-6 already gives the first routed top.
+
+top-route-9: the new grid, and the load path on a later clock
+-------------------------------------------------------------
+
+top-route-9 takes b2691a7's grid (placed as in CI, 4 threads) through the
+tree with a change to ``cts.tcl``: the load path's three clock gates, and
+its 24 lane and valid registers as one group, move to a later clock by
+half the difference between the slack of the paths that they launch and
+of those that they capture, by at most 150 ps. The paths from the tiles'
+``ld_ready`` already missed at the tree stage, by 20.9 to 100.5 ps, while
+the registers behind them launched with 194.9 to 274.7 ps to spare:
+
+    ==============================  ========  ========  ========
+    after the tree (estimated)      capture   launch    moved by
+    ==============================  ========  ========  ========
+    east gate, enable               -72.5 ps  218.5 ps  145.5 ps
+    west gate, enable               -64.0 ps  194.9 ps  129.5 ps
+    skid gate, enable               -100.5 ps 274.7 ps  150.0 ps
+    lane and valid registers        -20.9 ps  241.5 ps  131.2 ps
+    ==============================  ========  ========  ========
+
+After the move and setup repair the enables meet with +42.5 ps (skid) and
++69.4 ps (west), and the tree stage's worst setup slack is +11.4 ps. The
+first start of the stage failed twice on the script itself (a register
+named without its suffix, and an instance found by its unescaped name);
+both are fixed. The hold repair and the global route of this run had not
+ended when this record was written, so the change is judged on estimated
+wires only.
+
+The scan shift simulation of top-route-6's routed netlist with
+tile-route-10's (``make top-scan-sim``) passed: 8 chains of 8,780 or 8,781
+registers, 70,244 in all, 53 minutes of simulation.
