@@ -602,8 +602,8 @@ near its timing, and top-route-6 already gives the first routed top.
 top-route-9: the new grid, and the load path on a later clock
 -------------------------------------------------------------
 
-top-route-9 takes b2691a7's grid (placed as in CI, 4 threads) through the
-tree with a change to ``cts.tcl``: the load path's three clock gates, and
+top-route-9 takes b2691a7's grid, placed against tile-route-10's
+global-route views at 4 threads, through the tree (6 threads) with a change to ``cts.tcl``: the load path's three clock gates, and
 its 24 lane and valid registers as one group, move to a later clock by
 half the difference between the slack of the paths that they launch and
 of those that they capture, by at most 150 ps. The paths from the tiles'
