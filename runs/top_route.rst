@@ -603,21 +603,21 @@ top-route-9: the new grid, and the load path on a later clock
 -------------------------------------------------------------
 
 top-route-9 takes b2691a7's grid, placed against tile-route-10's
-global-route views at 4 threads, through the tree (6 threads) with a change to ``cts.tcl``: the load path's three clock gates, and
-its 24 lane and valid registers as one group, move to a later clock by
+global-route views at 4 threads, through the tree (6 threads) with a
+change to ``cts.tcl``: the load path's three clock gates, and its 24 lane and valid registers as one group, move to a later clock by
 half the difference between the slack of the paths that they launch and
 of those that they capture, by at most 150 ps. The paths from the tiles'
 ``ld_ready`` already missed at the tree stage, by 20.9 to 100.5 ps, while
 the registers behind them launched with 194.9 to 274.7 ps to spare:
 
-    ==============================  ========  ========  ========
-    after the tree (estimated)      capture   launch    moved by
-    ==============================  ========  ========  ========
-    east gate, enable               -72.5 ps  218.5 ps  145.5 ps
-    west gate, enable               -64.0 ps  194.9 ps  129.5 ps
-    skid gate, enable               -100.5 ps 274.7 ps  150.0 ps
-    lane and valid registers        -20.9 ps  241.5 ps  131.2 ps
-    ==============================  ========  ========  ========
+    ==============================  =========  ========  ========
+    after the tree (estimated)      capture    launch    moved by
+    ==============================  =========  ========  ========
+    east gate, enable               -72.5 ps   218.5 ps  145.5 ps
+    west gate, enable               -64.0 ps   194.9 ps  129.5 ps
+    skid gate, enable               -100.5 ps  274.7 ps  150.0 ps
+    lane and valid registers        -20.9 ps   241.5 ps  131.2 ps
+    ==============================  =========  ========  ========
 
 After the move and setup repair the enables meet with +42.5 ps (skid) and
 +69.4 ps (west), and the tree stage's worst setup slack is +11.4 ps. The
