@@ -604,9 +604,10 @@ top-route-9: the new grid, and the load path on a later clock
 
 top-route-9 takes b2691a7's grid, placed against tile-route-10's
 global-route views at 4 threads, through the tree (6 threads) with a
-change to ``cts.tcl``: the load path's three clock gates, and its 24 lane and valid registers as one group, move to a later clock by
-half the difference between the slack of the paths that they launch and
-of those that they capture, by at most 150 ps. The paths from the tiles'
+change to ``cts.tcl``: the load path's three clock gates, and its 24
+lane and valid registers as one group, move to a later clock by half the
+difference between the slack of the paths that they launch and of those
+that they capture, by at most 150 ps. The paths from the tiles'
 ``ld_ready`` already missed at the tree stage, by 20.9 to 100.5 ps, while
 the registers behind them launched with 194.9 to 274.7 ps to spare:
 
