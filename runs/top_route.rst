@@ -566,8 +566,14 @@ the sign-off command's shift timing of the same top (hold -55.0 ps at SS):
 in the flat session the axi_clk registers are clocked at 204.9 ps at SS,
 where the core_clk registers the scan outputs are timed against stand at
 778 ps, and the generated clock's source latency through the divider's
-gate appears to be missing. This has not been traced, so the flat shift
-figures are recorded but not used.
+gate appears to be missing. The same is seen without the tiles: OpenROAD
+on top-route-6's final database with the shift SDC reports for axi_clk a
+source latency of 0 ps on the rising edge and 420.7 to 487.5 ps on the
+falling edge (``report_clock_latency``), so the generated clock of the
+shift SDC, not the flat netlist, loses the rising path through the gate.
+Defining no generated clock in shift, where the open gate passes core_clk,
+is the likely fix and has not been tried. The flat shift figures are
+recorded but not used.
 
 top-route-8: top-route-7 again, to decide on a detailed route
 --------------------------------------------------------------
