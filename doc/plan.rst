@@ -348,8 +348,8 @@ drop up to 14 mV along its length, twice the tile's share. The SRAM rails
 therefore get wide M5 straps, and the tile's own analysis feeds its straps
 only at the planned via-stack points, so that the drop along them is counted.
 
-Outside the tiles the top's cells hang on M1 and M2 rails, joined every
-2.7 um to 0.12 um M5 stripes that alternate VDD and VSS. Each tile row gets
+Outside the tiles the top's cells hang on M1 and M2 rails, joined to
+0.12 um M5 stripes that alternate VDD and VSS every 2.7 um. Each tile row gets
 one M8 strap over each of the tile's supply patch rows and a VDD and VSS pair
 midway between them, so no M5 stripe carries a row's current more than
 about 6.4 um to an M8 strap. The stripes stop three rows from a tile, which
