@@ -268,6 +268,16 @@ so every slack here is an estimate. Areas are die areas.
      - 95 after 30 rounds
      - not routed
      - 134,349 (823.824 x 163.08)
+   * - tile-route-10-eco
+     - c3f070b scripts, tile-route-10's routed database
+     - hb_tile
+     - ECO round (repair on extracted wires, 24 rounds of rerouting), final stage, GDS, hand-off views
+     - -16.35 (final stage, SS)
+     - -0.20 (final stage)
+     - -20.67 (final stage, FF)
+     - not applicable
+     - 3 router markers
+     - 14,268 (186.072 x 76.68)
 
 ci-1 is the landing check (``make test``) run on a clean clone of the
 commit named.

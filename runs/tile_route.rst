@@ -544,3 +544,38 @@ The top is now balanced to the global route's views.
 The ECO round on a copy (``build/tile_eco``, 6 threads) was killed by the
 kernel for want of memory at 80% of its first round (996 violations),
 beside the top's detailed route and the tile's sign-off.
+
+tile-route-10-eco: the ECO round on the routed tile
+----------------------------------------------------
+
+The ECO round (``make tile-handoff DRT_END_ITER=24``, 5 threads, in a copy
+of tile-route-10's build) ran to its end this time, in 176 minutes, beside
+the top's runs. The kernel had stopped the first start of this session in
+its first round too, when the top's sign-off and flat timing took the
+memory; the ECO needs about 22 GB.
+
+The repair on the extracted wires changed 201 cells (24 upsized, 3 slew
+buffers, 24 hold buffers) and took the wires off 351 nets. The router's
+rounds::
+
+    rounds 0-11   2,637 388 266 114 51 44 44 6 6 5 5 4
+    rounds 12-23  4 4 4 3 3 3 3 3 3 3 3 3
+
+The final stage on the extracted wires:
+
+    ==================  ===============  ==================
+    figure              tile-route-10    tile-route-10-eco
+    ==================  ===============  ==================
+    setup WNS, SS       -48.55 ps        -16.35 ps
+    setup TNS, SS       -1.26 ns         -0.20 ns
+    hold WNS, FF        -19.84 ps        -20.67 ps
+    hold TNS, FF        -0.087 ns        -0.050 ns
+    router markers      13               3
+    ==================  ===============  ==================
+
+The hold repair stopped short of its margin ("Unable to repair all hold
+checks within margin"); the worst hold path is still an input. The three
+router markers are two shorts and a spacing at x = 151 um, y = 40 to 43 um
+in ``u_reorder``, the place of tile-route-9's M4 bends. The hand-off views
+of this build were written; its sign-off had not ended when this record
+was written, and the top has not been built against it.
