@@ -15,10 +15,10 @@ registers.
 The design is **not signed off**. The RTL is frozen (commit 6a0627e, see
 `doc/plan.rst`), and so are the tile's pins (`flow/hb_tile/pin_plan.tcl`).
 Both levels have been taken to GDS once and the sign-off command has run on
-each in both modes: the tile on tile-route-10 (24 rounds of detailed
-routing, no ECO round; setup -48.5 ps at SS, 13 router markers), the block
-on top-route-6 (10 rounds; setup -207.6 ps at SS, 468 router markers, IR
-drop over its share). Flat timing has run on both final netlists (flat-2).
+each in both modes: the tile on tile-route-10 and, after one ECO round on
+its routed database, on tile-route-10-eco (setup -24.8 ps at SS, 3 router
+markers), the block on top-route-6 (10 rounds; setup -207.6 ps at SS,
+468 router markers, IR drop over its share, against tile-route-10). Flat timing has run on both final netlists (flat-2).
 Every miss is listed with its figure in `signoff/pending`. `make signoff`
 chains every step but has not yet run to its end. The picture shows
 top-route-6's wires on M2 to M7 over the eight tiles, with the crossbars in
@@ -42,10 +42,10 @@ timing figure here is an estimate.
 | block outline | strip about 5:1, channels at most 10 um | 823.824 x 163.08 um, 5.05:1, from the frozen tile | doc/plan.rst |
 | tile outline | 54% starting utilization | 186.072 x 76.68 um | tile-route-4 (6a0627e) |
 | SLVT share | at most 25% of cells | 13.7% of the routed tile's 42,632 cells | tile-route-4 |
-| core clock at SS, routed tile | 937 ps, no negative slack | WNS -48.5 ps, 160 of 24,767 endpoints miss (TNS -1.71 ns); no ECO round yet | signoff on tile-route-9 (48ae1d3) and tile-route-10 (c3f070b) |
-| hold, routed tile | clean at SS, TT and FF | func: WNS -14.4 ps at FF, 4 endpoints from `scan_in`; shift: -18.8 ps at FF, 199 endpoints | signoff on tile-route-9 and tile-route-10 |
-| IR drop, tile | 1% (tile's share of 3%) | 0.88% on VSS, 0.55% on VDD, fed at the supply pins on M5 only, SRAMs at 5 mW (estimate) | signoff on tile-route-9 and tile-route-10 |
-| routing, DRC and LVS, tile | clean | 13 router markers after 24 rounds of detailed routing, 6 deck markers in the 36 windows drawn, 6 LVS shorts, all at the same places in `u_reorder` and `u_interp` | signoff on tile-route-9 (48ae1d3) and tile-route-10 (c3f070b) |
+| core clock at SS, routed tile | 937 ps, no negative slack | WNS -24.8 ps, 114 of 24,767 endpoints miss (TNS -0.70 ns), after one ECO round (-48.5 ps before it) | signoff on tile-route-10-eco (c3f070b scripts) |
+| hold, routed tile | clean at SS, TT and FF | func: WNS -15.2 ps at FF, 2 endpoints from `scan_in`; shift: -17.7 ps at FF, 165 endpoints | signoff on tile-route-10-eco |
+| IR drop, tile | 1% (tile's share of 3%) | 0.88% (6.1 mV), fed at the supply pins on M5 only, SRAMs at 5 mW (estimate) | signoff on tile-route-9, tile-route-10 and tile-route-10-eco |
+| routing, DRC and LVS, tile | clean | 3 router markers after the ECO round, 2 deck markers in the 36 windows drawn, 2 LVS shorts, all at one place in `u_reorder` (x = 151 um) | signoff on tile-route-10-eco |
 | top, routed | every target | detailed route of 10 rounds with 468 router markers, fill, GDS with the routed tile merged (the SRAM cell empty); sign-off in both modes: setup -207.6 ps at SS (s_axi_araddr to the read data), hold -65.2 ps at FF, 458 slew misses, port-register skew 59.7 ps, 39 LVS shorts; gatesim 20 of 20 on the synthesized and routed netlists | top-route-6 (c3f070b), sign-off configuration of 05d6e64 |
 | IR drop, top | 2% (top's share of 3%) | VSS 45.6%, VDD 4.16% (estimate); the VSS rails on the middle channel's edges had no via to M5, fixed in b2691a7's grid, which is not routed yet | signoff on top-route-6 |
 | flat timing, SS and FF | clean | both final netlists with their SPEF: func SS WNS -207.6 ps (TNS -19.34 ns), hold -55.0 ps; func FF WNS +29.0 ps, hold -86.8 ps; shift holds of -449.9 and -330.7 ps not yet understood | flat-2 (top-route-6 with tile-route-10) |
