@@ -577,5 +577,13 @@ The hold repair stopped short of its margin ("Unable to repair all hold
 checks within margin"); the worst hold path is still an input. The three
 router markers are two shorts and a spacing at x = 151 um, y = 40 to 43 um
 in ``u_reorder``, the place of tile-route-9's M4 bends. The hand-off views
-of this build were written; its sign-off had not ended when this record
-was written, and the top has not been built against it.
+of this build were written, and the top has not been built against them.
+
+Its sign-off (``signoff run signoff/hb_tile.toml -D
+tile_build=build/tile_eco -j 4``, 61 minutes) passed electrical, ir
+(0.88%), gatesim (20 of 20), bench, coverage and mutants, and left open
+slack (setup -24.8 ps at SS on 114 endpoints, from ``ld_data`` into the
+offset buffer; hold -15.2 ps at FF from ``scan_in``, -17.7 ps in shift),
+clocks (6 clock pins at 63.8 ps against 60 ps at TT), routing, drc (2 M4
+spacing markers) and lvs (2 shorts), all at x = 151 um. The pending list
+and the recorded figures now follow this run.
