@@ -630,9 +630,29 @@ After the move and setup repair the enables meet with +42.5 ps (skid) and
 +69.4 ps (west), and the tree stage's worst setup slack is +11.4 ps. The
 first start of the stage failed twice on the script itself (a register
 named without its suffix, and an instance found by its unescaped name);
-both are fixed. The hold repair and the global route of this run had not
-ended when this record was written, so the change is judged on estimated
-wires only.
+both are fixed.
+
+Hold repair at FF: -122.6 ps before, -0.2 ps after, with 7,703 buffers
+(top-route-8: 5,702). Global route (6 threads, 108 minutes): overflow 71
+after thirty rounds (M7 42, M5 21, M3 4, M4 3, M6 1), against top-route-8's
+95 at the same thread count, so the denser M8 straps of the new grid did
+not add overflow. Setup -144.1 ps (TNS -6.25 ns), hold -42.4 ps:
+
+    ===================================  ============  ============
+    worst setup on the global routes     top-route-8   top-route-9
+    ===================================  ============  ============
+    ld_ready to the skid gate            -166.7 ps     -110.5 ps
+    east_data to u_tile3/ld_data         not listed    -144.1 ps
+    TNS                                  -4.00 ns      -6.25 ns
+    ===================================  ============  ============
+
+The move only shifted the miss to the other side: both the ld_ready paths
+into the gates and the load bus out to the end tiles lose some 100 ps
+between the tree's estimate and the global routes, so half of their
+difference is not there to give. The change was taken out again (it is
+reverted in the commit after this record). These paths need faster wires
+over half the strip, or a register stage on the load bus, not a clock
+shift.
 
 The scan shift simulation of top-route-6's routed netlist with
 tile-route-10's (``make top-scan-sim``) passed: 8 chains of 8,780 or 8,781
