@@ -348,7 +348,7 @@ proc clock_pin_to_target {inst pin_name target label} {
     $iterm disconnect
     $iterm connect $best_net
     estimate_parasitics -placement
-    set pin [sta::find_pin [$inst getName]/$pin_name]
+    set pin [get_pins [$inst getName]/$pin_name]
     set delays 0
     while {[clock_arrival $pin max] < $target - 10 && $delays < 40} {
         incr delays
@@ -374,55 +374,6 @@ set gate_target [expr {[clock_arrival [get_pins u_clock_div2/u_gate/u_icg/CLK] m
 clock_pin_to_target $gate CLK $gate_target axi_gate
 utl::report [format "axi_clk registers at %.1f ps against the core_clk registers' %.1f ps." \
     [register_mean_arrival axi_clk] [register_mean_arrival core_clk]]
-
-# LOAD PATH ON A LATER CLOCK
-# The tiles' ld_ready outputs reach the load path's clock gates and lane
-# registers across half the strip. On the global routes of top-route-7 and
-# top-route-8 these paths lost some 130 ps against the tree's estimate and
-# missed by up to 167 ps, while the registers behind them launch with
-# 100 ps and more to spare. Each gate, and the lane registers as one group,
-# move to a later clock by half the difference between their launching and
-# capturing slack, by at most 150 ps.
-proc worst_slack_of {pins} {
-    set worst inf
-    foreach pin $pins {
-        set slack [get_property $pin slack_max]
-        if {$slack ne "" && $slack < $worst} { set worst $slack }
-    }
-    return $worst
-}
-proc clock_group_later {insts capture_pins launched label} {
-    set capture [worst_slack_of $capture_pins]
-    set launch [worst_slack_of [get_pins -of_objects $launched -filter "direction == output"]]
-    set shift [expr {min(150.0, ($launch - $capture) / 2.0)}]
-    set first [lindex $insts 0]
-    if {$shift < 10.0} {
-        utl::report [format "%s stays: capture %.1f ps, launch %.1f ps." [$first getName] $capture $launch]
-        return
-    }
-    set clock_pin [sta::find_pin [$first getName]/CLK]
-    clock_pin_to_target $first CLK [expr {[clock_arrival $clock_pin max] + $shift}] $label
-    set net [[$first findITerm CLK] getNet]
-    foreach inst [lrange $insts 1 end] {
-        set iterm [$inst findITerm CLK]
-        $iterm disconnect
-        $iterm connect $net
-    }
-    estimate_parasitics -placement
-    utl::report [format "%s and %d more %.1f ps later: capture %.1f ps, launch %.1f ps before." \
-        [$first getName] [expr {[llength $insts] - 1}] $shift $capture $launch]
-}
-sta::worst_slack_cmd max
-foreach {gate registers} {u_east_gate {east_offset* east_waddr* east_data*}
-                          u_west_gate {west_offset* west_waddr* west_data*}
-                          u_skid_gate {skid_offset* skid_target* skid_group* skid_waddr* skid_data*}} {
-    set launched [get_cells [lmap pattern $registers { string cat u_load_path/ $pattern }]]
-    clock_group_later [list [$block findInst u_load_path/$gate/u_icg]] [get_pins u_load_path/$gate/u_icg/ENA] \
-        $launched load_gate
-}
-set lanes [get_cells {u_load_path/tile_lane* u_load_path/tile_valid*}]
-clock_group_later [lmap cell $lanes { sta::sta_to_db_inst $cell }] \
-    [get_pins -of_objects $lanes -filter "name == D"] $lanes load_lane
 
 detailed_placement -max_displacement {500 150}
 estimate_parasitics -placement
