@@ -278,6 +278,16 @@ so every slack here is an estimate. Areas are die areas.
      - not applicable
      - 3 router markers
      - 14,268 (186.072 x 76.68)
+   * - top-route-9
+     - c307a32 (b2691a7's grid, load path on a later clock; reverted)
+     - hb_dce
+     - global route
+     - -144.1 (GR); +11.4 (tree)
+     - -6.25 (GR)
+     - -42.4 (GR); -0.2 (FF, after 7,703 hold buffers)
+     - 71 after 30 rounds
+     - not routed
+     - 134,349 (823.824 x 163.08)
 
 ci-1 is the landing check (``make test``) run on a clean clone of the
 commit named.
