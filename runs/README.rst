@@ -248,6 +248,16 @@ so every slack here is an estimate. Areas are die areas.
      - not applicable
      - not applicable
      - not applicable
+   * - flat-3
+     - flat-2's inputs, shift mode again with the gates' SE pins left free
+     - hb_dce with eight tile-route-10 tiles
+     - flat timing in sta, shift mode only
+     - +507.3 (shift SS); +648.2 (shift FF)
+     - 0 (shift)
+     - -55.0 (shift SS), -69.1 (shift FF)
+     - not applicable
+     - not applicable
+     - not applicable
    * - top-route-7
      - 8f68898 (AXI block fenced at the west end)
      - hb_dce

@@ -571,9 +571,27 @@ on top-route-6's final database with the shift SDC reports for axi_clk a
 source latency of 0 ps on the rising edge and 420.7 to 487.5 ps on the
 falling edge (``report_clock_latency``), so the generated clock of the
 shift SDC, not the flat netlist, loses the rising path through the gate.
-Defining no generated clock in shift, where the open gate passes core_clk,
-is the likely fix and has not been tried. The flat shift figures are
-recorded but not used.
+The flat shift figures of flat-2 are recorded but not used.
+
+The cause is sta's own: an ICG whose SE pin is held at 1 by case analysis
+passes no rising edge, and the shift SDC holds ``scan_en`` at 1. The flat
+script now moves the case value in shift mode from the ``scan_en`` port to
+the SE pins of the scan flops (70,244 pins), which leaves the 1,421 gates'
+SE pins free, so the clock passes every gate. flat-3 reran both shift
+sessions on flat-2's inputs:
+
+    =====  ======  ============  ============  ============
+    mode   corner  setup WNS     hold, flat-2  hold, flat-3
+    =====  ======  ============  ============  ============
+    shift  SS      +507.3 ps     -449.9 ps     -55.0 ps
+    shift  FF      +648.2 ps     -330.7 ps     -69.1 ps
+    =====  ======  ============  ============  ============
+
+The SS figure now equals the sign-off command's shift hold on the same top.
+The worst FF path is the output hold of ``scan_out[0]``, whose chain ends
+on an axi_clk register (-69.1 ps, where the sign-off command read -30.6 ps
+in func mode), followed by scan-chain hops from the crossbars' response
+registers into the AXI read-data registers (-26.7 ps).
 
 top-route-8: top-route-7 again, to decide on a detailed route
 --------------------------------------------------------------

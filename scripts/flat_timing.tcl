@@ -65,6 +65,23 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# SHIFT CLOCK GATES
+# With SE held at 1 by case analysis, sta passes no rising edge through an
+# ICG, and the shift SDC's axi_clk then reaches its registers without the
+# tree above the divider's gate. In shift the case value is therefore moved
+# from the scan_en port to the scan flops' SE pins, which leaves every gate
+# free to pass the clock. In the RTL, scan_en drives nothing else.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]
+    set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+    if {![llength $scan_flops] || ![llength $gates]} { stop "no scan flops or clock gates found" }
+    set scan_enables [get_pins -quiet -of_objects $scan_flops -filter "lib_pin_name == SE"]
+    set gate_enables [get_pins -quiet -of_objects $gates -filter "lib_pin_name == SE"]
+    set_case_analysis 1 $scan_enables
+    puts "shift: case value on [llength $scan_enables] scan flop SE pins, [llength $gate_enables] gate SE pins left free"
+}
+
 # ANNOTATION
 # A driver whose net has no load has no wire to annotate (an unused input
 # port, a dummy clock load), so only drivers with loads count as missing.

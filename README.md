@@ -48,7 +48,7 @@ timing figure here is an estimate.
 | routing, DRC and LVS, tile | clean | 3 router markers after the ECO round, 2 deck markers in the 36 windows drawn, 2 LVS shorts, all at one place in `u_reorder` (x = 151 um) | signoff on tile-route-10-eco |
 | top, routed | every target | detailed route of 10 rounds with 468 router markers, fill, GDS with the routed tile merged (the SRAM cell empty); sign-off in both modes: setup -207.6 ps at SS (s_axi_araddr to the read data), hold -65.2 ps at FF, 458 slew misses, port-register skew 59.7 ps, 39 LVS shorts; gatesim 20 of 20 on the synthesized and routed netlists | top-route-6 (c3f070b), sign-off configuration of 05d6e64 |
 | IR drop, top | 2% (top's share of 3%) | VSS 45.6%, VDD 4.16% (estimate); the VSS rails on the middle channel's edges had no via to M5, fixed in b2691a7's grid, which is not routed yet | signoff on top-route-6 |
-| flat timing, SS and FF | clean | both final netlists with their SPEF: func SS WNS -207.6 ps (TNS -19.34 ns), hold -55.0 ps; func FF WNS +29.0 ps, hold -86.8 ps; shift holds of -449.9 and -330.7 ps not yet understood | flat-2 (top-route-6 with tile-route-10) |
+| flat timing, SS and FF | clean | both final netlists with their SPEF: func SS WNS -207.6 ps (TNS -19.34 ns), hold -55.0 ps; func FF WNS +29.0 ps, hold -86.8 ps; shift hold -55.0 ps at SS and -69.1 ps at FF | flat-2, shift from flat-3 (top-route-6 with tile-route-10) |
 | scan shift through every chain | no mismatch | tile: pass, 8,069 registers on tile-route-9's routed netlist; top: pass, 8 chains of 8,780 or 8,781 registers (70,244) on top-route-6's routed netlist with tile-route-10's | `make tile-scan-sim`, `make top-scan-sim` |
 | four-state reset check | no unknown control output | pass, 500 cycles after both resets | `make xcheck`, RTL of 6a0627e |
 
