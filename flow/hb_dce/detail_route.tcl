@@ -16,11 +16,17 @@ if {[info exists ::env(DRT_END_ITER)]} {
 detailed_route {*}$rounds \
     -output_drc $build/reports/detail_route_drc.rpt -verbose 1
 
+# The stage is saved ahead of the extraction for the reports, because
+# extraction encodes every net's wires again, chained through their vias.
+# The routed tile's DEF shrank from 76 MB to 44 MB so, and the detailed
+# router read such wires as some two million violations (tile-route-8).
+# top-route-6 was saved after extraction, and its GDS has 29,389 V1
+# enclosure markers that the tile's does not.
+save_stage 5_2_detail_route
+
 # REPORTS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -max
 report_tns
 report_worst_slack -min
-
-save_stage 5_2_detail_route
