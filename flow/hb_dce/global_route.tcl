@@ -12,9 +12,16 @@ file mkdir $build/reports
 # overflow on top-route-1 and ten left 561, which the detailed router could
 # not settle, so the router now gets thirty. Overflow that is still left is
 # reported, and the stage goes on so that its map can be read.
+#
+# The worst nets by slack (5%) get their layers first, on the layers of
+# least resistance. Without that, the router left long nets of the load
+# path on M2 and M4 in the middle channel (top-route-8). top-route-8's tree
+# routed so went from -166.7 to -66.1 ps and from 95 to 14 overflow
+# (gr-trial-1, at 4 threads in place of 6).
 set_global_routing_layer_adjustment M2-M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.05
 global_route_over_tiles -verbose -allow_congestion -congestion_iterations 30 \
+    -critical_nets_percentage 5 -resistance_aware \
     -congestion_report_file $build/reports/global_route_congestion.rpt
 
 # Repair on global routes (repair_design, then repair_timing) made no
