@@ -298,6 +298,36 @@ so every slack here is an estimate. Areas are die areas.
      - 71 after 30 rounds
      - not routed
      - 134,349 (823.824 x 163.08)
+   * - gr-trial-1
+     - 30fe0f6's global-route options on top-route-8's tree
+     - hb_dce
+     - global route
+     - -66.1 (GR)
+     - -1.08 (GR)
+     - -48.1 (GR)
+     - 14 after 30 rounds
+     - not routed
+     - 134,349 (823.824 x 163.08)
+   * - gr-trial-2
+     - CUGR on top-route-8's tree (not adopted)
+     - hb_dce
+     - global route
+     - -27.8 (GR, on routes that do not fit)
+     - -0.07 (GR)
+     - -22.3 (GR)
+     - 22,918 nets
+     - not routed
+     - 134,349 (823.824 x 163.08)
+   * - wires-1
+     - tile-route-10-eco's final database saved after extraction
+     - hb_tile
+     - GDS, ``signoff --only drc``
+     - not timed
+     - not timed
+     - not timed
+     - not applicable
+     - 11,966 deck markers beyond a stock block's (9,241 V1 enclosures), 6 wires missing from the GDS, against 2 and 0
+     - 14,268 (186.072 x 76.68)
 
 ci-1 is the landing check (``make test``) run on a clean clone of the
 commit named.

@@ -675,3 +675,88 @@ shift.
 The scan shift simulation of top-route-6's routed netlist with
 tile-route-10's (``make top-scan-sim``) passed: 8 chains of 8,780 or 8,781
 registers, 70,244 in all, 53 minutes of simulation.
+
+The wires of a database saved after extraction
+----------------------------------------------
+
+Most of top-route-6's DRC markers (29,389 V1 enclosures by M2, 4,265 M3
+and 1,265 M2 corner spacings) and its 6 database wires missing from the
+GDS lie in the center column, where the tile has none with the same kit
+and rules. ``detail_route.tcl`` ran the extraction for its timing lines
+before it saved the stage, and the tile's own flow had found that
+extraction encodes every net's wires again (``extract.tcl``, tile-route-8).
+
+wires-1 checked this on tile-route-10-eco's final database: written as DEF
+in one session before and after ``extract_parasitics``, it gave 76.9 MB
+and 44.5 MB. The second DEF chains each net's wires through its vias
+(``M1 ( 183087 6327 ) VIA12 ( 183105 * ) VIA23 ( * 6444 ) ...``) where the
+first lists the segments by layer. The same database saved after
+extraction, streamed to GDS and checked by ``signoff run
+signoff/hb_tile.toml --only drc`` (20 minutes), shows the top's picture:
+
+    ============================  ==================  ====================
+    deck rule                     tile-route-10-eco   saved after extraction
+    ============================  ==================  ====================
+    V1.M2.EN.2                    0                   9,241
+    M3.S.6                        0                   2,211
+    M2.S.6                        0                   483
+    V1.S.3                        0                   27
+    M2.S.2                        0                   2
+    M4.S.1                        2                   2
+    wires missing from the GDS    0                   6
+    ============================  ==================  ====================
+
+``detail_route.tcl`` now saves the stage before the extraction (21b77b0).
+The routed tops so far (top-route-4 and top-route-6) were saved after it.
+top-route-6b takes top-route-6's global route again through a detailed
+route of five rounds at 7 threads with the corrected script, to its GDS.
+
+Global route: the clock branches and layer assignment
+-----------------------------------------------------
+
+Two probes read top-route-8's global route net by net, from the guides kept
+in its database and the timer on the global routes:
+
+- The tiles' clock. ``clock_west_2`` runs 79 um between two branch buffers
+  in the middle channel, and its guides add up to 246 um (M6 120 um, M7
+  126 um): the net leaves the channel over a tile row and comes back.
+  ``clock_west_1`` has about 410 um of guides for a 126 um net. The west
+  branch then reaches ``u_tile0`` and ``u_tile4`` at 632 ps, and the east
+  branch, of the same length, reaches ``u_tile3`` and ``u_tile7`` at 551 ps
+  through one more delay buffer. The tree had balanced every tile's pin to
+  472 to 494 ps.
+- The load path's clock gates. On the tree stage's estimate the skid,
+  east, west and port gates are clocked 126 to 133 ps ahead of their 268 to
+  284 registers, three buffer levels below them, and the AXI divider's gate
+  108 ps ahead of its 86. On the global routes the skid gate's clock pin
+  is 140 ps ahead of ``tile_lane[7]``'s.
+- Long signal nets. The ``ld_ready`` path from ``u_tile0`` runs 74 um of
+  one net on M2 and 48 um of the next on M2 and 31 um on M4, both in the
+  middle channel, at 67 to 78 ps a net.
+
+Two trials routed top-route-8's tree again (``4_3_hold.odb``), at 4
+threads, with the stage's other settings unchanged:
+
+    ==============================  ============  ============  ============
+    figure                          top-route-8   gr-trial-1    gr-trial-2
+    ==============================  ============  ============  ============
+    router options                  (stock)       critical      CUGR
+                                                  nets 5%,
+                                                  resistance-
+                                                  aware
+    threads                         6             4             4
+    time                            118 min       110 min       5 min
+    overflow                        95            14            22,918 nets
+    setup WNS on the global routes  -166.7 ps     -66.1 ps      -27.8 ps
+    setup TNS                       -4.00 ns      -1.08 ns      -0.07 ns
+    hold WNS                        -18.0 ps      -48.1 ps      -22.3 ps
+    tiles' clock pins               539 to 636    505 to 585    512 to 544
+    ==============================  ============  ============  ============
+
+CUGR (``-use_cugr``) finished in a minute and a half of routing but left
+22,918 nets with overflow (87,166 in its own count), so its timing is that
+of routes that do not fit, and it is not used. The first trial's options
+are now the stage's (30fe0f6). Its worst paths are still the tiles'
+``ld_ready`` into the skid gate (-66.1 ps) and the lane registers
+(-43.7 ps), and the tiles' clock pins still spread over 80 ps; the clock
+branches' routes are not chosen by slack, since they carry no data.
