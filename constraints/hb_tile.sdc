@@ -76,7 +76,10 @@ set_output_delay {*}$core -min 0 [get_ports sts_*]
 # enables, is given 600 ps of the cycle instead of the port share.
 set_input_delay {*}$core -max [expr {937 - 28 - 600}] [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_input_delay {*}$core -max $outside [get_ports scan_in]
+# scan_in is read only in shift, where it has half of the 10 ns period. In
+# this mode it keeps a port budget of 500 ps, which leaves the room for the
+# delay that its hold at FF needs (-15.2 ps on tile-route-10-eco).
+set_input_delay {*}$core -max 500 [get_ports scan_in]
 set_input_delay {*}$core -min 0 [get_ports scan_in]
 set_output_delay {*}$core -max $outside [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]

@@ -33,8 +33,15 @@ set_output_delay {*}$core -min 0 [get_ports scan_out]
 
 # FUNCTIONAL PORTS
 set functional_inputs [get_ports {ld_valid ld_offset ld_bank ld_lane* ld_waddr* ld_data* xreq_credit* xrsp_* bank_req_* smp_ready cfg_* rst_n}]
-set functional_outputs [get_ports {ld_ready xreq_valid* xreq_addr* bank_rdata* smp_valid smp_data* sts_*}]
 set_input_delay {*}$core -max 700 $functional_inputs
-set_input_delay {*}$core -min 0 $functional_inputs
+set_input_delay {*}$core -min 0 [get_ports smp_ready]
+
+# The top drives these inputs from its own registers in shift as in func, on
+# the same tree, so they change no earlier than the functional SDC's 20 ps
+# after the mean. smp_ready comes from the block's edge and keeps 0 ps.
+set register_inputs [get_ports {ld_valid ld_offset ld_bank ld_lane* ld_waddr* ld_data* xreq_credit* xrsp_* bank_req_* cfg_* rst_n}]
+set_input_delay {*}$core -min 20 $register_inputs
+
+set functional_outputs [get_ports {ld_ready xreq_valid* xreq_addr* bank_rdata* smp_valid smp_data* sts_*}]
 set_output_delay {*}$core -max 700 $functional_outputs
 set_output_delay {*}$core -min 0 $functional_outputs

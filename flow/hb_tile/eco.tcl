@@ -9,6 +9,8 @@ set ::clock_tree_built 1
 # round starts from (5_2_detail_route, or the previous round's 5_3_eco).
 set eco_from 5_2_detail_route
 if {[info exists ::env(ECO_FROM)]} { set eco_from $::env(ECO_FROM) }
+set eco_to 5_3_eco
+if {[info exists ::env(ECO_TO)]} { set eco_to $::env(ECO_TO) }
 open_stage $eco_from
 set_propagated_clock [all_clocks]
 
@@ -55,6 +57,42 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
 }
 
+# DENSE SPOTS AT THE ROUTER'S MARKERS
+# Markers that the previous route left after its last rounds stand where
+# cells abut without a free track between them (tile-route-10-eco: three at
+# x = 151 um, unchanged for twelve rounds). The cells within a micron of
+# each get two sites of padding, so that legalization opens the spot, and
+# their nets are routed again.
+set marker_report [expr {$eco_from eq "5_2_detail_route" ? "detail_route_drc.rpt" : "eco_route_drc.rpt"}]
+set markers {}
+if {[file exists $reports/$marker_report]} {
+    set report [open $reports/$marker_report]
+    foreach line [split [read $report] \n] {
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            lappend markers [list $x0 $y0 $x1 $y1]
+        }
+    }
+    close $report
+}
+set padded {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    foreach marker $markers {
+        lassign [lmap value $marker { ord::microns_to_dbu $value }] x0 y0 x1 y1
+        set reach [ord::microns_to_dbu 1.0]
+        if {[$box xMax] < $x0 - $reach || [$box xMin] > $x1 + $reach} continue
+        if {[$box yMax] < $y0 - $reach || [$box yMin] > $y1 + $reach} continue
+        lappend padded $inst
+        break
+    }
+}
+foreach inst $padded {
+    dpl::set_padding_inst $inst 2 2
+}
+utl::report "ECO: [llength $markers] router markers in $marker_report, [llength $padded] cells around them padded"
+
 # EDITS
 # The incremental global route works with the layer adjustments of the
 # first route (global_route.tcl). With the platform's, it found overflow
@@ -66,6 +104,55 @@ set_global_routing_layer_adjustment M4 0.0
 set_global_routing_layer_adjustment M5 0.0
 global_route -start_incremental
 
+# CLOCK PINS OVER THE SLEW LIMIT
+# Sign-off holds clock pins to 60 ps at TT. These slews come from long
+# leaf wires, so they differ little between corners (63.8 ps at TT and
+# 68.5 ps at SS on tile-route-10-eco), and 55 ps at SS is the bound here.
+# The driver is sized up first; sinks still over it get a buffer halfway
+# along the wire, which shortens the slow part and adds about as much delay
+# as it takes off the wire.
+set clock_slew_limit 55.0
+proc clock_slew_misses {limit} {
+    set misses [dict create]
+    foreach pin [get_pins -hierarchical -filter "is_clock==1 && direction==input"] {
+        if {[get_property $pin slew_max] <= $limit} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} continue
+        dict lappend misses [get_full_name $net] $pin
+    }
+    return $misses
+}
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set slew_fixes 0
+dict for {name pins} [clock_slew_misses $clock_slew_limit] {
+    set driver [get_pins -of_objects [get_nets $name] -filter "direction==output"]
+    set cell [get_cells -of_objects $driver]
+    set position [lsearch $clock_sizes [get_property $cell ref_name]]
+    if {$position >= 0 && $position < [llength $clock_sizes] - 1} {
+        replace_cell $cell [lindex $clock_sizes end]
+        incr slew_fixes
+        utl::report "ECO: [get_full_name $cell] sized up to [lindex $clock_sizes end] for [llength $pins] clock pins over $clock_slew_limit ps"
+    }
+}
+dict for {name pins} [clock_slew_misses $clock_slew_limit] {
+    if {[string match ICG* [get_property [get_cells -of_objects [lindex $pins 0]] ref_name]]} continue
+    set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets $name] -filter "direction==output"]]]
+    set x 0
+    set y 0
+    foreach pin $pins {
+        set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+        incr x [expr {[$box xMin] / [llength $pins]}]
+        incr y [expr {[$box yMin] / [llength $pins]}]
+    }
+    set x [expr {([[$driver getBBox] xMin] + $x) / 2}]
+    set y [expr {([[$driver getBBox] yMin] + $y) / 2}]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clock_slew_buffer -net_name clock_slew_net
+    incr slew_fixes
+    utl::report "ECO: [llength $pins] clock pins of $name over $clock_slew_limit ps take a buffer halfway"
+}
+
 # Clock arrivals first, in one pass on the extracted tree, since the
 # changed clock nets have no wires until they are routed again.
 source flow/common/clock_balance.tcl
@@ -76,7 +163,43 @@ set clock_nets [balance_clock_arrivals $clock_balance_window 1 $clock_delay_cell
 repair_design
 
 # Setup without taking buffers out, so that no hold buffer goes.
-repair_timing -setup -setup_margin $setup_slack_margin -sequence "sizeup,swap,buffer,vt_swap"
+# The round's timing on extracted wires read 8 ps better than sign-off's
+# on tile-route-10-eco (-16.35 against -24.8 ps), hence the margin.
+repair_timing -setup -setup_margin 10 -sequence "sizeup,swap,buffer,vt_swap"
+
+# HOLD CELLS ON INPUT PATHS OVER BUDGET
+# Hold repair put delay cells on input bits (ld_data into the offset
+# buffer) that the slow corner then cannot afford: an HB4xp67 takes 92 ps
+# there. On paths that still miss setup, each such cell is swapped for the
+# slowest smaller one that meets setup and keeps the fast corner's hold.
+set swap_order {HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set hold_swaps 0
+unset_dont_use $hold_cells
+set delay_cells {}
+foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {[llength $cell] && [string match HB*xp67_ASAP7_75t_L [get_property $cell ref_name]]} {
+            lappend delay_cells [get_full_name $cell]
+        }
+    }
+}
+foreach name [lsort -unique $delay_cells] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    set output [get_pins -of_objects $cell -filter "direction==output"]
+    set keep $master
+    foreach candidate [lrange $swap_order [expr {[lsearch $swap_order $master] + 1}] end] {
+        replace_cell $cell $candidate
+        if {[get_property $output slack_min] < 2.0} break
+        set keep $candidate
+        if {[get_property $output slack_max] >= 0} break
+    }
+    replace_cell $cell $keep
+    if {$keep ne $master} { incr hold_swaps }
+}
+set_dont_use $hold_cells
+utl::report "ECO: $hold_swaps delay cells on paths over their setup budget swapped for faster ones"
 
 # Hold with the delay cells. The SRAM inputs need 50 ps at every corner;
 # the 5 ps margin covers the difference between the tile alone and the
@@ -94,6 +217,7 @@ foreach inst [$block getInsts] {
     if {![dict exists $before $name]} continue
     if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {$inst in $padded} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
@@ -201,4 +325,4 @@ if {![design_is_routed -verbose]} {
 }
 
 # The extracted timing after the round is reported by the final stage.
-save_stage 5_3_eco
+save_stage $eco_to

@@ -1,6 +1,7 @@
 TILE_CTS     = $(TILE_BUILD)/4_1_cts.odb
 TILE_ROUTED  = $(TILE_BUILD)/5_2_detail_route.odb
 TILE_ECO     = $(TILE_BUILD)/5_3_eco.odb
+TILE_ECO2    = $(TILE_BUILD)/5_4_eco.odb
 TILE_FINAL   = $(TILE_BUILD)/6_final.odb
 TILE_GDS     = $(TILE_BUILD)/6_final.gds
 TILE_HANDOFF = $(addprefix $(TILE_BUILD)/handoff/,hb_tile.lef hb_tile_slow.lib hb_tile_fast.lib hb_tile_typical.lib \
@@ -9,11 +10,12 @@ TILE_HANDOFF = $(addprefix $(TILE_BUILD)/handoff/,hb_tile.lef hb_tile_slow.lib h
 TILE_VIEWS_ROUTED = $(addprefix $(TILE_BUILD)/views_routed/,hb_tile.lef hb_tile_slow.lib hb_tile_fast.lib hb_tile_typical.lib)
 TILE_VIEWS_GR     = $(addprefix $(TILE_BUILD)/views_global_route/,hb_tile.lef hb_tile_slow.lib hb_tile_fast.lib hb_tile_typical.lib)
 
-.PHONY: tile-cts tile-route tile-eco tile-final tile-gds tile-handoff tile-views-routed tile-views-global-route
+.PHONY: tile-cts tile-route tile-eco tile-eco2 tile-final tile-gds tile-handoff tile-views-routed tile-views-global-route
 
 tile-cts: $(TILE_CTS)
 tile-route: $(TILE_ROUTED)
 tile-eco: $(TILE_ECO)
+tile-eco2: $(TILE_ECO2)
 tile-final: $(TILE_FINAL)
 tile-gds: $(TILE_GDS)
 tile-handoff: $(TILE_HANDOFF)
@@ -27,8 +29,9 @@ TILE_INPUTS_4_1_cts          = $(TILE_PLACED) flow/hb_tile/cts.tcl flow/common/f
 TILE_INPUTS_5_1_global_route = $(TILE_CTS) flow/hb_tile/global_route.tcl $(TILE_COMMON)
 TILE_INPUTS_5_2_detail_route = $(TILE_BUILD)/5_1_global_route.odb flow/hb_tile/detail_route.tcl $(TILE_COMMON)
 TILE_INPUTS_5_3_eco          = $(TILE_ROUTED) flow/hb_tile/eco.tcl flow/hb_tile/extract.tcl flow/common/clock_balance.tcl $(TILE_COMMON)
-# A run may leave the ECO round out: make tile-final TILE_FINISH_FROM=5_2_detail_route.
-TILE_FINISH_FROM ?= 5_3_eco
+TILE_INPUTS_5_4_eco          = $(TILE_ECO) flow/hb_tile/eco.tcl flow/hb_tile/extract.tcl flow/common/clock_balance.tcl $(TILE_COMMON)
+# A run may leave the ECO rounds out: make tile-final TILE_FINISH_FROM=5_2_detail_route.
+TILE_FINISH_FROM ?= 5_4_eco
 TILE_INPUTS_6_final          = $(TILE_BUILD)/$(TILE_FINISH_FROM).odb flow/hb_tile/finish.tcl $(TILE_COMMON)
 TILE_INPUTS_views_gr         = $(TILE_BUILD)/5_1_global_route.odb flow/hb_tile/views.tcl flow/hb_tile/settings.tcl constraints/hb_tile.sdc
 TILE_INPUTS_views_routed     = $(TILE_ROUTED) flow/hb_tile/views.tcl flow/hb_tile/settings.tcl constraints/hb_tile.sdc
@@ -45,12 +48,15 @@ $(TILE_ROUTED): $(TILE_BUILD)/hash/5_2_detail_route.sha1
 	$(call tile_stage,detail_route,,5_2_detail_route)
 
 # ECO ON THE ROUTED DATABASE
-# Extraction runs in a session of its own (extract.tcl). A second round
-# starts from the first one's result: make tile-eco ECO_FROM=5_3_eco.
-ECO_FROM ?= 5_2_detail_route
+# Extraction runs in a session of its own (extract.tcl). The second round
+# starts from the first one's result and its router markers.
 $(TILE_ECO): $(TILE_BUILD)/hash/5_3_eco.sha1
-	$(call tile_stage,extract,EXTRACT_STAGE=$(ECO_FROM),5_3_extract)
-	$(call tile_stage,eco,ECO_FROM=$(ECO_FROM),5_3_eco)
+	$(call tile_stage,extract,EXTRACT_STAGE=5_2_detail_route,5_3_extract)
+	$(call tile_stage,eco,ECO_FROM=5_2_detail_route ECO_TO=5_3_eco,5_3_eco)
+
+$(TILE_ECO2): $(TILE_BUILD)/hash/5_4_eco.sha1
+	$(call tile_stage,extract,EXTRACT_STAGE=5_3_eco,5_4_extract)
+	$(call tile_stage,eco,ECO_FROM=5_3_eco ECO_TO=5_4_eco STAGE_LOG=$(TILE_BUILD)/logs/5_4_eco.log,5_4_eco)
 
 $(TILE_FINAL): $(TILE_BUILD)/hash/6_final.sha1
 	$(call tile_stage,finish,FINISH_FROM=$(TILE_FINISH_FROM),6_final)
