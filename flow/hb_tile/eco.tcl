@@ -57,41 +57,52 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
 }
 
-# DENSE SPOTS AT THE ROUTER'S MARKERS
-# Markers that the previous route left after its last rounds stand where
-# cells abut without a free track between them (tile-route-10-eco: three at
-# x = 151 um, unchanged for twelve rounds). The cells within a micron of
-# each get two sites of padding, so that legalization opens the spot, and
-# their nets are routed again.
+# CELLS AT THE ROUTER'S MARKERS
+# Markers that the previous route left after its last rounds stand where a
+# cell's pins lie against a supply via stack with no free track between
+# (tile-route-10-eco: three at x = 151 um, unchanged for twelve rounds and
+# already there after tile-route-10's route). Each cell with a pin on a
+# marker's signal net within a micron of it moves 1.08 um away from the
+# marker, and legalization finds it a place; its nets are routed again.
+# Padding the 58 cells around the markers instead spread the congestion:
+# the next route still had 2,398 violations after five rounds.
 set marker_report [expr {$eco_from eq "5_2_detail_route" ? "detail_route_drc.rpt" : "eco_route_drc.rpt"}]
 set markers {}
 if {[file exists $reports/$marker_report]} {
     set report [open $reports/$marker_report]
+    set nets {}
     foreach line [split [read $report] \n] {
+        if {[regexp {srcs: (.*)$} $line -> sources]} {
+            set nets [lmap source $sources { regsub {^net:} $source {} }]
+        }
         if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-            lappend markers [list $x0 $y0 $x1 $y1]
+            lappend markers [list $nets $x0 $y0 $x1 $y1]
         }
     }
     close $report
 }
-set padded {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
-    if {[[$inst getMaster] getType] ne "CORE"} continue
-    set box [$inst getBBox]
-    foreach marker $markers {
-        lassign [lmap value $marker { ord::microns_to_dbu $value }] x0 y0 x1 y1
-        set reach [ord::microns_to_dbu 1.0]
-        if {[$box xMax] < $x0 - $reach || [$box xMin] > $x1 + $reach} continue
-        if {[$box yMax] < $y0 - $reach || [$box yMin] > $y1 + $reach} continue
-        lappend padded $inst
-        break
+set moved_cells {}
+set reach [ord::microns_to_dbu 1.0]
+set step [ord::microns_to_dbu 1.08]
+foreach marker $markers {
+    lassign $marker nets x0 y0 x1 y1
+    lassign [lmap value [list $x0 $y0 $x1 $y1] { ord::microns_to_dbu $value }] x0 y0 x1 y1
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE" || $inst in $moved_cells} continue
+            set box [$inst getBBox]
+            if {[$box xMax] < $x0 - $reach || [$box xMin] > $x1 + $reach} continue
+            if {[$box yMax] < $y0 - $reach || [$box yMin] > $y1 + $reach} continue
+            set direction [expr {([$box xMin] + [$box xMax]) / 2 < ($x0 + $x1) / 2 ? -1 : 1}]
+            $inst setLocation [expr {[$box xMin] + $direction * $step}] [$box yMin]
+            lappend moved_cells $inst
+        }
     }
 }
-foreach inst $padded {
-    dpl::set_padding_inst $inst 2 2
-}
-utl::report "ECO: [llength $markers] router markers in $marker_report, [llength $padded] cells around them padded"
+utl::report "ECO: [llength $markers] router markers in $marker_report, [llength $moved_cells] cells on their nets moved away"
 
 # EDITS
 # The incremental global route works with the layer adjustments of the
@@ -217,7 +228,7 @@ foreach inst [$block getInsts] {
     if {![dict exists $before $name]} continue
     if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {$inst in $padded} continue
+    if {$inst in $moved_cells} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
