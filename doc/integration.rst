@@ -74,7 +74,7 @@ its own register and a hop of up to 350 um to the center column (about
      - 0
    * - ``scan_in``
      - in
-     - 700 ps
+     - 500 ps
      - 0
    * - ``ld_ready``, ``xreq_*``, ``bank_rdata``, ``smp_valid``,
        ``smp_data``, ``sts_*``, ``scan_out``
@@ -86,8 +86,10 @@ its own register and a hop of up to 350 um to the center column (about
      - 309 ps (600 ps inside for its tree across the tile)
      - 0
 
-In shift mode every scan port has 5 ns on each side of the 10 ns shift
-period.
+``scan_in`` is read only in shift, and its smaller budget in functional
+mode leaves room for the delay that its hold needs at FF. In shift mode
+every scan port has 5 ns on each side of the 10 ns shift period, and the
+functional inputs keep the minimum delays above.
 
 The inputs with a 20 ps minimum come from registers of the top, whose
 tree is balanced to the tile's mean clock arrival. The top must keep them
