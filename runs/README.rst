@@ -298,6 +298,16 @@ so every slack here is an estimate. Areas are die areas.
      - 71 after 30 rounds
      - not routed
      - 134,349 (823.824 x 163.08)
+   * - top-route-10
+     - f120eaf scripts (b2691a7's grid), global route with 30fe0f6's options, against tile-route-10-eco's views
+     - hb_dce
+     - global route
+     - -42.2 (GR); +11.0 (tree)
+     - -0.13 (GR)
+     - -52.6 (GR); +7.8 (FF, after 7,491 hold buffers)
+     - 12 after 30 rounds
+     - not routed
+     - 134,349 (823.824 x 163.08)
    * - gr-trial-1
      - 30fe0f6's global-route options on top-route-8's tree
      - hb_dce

@@ -760,3 +760,36 @@ are now the stage's (30fe0f6). Its worst paths are still the tiles'
 ``ld_ready`` into the skid gate (-66.1 ps) and the lane registers
 (-43.7 ps), and the tiles' clock pins still spread over 80 ps; the clock
 branches' routes are not chosen by slack, since they carry no data.
+
+top-route-10: the top against the tile's hand-off views
+-------------------------------------------------------
+
+top-route-10 takes ``hb_dce`` from synthesis against tile-route-10-eco's
+hand-off views (``TOP_TILE_VIEWS=build/tile_eco/handoff``) with f120eaf's
+scripts (b2691a7's grid) at 4 threads, and routes it globally with
+30fe0f6's options.
+
+- Clock tree: the tile view's clock tree path is 279.3 to 368.7 ps at SS,
+  an allowance of 324.0 ps. The tiles' pins are reached at 473.3 to
+  497.2 ps against the core_clk registers' 849.2 ps, the axi_clk registers
+  at 829.7 ps against 834.0 ps. Setup after the tree +11.0 ps.
+- Hold repair at FF: -67.9 ps before, +7.8 ps after, with 7,491 buffers.
+- Global route (103 minutes of routing): overflow 12 after thirty rounds
+  (M7 9, M5 3), 1,448,485 um of wire. Setup -42.2 ps (TNS -0.13 ns), hold
+  -52.6 ps; the tiles' pins at 509.3 to 559.5 ps (skew 50.2 ps).
+
+    ==================================  ============  ============  =============
+    on the global routes                top-route-8   top-route-9   top-route-10
+    ==================================  ============  ============  =============
+    overflow                            95            71            12
+    setup WNS                           -166.7 ps     -144.1 ps     -42.2 ps
+    setup TNS                           -4.00 ns      -6.25 ns      -0.13 ns
+    hold WNS                            -18.0 ps      -42.4 ps      -52.6 ps
+    ==================================  ============  ============  =============
+
+The misses left are the load path's three gates (skid -42.2, east -33.5,
+west -25.0 ps), ``u_tile3/scan_in`` from the top's part of a scan chain
+(-17.0 ps, a path that only shift mode uses) and two run-control
+registers (-11.1 and -3.7 ps). It is the first top whose global route is
+near enough to its timing for a detailed route, which has not been
+started: at five hours it does not fit beside this record.
