@@ -57,53 +57,6 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
 }
 
-# CELLS AT THE ROUTER'S MARKERS
-# Markers that the previous route left after its last rounds stand where a
-# cell's pins lie against a supply via stack with no free track between
-# (tile-route-10-eco: three at x = 151 um, unchanged for twelve rounds and
-# already there after tile-route-10's route). Each cell with a pin on a
-# marker's signal net within a micron of it moves 1.08 um away from the
-# marker, and legalization finds it a place; its nets are routed again.
-# Padding the 58 cells around the markers instead spread the congestion:
-# the next route still had 2,398 violations after five rounds.
-set marker_report [expr {$eco_from eq "5_2_detail_route" ? "detail_route_drc.rpt" : "eco_route_drc.rpt"}]
-set markers {}
-if {[file exists $reports/$marker_report]} {
-    set report [open $reports/$marker_report]
-    set nets {}
-    foreach line [split [read $report] \n] {
-        if {[regexp {srcs: (.*)$} $line -> sources]} {
-            set nets [lmap source $sources { regsub {^net:} $source {} }]
-        }
-        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-            lappend markers [list $nets $x0 $y0 $x1 $y1]
-        }
-    }
-    close $report
-}
-set moved_cells {}
-set reach [ord::microns_to_dbu 1.0]
-set step [ord::microns_to_dbu 1.08]
-foreach marker $markers {
-    lassign $marker nets x0 y0 x1 y1
-    lassign [lmap value [list $x0 $y0 $x1 $y1] { ord::microns_to_dbu $value }] x0 y0 x1 y1
-    foreach name $nets {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE" || $inst in $moved_cells} continue
-            set box [$inst getBBox]
-            if {[$box xMax] < $x0 - $reach || [$box xMin] > $x1 + $reach} continue
-            if {[$box yMax] < $y0 - $reach || [$box yMin] > $y1 + $reach} continue
-            set direction [expr {([$box xMin] + [$box xMax]) / 2 < ($x0 + $x1) / 2 ? -1 : 1}]
-            $inst setLocation [expr {[$box xMin] + $direction * $step}] [$box yMin]
-            lappend moved_cells $inst
-        }
-    }
-}
-utl::report "ECO: [llength $markers] router markers in $marker_report, [llength $moved_cells] cells on their nets moved away"
-
 # EDITS
 # The incremental global route works with the layer adjustments of the
 # first route (global_route.tcl). With the platform's, it found overflow
@@ -119,9 +72,10 @@ global_route -start_incremental
 # Sign-off holds clock pins to 60 ps at TT. These slews come from long
 # leaf wires, so they differ little between corners (63.8 ps at TT and
 # 68.5 ps at SS on tile-route-10-eco), and 55 ps at SS is the bound here.
-# The driver is sized up first; sinks still over it get a buffer halfway
-# along the wire, which shortens the slow part and adds about as much delay
-# as it takes off the wire.
+# Their drivers are sized up. A buffer halfway along such a net, tried on
+# tile-route-10-eco2, clocked its six registers 90 ps late once routed
+# (setup -66.7 ps, hold -41.0 ps), since this round times new clock nets
+# without wires.
 set clock_slew_limit 55.0
 proc clock_slew_misses {limit} {
     set misses [dict create]
@@ -134,34 +88,14 @@ proc clock_slew_misses {limit} {
     return $misses
 }
 set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set slew_fixes 0
 dict for {name pins} [clock_slew_misses $clock_slew_limit] {
     set driver [get_pins -of_objects [get_nets $name] -filter "direction==output"]
     set cell [get_cells -of_objects $driver]
     set position [lsearch $clock_sizes [get_property $cell ref_name]]
     if {$position >= 0 && $position < [llength $clock_sizes] - 1} {
         replace_cell $cell [lindex $clock_sizes end]
-        incr slew_fixes
         utl::report "ECO: [get_full_name $cell] sized up to [lindex $clock_sizes end] for [llength $pins] clock pins over $clock_slew_limit ps"
     }
-}
-dict for {name pins} [clock_slew_misses $clock_slew_limit] {
-    if {[string match ICG* [get_property [get_cells -of_objects [lindex $pins 0]] ref_name]]} continue
-    set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets $name] -filter "direction==output"]]]
-    set x 0
-    set y 0
-    foreach pin $pins {
-        set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-        incr x [expr {[$box xMin] / [llength $pins]}]
-        incr y [expr {[$box yMin] / [llength $pins]}]
-    }
-    set x [expr {([[$driver getBBox] xMin] + $x) / 2}]
-    set y [expr {([[$driver getBBox] yMin] + $y) / 2}]
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name clock_slew_buffer -net_name clock_slew_net
-    incr slew_fixes
-    utl::report "ECO: [llength $pins] clock pins of $name over $clock_slew_limit ps take a buffer halfway"
 }
 
 # Clock arrivals first, in one pass on the extracted tree, since the
@@ -228,7 +162,6 @@ foreach inst [$block getInsts] {
     if {![dict exists $before $name]} continue
     if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {$inst in $moved_cells} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }

@@ -30,8 +30,9 @@ TILE_INPUTS_5_1_global_route = $(TILE_CTS) flow/hb_tile/global_route.tcl $(TILE_
 TILE_INPUTS_5_2_detail_route = $(TILE_BUILD)/5_1_global_route.odb flow/hb_tile/detail_route.tcl $(TILE_COMMON)
 TILE_INPUTS_5_3_eco          = $(TILE_ROUTED) flow/hb_tile/eco.tcl flow/hb_tile/extract.tcl flow/common/clock_balance.tcl $(TILE_COMMON)
 TILE_INPUTS_5_4_eco          = $(TILE_ECO) flow/hb_tile/eco.tcl flow/hb_tile/extract.tcl flow/common/clock_balance.tcl $(TILE_COMMON)
-# A run may leave the ECO rounds out: make tile-final TILE_FINISH_FROM=5_2_detail_route.
-TILE_FINISH_FROM ?= 5_4_eco
+# A run may leave the ECO round out (TILE_FINISH_FROM=5_2_detail_route) or
+# add a second one (make tile-eco2, then TILE_FINISH_FROM=5_4_eco).
+TILE_FINISH_FROM ?= 5_3_eco
 TILE_INPUTS_6_final          = $(TILE_BUILD)/$(TILE_FINISH_FROM).odb flow/hb_tile/finish.tcl $(TILE_COMMON)
 TILE_INPUTS_views_gr         = $(TILE_BUILD)/5_1_global_route.odb flow/hb_tile/views.tcl flow/hb_tile/settings.tcl constraints/hb_tile.sdc
 TILE_INPUTS_views_routed     = $(TILE_ROUTED) flow/hb_tile/views.tcl flow/hb_tile/settings.tcl constraints/hb_tile.sdc
@@ -48,8 +49,8 @@ $(TILE_ROUTED): $(TILE_BUILD)/hash/5_2_detail_route.sha1
 	$(call tile_stage,detail_route,,5_2_detail_route)
 
 # ECO ON THE ROUTED DATABASE
-# Extraction runs in a session of its own (extract.tcl). The second round
-# starts from the first one's result and its router markers.
+# Extraction runs in a session of its own (extract.tcl). A second round
+# starts from the first one's result.
 $(TILE_ECO): $(TILE_BUILD)/hash/5_3_eco.sha1
 	$(call tile_stage,extract,EXTRACT_STAGE=5_2_detail_route,5_3_extract)
 	$(call tile_stage,eco,ECO_FROM=5_2_detail_route ECO_TO=5_3_eco,5_3_eco)
