@@ -298,6 +298,16 @@ so every slack here is an estimate. Areas are die areas.
      - 71 after 30 rounds
      - not routed
      - 134,349 (823.824 x 163.08)
+   * - tile-route-10-eco2
+     - 41746c1 scripts, second ECO round on tile-route-10-eco
+     - hb_tile
+     - ECO round (20 rounds of rerouting), final stage, GDS, hand-off views
+     - -66.68 (final stage, SS; a halfway clock buffer, since taken out)
+     - -3.88 (final stage)
+     - -40.99 (final stage, FF)
+     - not applicable
+     - 3 router markers
+     - 14,268 (186.072 x 76.68)
    * - top-route-10
      - f120eaf scripts (b2691a7's grid), global route with 30fe0f6's options, against tile-route-10-eco's views
      - hb_dce

@@ -587,3 +587,55 @@ offset buffer; hold -15.2 ps at FF from ``scan_in``, -17.7 ps in shift),
 clocks (6 clock pins at 63.8 ps against 60 ps at TT), routing, drc (2 M4
 spacing markers) and lvs (2 shorts), all at x = 151 um. The pending list
 and the recorded figures now follow this run.
+
+tile-route-10-eco2: a second ECO round
+--------------------------------------
+
+tile-route-10-eco2 ran a second ECO round on tile-route-10-eco's result
+(``eco.tcl`` of 41746c1 with ``ECO_FROM=5_3_eco``, 6 threads, 20 rounds of
+rerouting, 110 minutes), aimed at the misses of that run's sign-off. Two
+constraint changes came with it (923c1d3): the shift SDC now gives the
+inputs that the top drives from its registers the functional SDC's 20 ps
+minimum, where it had 0 ps and so found the 165 shift-mode hold misses
+from ``ld_data`` and ``xrsp_data``; and ``scan_in`` has 500 ps of the
+functional period in place of 700 ps, so that its hold at FF (-15.2 ps)
+can take delay.
+
+The round's own steps:
+
+- Clock pins over 55 ps at SS: four drivers were sized up to BUFx16f, and
+  the six registers of ``clknet_2_1__leaf_u_offset_fe/p2_clk``, 70 um from
+  their driver, got a BUFx8 halfway along the net.
+- Setup repair with 10 ps of margin, since the final stage had read 8 ps
+  better than sign-off: 87 cells sized up, +10.1 ps on the round's timing.
+  The step that swaps delay cells on inputs over their budget then found
+  none.
+- Hold repair: 4 buffers, -3.0 ps left on ``ld_data[253]``.
+- Router markers: a first start padded the 58 cells within a micron of the
+  three markers at x = 151 um by two sites. Its route still had 2,398
+  violations after five rounds, all within x = 120 to 170 um, and it was
+  stopped. The second start moved the cells that have a pin on a marker's
+  net within a micron of it, and found none: the nets (``net6179``,
+  ``_14735_``, ``_17085_``, ``_15323_``) span 40 um and only pass there,
+  over the supply via stack under the M5 strap at x = 151.5 um.
+
+The route went 1,681, 140, 71, 24, 24, 17, then 3 from the seventh round
+on, the same three markers as before. The final stage on extracted wires:
+
+    ==================  ==================  ===================
+    figure              tile-route-10-eco   tile-route-10-eco2
+    ==================  ==================  ===================
+    setup WNS, SS       -16.35 ps           -66.68 ps
+    setup TNS, SS       -0.20 ns            -3.88 ns
+    hold WNS, FF        -20.67 ps           -40.99 ps
+    router markers      3                   3
+    ==================  ==================  ===================
+
+Every path behind the regression starts or ends at the six registers behind
+the new halfway buffer (``tap_x``, ``tap_y[1]``, ``tap_frac``): once
+routed, their clock arrives at 526.7 ps with a 78 ps slew, about 90 ps
+later than before. The round times a new clock net without wires, so it
+could not see this. The buffer step is taken out of ``eco.tcl``, and
+``make`` finishes from one ECO round again; tile-route-10-eco stays the
+tile of record. The x = 151 um markers need a change to the placement or
+the grid at that strap, not another reroute.
