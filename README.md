@@ -19,6 +19,11 @@ each in both modes: the tile on tile-route-10 and, after one ECO round on
 its routed database, on tile-route-10-eco (setup -24.8 ps at SS, 3 router
 markers), the block on top-route-6 (10 rounds; setup -207.6 ps at SS,
 468 router markers, IR drop over its share, against tile-route-10). Flat timing has run on both final netlists (flat-2).
+Most of the block's DRC markers come from its detailed-route stage, which
+saved the database after an extraction that encodes the wires again
+(fixed in 21b77b0, see `runs/top_route.rst`). The block built against the
+tile's hand-off views (top-route-10) routes globally with 12 overflow and
+setup -42.2 ps, and has not been routed in detail yet.
 Every miss is listed with its figure in `signoff/pending`. `make signoff`
 chains every step but has not yet run to its end. The picture shows
 top-route-6's wires on M2 to M7 over the eight tiles, with the crossbars in
