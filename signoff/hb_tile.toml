@@ -49,6 +49,15 @@ output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 0.52
 
+# scan_in is read only in shift; in func it gives 200 ps to the delay that
+# its hold at FF needs.
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 0.52
+
 [[timing.port]]
 name = ["smp_ready"]
 modes = ["func"]
@@ -56,10 +65,10 @@ input_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 0.52
 
-# Inputs that the top drives from its own registers
+# Inputs that the top drives from its own registers, in shift as in func
 [[timing.port]]
 name = ["ld_valid", "ld_offset", "ld_bank", "ld_lane*", "ld_waddr*", "ld_data*", "xreq_credit*", "xrsp_*", "bank_req_*", "cfg_*", "rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.02, 0.7]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 0.52
