@@ -639,3 +639,12 @@ could not see this. The buffer step is taken out of ``eco.tcl``, and
 ``make`` finishes from one ECO round again; tile-route-10-eco stays the
 tile of record. The x = 151 um markers need a change to the placement or
 the grid at that strap, not another reroute.
+
+tile-route-10-eco was timed again by the sign-off command (``--only
+slack``) with the SDCs of 923c1d3. Setup is unchanged (-24.8 ps at SS), and
+hold is -15.2 ps at FF in both modes, on the two endpoints from
+``scan_in``; the 165 shift-mode hold misses from ``ld_data`` and
+``xrsp_data`` are gone. ``scan_in`` keeps its miss here, since this
+database's hold repair saw the old 700 ps budget. The sign-off
+configuration's port budgets follow the new SDCs (the ``sdc`` check of
+``signoff run --early`` on the placed tile passes).

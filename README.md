@@ -48,7 +48,7 @@ timing figure here is an estimate.
 | tile outline | 54% starting utilization | 186.072 x 76.68 um | tile-route-4 (6a0627e) |
 | SLVT share | at most 25% of cells | 13.7% of the routed tile's 42,632 cells | tile-route-4 |
 | core clock at SS, routed tile | 937 ps, no negative slack | WNS -24.8 ps, 114 of 24,767 endpoints miss (TNS -0.70 ns), after one ECO round (-48.5 ps before it) | signoff on tile-route-10-eco (c3f070b scripts) |
-| hold, routed tile | clean at SS, TT and FF | func: WNS -15.2 ps at FF, 2 endpoints from `scan_in`; shift: -17.7 ps at FF, 165 endpoints | signoff on tile-route-10-eco |
+| hold, routed tile | clean at SS, TT and FF | WNS -15.2 ps at FF in func and shift, 2 endpoints from `scan_in` | signoff on tile-route-10-eco, slack again with the SDCs of 923c1d3 |
 | IR drop, tile | 1% (tile's share of 3%) | 0.88% (6.1 mV), fed at the supply pins on M5 only, SRAMs at 5 mW (estimate) | signoff on tile-route-9, tile-route-10 and tile-route-10-eco |
 | routing, DRC and LVS, tile | clean | 3 router markers after the ECO round, 2 deck markers in the 36 windows drawn, 2 LVS shorts, all at one place in `u_reorder` (x = 151 um) | signoff on tile-route-10-eco |
 | top, routed | every target | detailed route of 10 rounds with 468 router markers, fill, GDS with the routed tile merged (the SRAM cell empty); sign-off in both modes: setup -207.6 ps at SS (s_axi_araddr to the read data), hold -65.2 ps at FF, 458 slew misses, port-register skew 59.7 ps, 39 LVS shorts; gatesim 20 of 20 on the synthesized and routed netlists | top-route-6 (c3f070b), sign-off configuration of 05d6e64 |
