@@ -793,3 +793,19 @@ west -25.0 ps), ``u_tile3/scan_in`` from the top's part of a scan chain
 registers (-11.1 and -3.7 ps). It is the first top whose global route is
 near enough to its timing for a detailed route, which has not been
 started: at five hours it does not fit beside this record.
+
+top-route-6b: top-route-6's global route routed again
+-----------------------------------------------------
+
+top-route-6b (c3f070b's scripts with 21b77b0's ``detail_route.tcl``, 7
+threads, ``DRT_END_ITER=5``) routed top-route-6's global route again. Its
+rounds repeat top-route-6's exactly, which shows that the route is
+repeatable at a fixed thread count::
+
+    round          0       1       2      3      4      5
+    violations  36,011  15,488  14,398  4,145  2,072  1,337
+
+The route took 254 minutes beside the tile's ECO round. Fill and the final
+stage followed (setup -202.5 ps at SS, hold -50.6 ps, as top-route-6), and
+the GDS was streamed from the final DEF with tile-route-10's hand-off GDS
+merged. The DEF is 101.4 MB, against top-route-6's 63.5 MB.
