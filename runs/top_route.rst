@@ -809,3 +809,23 @@ The route took 254 minutes beside the tile's ECO round. Fill and the final
 stage followed (setup -202.5 ps at SS, hold -50.6 ps, as top-route-6), and
 the GDS was streamed from the final DEF with tile-route-10's hand-off GDS
 merged. The DEF is 101.4 MB, against top-route-6's 63.5 MB.
+
+Its sign-off (``signoff run signoff/hb_dce.toml -D
+top_build=build/top_r6b -D tile_views=build/hb_tile/handoff -j 9``, the
+configuration of this commit) reads the same timing, slew, skew and IR as
+top-route-6's, as it should on the same netlist and global route. The
+checks that read the wires changed:
+
+    ===================================  ==============  ===============
+    check                                top-route-6     top-route-6b
+    ===================================  ==============  ===============
+    router rounds                        10              6
+    router markers                       468             1,337
+    lines in the routing check's list    28,003          1,335
+    LVS shorts                           39              71
+    database wires missing from the GDS  6               none reported
+    ===================================  ==============  ===============
+
+The 27,500 corner-spacing lines that top-route-6's list held beyond its
+router markers are gone, and the list now matches the router's own count.
+The shorts follow the markers left by the shorter route.
