@@ -823,7 +823,6 @@ checks that read the wires changed:
     router markers                       468             1,337
     lines in the routing check's list    28,003          1,335
     LVS shorts                           39              71
-    database wires missing from the GDS  6               none reported
     ===================================  ==============  ===============
 
 The 27,500 corner-spacing lines that top-route-6's list held beyond its
