@@ -308,6 +308,16 @@ so every slack here is an estimate. Areas are die areas.
      - not applicable
      - 3 router markers
      - 14,268 (186.072 x 76.68)
+   * - top-route-6b
+     - c3f070b scripts with 21b77b0's detailed-route stage, top-route-6's global route
+     - hb_dce
+     - detailed route (6 rounds), fill, final stage, GDS, sign-off
+     - -207.6 (signoff)
+     - -8.20 (signoff)
+     - -55.0 (signoff, SS), -65.2 (signoff, FF)
+     - 6 after 30 rounds
+     - 1,337 router markers, 1,335 lines in the routing check's list (top-route-6: 28,003); 82 deck markers beyond a stock block's in 283 of 1,411 windows (top-route-6: 34,966), no wire missing from the GDS
+     - 134,349 (823.824 x 163.08)
    * - top-route-10
      - f120eaf scripts (b2691a7's grid), global route with 30fe0f6's options, against tile-route-10-eco's views
      - hb_dce

@@ -828,3 +828,24 @@ checks that read the wires changed:
 The 27,500 corner-spacing lines that top-route-6's list held beyond its
 router markers are gone, and the list now matches the router's own count.
 The shorts follow the markers left by the shorter route.
+
+The DRC group (81 minutes, the same 283 of 1,411 windows) confirms the
+cause:
+
+    ==============================  ============  =============
+    deck rule                       top-route-6   top-route-6b
+    ==============================  ============  =============
+    V1.M2.EN.2                      29,389        0
+    M3.S.6                          4,265         0
+    M2.S.6                          1,265         0
+    M4.S.2                          18            46
+    M4.AUX.3, M5.S.2, V4, V5, V6    15            26
+    others                          14            10
+    all beyond a stock block's      34,966        82
+    database wires missing in GDS   6             0
+    ==============================  ============  =============
+
+The 82 markers lie at the router's markers in the center column (x = 384
+to 437 um), among them two V6 spacings in the grid's via arrays at
+x = 384 um. The verdict is SIGNOFF OPEN with 21 groups passed; routing,
+ir, drc, lvs, slack, clocks, electrical, levels and record stay open.
