@@ -389,4 +389,4 @@ Excerpts of top-route-6's sign-off report are in ``top_route_signoff.txt``;
 its misses were entered in ``signoff/pending`` after it, and it has no
 recorded figures yet, so it too reads FAIL.
 Those of top-route-6b are in ``top_route_6b_signoff.txt``. It ran with the
-pending list of 33198cf, which lists every miss, so it reads OPEN.
+pending list as it stood at cb0dcea, which lists every miss, so it reads OPEN.
