@@ -31,26 +31,25 @@ verdict() {
     grep -E '^SIGNOFF ' "$log" | tail -1
 }
 
-TILE_GR_VIEWS=build/hb_tile/views_global_route
 TILE_HANDOFF=build/hb_tile/handoff
 
-# TILE TO GLOBAL ROUTE
-# The top's tree is balanced to the latency that the tile's global-route
-# views give, so the top is built from them while the tile is routed.
-step tile_views_gr make tile-views-global-route THREADS="$THREADS"
+# TILE TO HAND-OFF
+# The top's tree is balanced to the latency that the hand-off views give
+# from the routed and extracted tile. The global-route views gave up to
+# 120 ps more (top-route-5). The levels follow one another also because
+# the tile's ECO round (26 GB at its peak) and the top's detailed route
+# (20 GB) do not fit side by side in this machine's 47 GB.
+step tile_handoff make tile-handoff THREADS="$THREADS"
 
-# TILE HAND-OFF AND TOP ROUTE, SIDE BY SIDE
-# Each uses THREADS threads. Their detailed routes need about 18 GB each.
+# TILE SIGN-OFF AND TOP ROUTE, SIDE BY SIDE
 {
-    step tile_handoff make tile-handoff THREADS="$THREADS"
-    step tile_signoff signoff run signoff/hb_tile.toml -j "$THREADS"
+    step tile_signoff signoff run signoff/hb_tile.toml -j 4
     echo "      $(verdict "$OUT/tile_signoff.log")"
 } &
-step top_final make top-final THREADS="$THREADS" TOP_TILE_VIEWS="$TILE_GR_VIEWS"
+step top_gds make top-gds THREADS="$THREADS" TOP_TILE_VIEWS="$TILE_HANDOFF"
 wait
 
-# TOP GDS AND SIGN-OFF, AGAINST THE ROUTED TILE
-step top_gds make top-gds THREADS="$THREADS" TOP_TILE_VIEWS="$TILE_GR_VIEWS" TOP_TILE_GDS="$TILE_HANDOFF/hb_tile.gds"
+# TOP SIGN-OFF
 step top_signoff signoff run signoff/hb_dce.toml -D tile_views="$TILE_HANDOFF" -j "$THREADS"
 echo "      $(verdict "$OUT/top_signoff.log")"
 

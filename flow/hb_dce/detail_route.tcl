@@ -7,13 +7,15 @@ file mkdir $build/reports
 # DETAILED ROUTE
 # The router follows the global route's guides, kept in the database, on
 # the layers that set_routing_layers gives. Its first round alone takes
-# about half an hour at this size. A trial may stop after a few rounds
-# (DRT_END_ITER), with the violations left in the report.
-set rounds {}
+# about an hour at this size. The router stops after ten rounds, since
+# on top-route-6 each later round took ten minutes and removed a tenth of
+# the markers. A trial may stop sooner (DRT_END_ITER), with the markers
+# left in the report.
+set rounds 10
 if {[info exists ::env(DRT_END_ITER)]} {
-    set rounds [list -droute_end_iter $::env(DRT_END_ITER)]
+    set rounds $::env(DRT_END_ITER)
 }
-detailed_route {*}$rounds \
+detailed_route -droute_end_iter $rounds \
     -output_drc $build/reports/detail_route_drc.rpt -verbose 1
 
 # The stage is saved ahead of the extraction for the reports, because

@@ -26,7 +26,8 @@ the windows drawn where it had 34,966 (top-route-6b, `runs/top_route.rst`). The 
 tile's hand-off views (top-route-10) routes globally with 12 overflow and
 setup -42.2 ps, and has not been routed in detail yet.
 Every miss is listed with its figure in `signoff/pending`. `make signoff`
-chains every step but has not yet run to its end. The picture shows
+builds the tile to its hand-off views, then the block against them, and has
+not yet run to its end. The picture shows
 top-route-6's wires on M2 to M7 over the eight tiles, with the crossbars in
 the center column.
 
