@@ -328,6 +328,36 @@ so every slack here is an estimate. Areas are die areas.
      - 12 after 30 rounds
      - not routed
      - 134,349 (823.824 x 163.08)
+   * - top-cts-1
+     - dee0988 with the register tree built without the two west-edge sinks, hold repair at SS ahead of the global route, on top-route-10's placement
+     - hb_dce
+     - global route
+     - -94.7 (GR); +14.6 (tree)
+     - -0.90 (GR)
+     - +4.8 (GR, SS); +8.7 (FF, after 4,249 hold buffers)
+     - 2 after 30 rounds
+     - not routed
+     - 134,349 (823.824 x 163.08)
+   * - top-cts-2
+     - top-cts-1 with the phase register 100 ps ahead of the mean
+     - hb_dce
+     - global route
+     - -28.9 (GR); +19.6 (tree)
+     - -0.085 (GR)
+     - +15.3 (GR, SS); +8.7 (FF, after 4,247 hold buffers)
+     - 35 after 30 rounds
+     - not routed
+     - 134,349 (823.824 x 163.08)
+   * - gr-repair-1
+     - repair_design and an incremental global route on top-route-10's global route, in a session of its own (not adopted)
+     - hb_dce
+     - stopped in the incremental global route after 110 minutes
+     - not timed
+     - not timed
+     - not timed
+     - not reached
+     - not routed
+     - 134,349 (823.824 x 163.08)
    * - gr-trial-1
      - 30fe0f6's global-route options on top-route-8's tree
      - hb_dce

@@ -849,3 +849,97 @@ The 82 markers lie at the router's markers in the center column (x = 384
 to 437 um), among them two V6 spacings in the grid's via arrays at
 x = 384 um. The verdict is SIGNOFF OPEN with 21 groups passed; routing,
 ir, drc, lvs, slack, clocks, electrical, levels and record stay open.
+
+top-cts-1: the top's tree without the west-edge sinks
+------------------------------------------------------
+
+top-route-10's global route missed hold at SS by 52.6 ps and setup by
+42.2 ps. The worst hold paths ran between crossbar response registers a
+few microns apart, whose clocks differed by up to 165 ps, and the
+registers of each crossbar group were spread over 80 to 90 ps
+(``clock_spread`` probe on the tree and on the global route). The tree
+builder's log gave the cause::
+
+    [INFO CTS-0027] Generating H-Tree topology for net core_clk_regs.
+    [INFO CTS-0028]  Total number of sinks: 4178.
+    [INFO CTS-0024]  Normalized sink region: [(14.6719, 28.0403), (324.09, 92.8839)].
+
+The sink region reaches from x = 20 um to the center column at 437 um.
+Its west end holds two sinks only, the divider's phase register and the
+``axi_clk`` gate that ``cts.tcl`` moves beside it. The H-tree's first
+level therefore split a 420 um region in two, and the 4,176 sinks of the
+center column hung from branches laid out for that width. Both sinks are
+hooked to the trunk after the tree in any case (``clock_pin_to_target``).
+
+top-cts-1 took top-route-10's placed database through the tree, hold
+repair and global route (2 threads) with the two sinks left off the tree
+builder's net, and a hold repair at SS ahead of the global route, since
+the hold stage reads FF alone and the phase register's input missed by
+74.6 ps at SS after it:
+
+    ==================================  ===============  ==============
+    figure                              top-route-10     top-cts-1
+    ==================================  ===============  ==============
+    sink region of the register tree    x 20 to 437 um   x 384 to 439 um
+    core_clk registers, tree (late)     808 to 898 ps    811 to 850 ps
+    crossbar groups' spread, tree       60 to 75 ps      9 to 29 ps
+    setup after the tree                +11.0 ps         +14.6 ps
+    hold buffers at FF                  7,491            4,249
+    hold buffers at SS                  not repaired     5
+    overflow after 30 rounds            12               2
+    wire                                1,448,485 um     1,426,482 um
+    setup, global routes                -42.2 ps         -94.7 ps
+    TNS, global routes                  -0.13 ns         -0.90 ns
+    hold at SS, global routes           -52.6 ps         +4.8 ps
+    ==================================  ===============  ==============
+
+Hold is met at SS and the tree needs 3,242 fewer hold buffers, but setup
+got worse. The worst path now runs from the phase register at the west
+edge over 340 um to the run control's ``offset_beats`` in the center column
+(-94.7 ps). In top-route-10 it missed by 11.1 ps, because the spread tree
+clocked the run control late. The phase register hangs on a chain of 23
+BUFx2 delay buffers after the root, which read 43 ps later than the
+registers' mean on the global routes, and the path's own gates after the
+long wire are small (an INVx1 of 149 ps), since setup repair after the
+tree saw it with slack.
+
+Repair on the global routes was tried on top-route-10's database in a
+session of its own (gr-repair-1): ``repair_design`` found 247 slew
+violations and inserted 372 buffers in 266 nets within ten minutes, but
+the incremental global route that follows had not finished after 110
+minutes at one thread and was stopped.
+
+top-cts-2: the phase register ahead of the mean
+-----------------------------------------------
+
+top-cts-2 repeats top-cts-1 (3 threads) with the phase register clocked
+100 ps ahead of the core_clk registers' mean. Its ``axi_phase`` input has
+469 ps from the mean and needs about 100, and the earlier clock also
+helps that input's hold at SS (-9.3 ps ahead of the SS repair, where
+top-cts-1 read -74.6 ps). The phase register took 18 delay buffers, in
+place of 23.
+
+    ==============================  ============  ===========  ===========
+    figure, global routes           top-route-10  top-cts-1    top-cts-2
+    ==============================  ============  ===========  ===========
+    setup WNS                       -42.2 ps      -94.7 ps     -28.9 ps
+    setup TNS                       -0.13 ns      -0.90 ns     -0.085 ns
+    endpoints that miss setup       6             18           4
+    hold WNS at SS                  -52.6 ps      +4.8 ps      +15.3 ps
+    overflow after 30 rounds        12            2            35
+    hold buffers (FF, SS)           7,491, none   4,249, 5     4,247, 2
+    tile pins' skew                 50.2 ps       39.2 ps      26.6 ps
+    ==============================  ============  ===========  ===========
+
+The four endpoints that still miss are the load path's ``ld_ready`` and
+the enables of its skid, west and east gates (-15.3 to -28.9 ps), all
+behind the tiles' ``ld_ready`` outputs. The overflow differs from run to
+run at this level, and the 35 (M7 18, M5 11) lie in the center column.
+A phase register 100 ps ahead of the mean is over the port registers'
+skew limit (46.85 ps), which top-route-6's sign-off already listed for it
+(93.5 ps at FF), so a third trial keeps it 40 ps ahead and gives the setup
+repair after the tree 60 ps of margin in place of 10.
+
+``cts.tcl`` now builds the tree without the two west-edge sinks and
+clocks the phase register 100 ps ahead, and ``global_route.tcl`` repairs
+hold at SS ahead of routing.

@@ -72,6 +72,16 @@ while {[set driver [driver_of $sink]] ne $phase_register && $moved < 10} {
 }
 utl::report "axi_clk gate and $moved cells of its enable path moved to the phase register."
 
+# WEST-EDGE SINKS OFF THE TREE
+# The phase register and the gate beside it are the only core_clk sinks at
+# the west edge. On the tree builder's net they stretched its sink region
+# from the center column to x = 20 um, and the registers of the center
+# column came out 75 ps apart (top-route-10). Both go on the root buffer's
+# net after the tree, and later to the arrival that they need.
+foreach inst [list $phase_register $gate] {
+    [$inst findITerm CLK] disconnect
+}
+
 # CLOCK TREE
 # The tree builder balances the top's registers and the gates below them.
 estimate_parasitics -placement
@@ -92,6 +102,9 @@ insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L \
     -load_pins [get_pins [lmap iterm $tree_tops { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]] \
     -location $port_location -buffer_name clock_root -net_name clock_tree
 set trunk_last [driver_of [lindex $tree_tops 0]]
+foreach inst [list $phase_register $gate] {
+    [$inst findITerm CLK] connect [[$trunk_last findITerm Y] getNet]
+}
 
 set tile_xs [lmap pin $tile_pins { [$pin getBBox] xMin }]
 set west_end [tcl::mathfunc::min {*}$tile_xs]
@@ -361,10 +374,13 @@ proc clock_pin_to_target {inst pin_name target label} {
 }
 
 # PHASE REGISTER ON THE TREE
-# The tree builder left the phase register, alone at the west edge, some
-# 220 ps after the other core_clk registers, and axi_phase is budgeted from
-# their mean.
-clock_pin_to_target $phase_register CLK [register_mean_arrival core_clk] phase_register
+# The phase register, alone at the west edge, is clocked 100 ps ahead of
+# the core_clk registers' mean. Its output crosses 340 um to the run
+# control in the center column, and at the mean that path missed by 95 ps
+# on the global routes (top-cts-1), where the register's chain of delay
+# buffers came out 43 ps late. axi_phase has 469 ps from the mean, and the
+# register needs about 100 of them.
+clock_pin_to_target $phase_register CLK [expr {[register_mean_arrival core_clk] - 100.0}] phase_register
 
 # AXI GATE ON THE TREE
 # The gate's clock is brought to the arrival that puts the axi_clk

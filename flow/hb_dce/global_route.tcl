@@ -6,6 +6,19 @@ open_stage 4_3_hold
 
 file mkdir $build/reports
 
+# HOLD AT SS
+# Hold is repaired at FF in a session of its own. At SS the derates act on
+# a longer tree, and the phase register's input, whose clock comes through
+# some 40 delay buffers, still missed by 75 ps there (top-cts-1). The few
+# misses at SS are repaired here, ahead of routing.
+estimate_parasitics -placement
+report_worst_slack -min
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 2 -verbose} message]} {
+    utl::warn FLW 71 "Hold repair at SS stopped: $message"
+}
+detailed_placement -max_displacement {500 150}
+check_placement -verbose
+
 # GLOBAL ROUTE
 # Signals stay on M2 to M7, since M8 and M9 carry the grid alone. Each round
 # of rip-up takes over a minute at this size. Three rounds left 1,058
