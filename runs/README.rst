@@ -348,6 +348,16 @@ so every slack here is an estimate. Areas are die areas.
      - 35 after 30 rounds
      - not routed
      - 134,349 (823.824 x 163.08)
+   * - top-cts-3
+     - top-cts-2 with the phase register 40 ps ahead of the mean and 60 ps of setup margin after the tree
+     - hb_dce
+     - global route
+     - -33.7 (GR); +17.6 (tree)
+     - -0.083 (GR)
+     - +19.3 (GR, SS); +8.7 (FF, after 4,245 hold buffers)
+     - 3 after 30 rounds
+     - not routed
+     - 134,349 (823.824 x 163.08)
    * - gr-repair-1
      - repair_design and an incremental global route on top-route-10's global route, in a session of its own (not adopted)
      - hb_dce

@@ -374,13 +374,12 @@ proc clock_pin_to_target {inst pin_name target label} {
 }
 
 # PHASE REGISTER ON THE TREE
-# The phase register, alone at the west edge, is clocked 100 ps ahead of
-# the core_clk registers' mean. Its output crosses 340 um to the run
-# control in the center column, and at the mean that path missed by 95 ps
-# on the global routes (top-cts-1), where the register's chain of delay
-# buffers came out 43 ps late. axi_phase has 469 ps from the mean, and the
-# register needs about 100 of them.
-clock_pin_to_target $phase_register CLK [expr {[register_mean_arrival core_clk] - 100.0}] phase_register
+# The phase register, alone at the west edge, is clocked 40 ps ahead of
+# the core_clk registers' mean, within the port registers' skew limit. Its
+# output crosses 340 um to the run control in the center column, and at
+# the mean that path missed by 95 ps on the global routes (top-cts-1),
+# where the register's chain of delay buffers came out 43 ps late.
+clock_pin_to_target $phase_register CLK [expr {[register_mean_arrival core_clk] - 40.0}] phase_register
 
 # AXI GATE ON THE TREE
 # The gate's clock is brought to the arrival that puts the axi_clk
@@ -396,8 +395,11 @@ estimate_parasitics -placement
 report_clock_tree $build/reports/clock_tree.txt
 
 # SETUP REPAIR
+# Long paths across the center column lost 50 to 90 ps from here to the
+# global routes (top-cts-1), and repair on the global routes does not
+# finish at this size, so setup is repaired here with 60 ps of margin.
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 250
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 60 -repair_tns 100
 detailed_placement -max_displacement {500 150}
 optimize_mirroring
 check_placement -verbose

@@ -26,7 +26,8 @@ the windows drawn where it had 34,966 (top-route-6b, `runs/top_route.rst`). The 
 tile's hand-off views (top-route-10) routes globally with 12 overflow and
 setup -42.2 ps. With its register tree built over the center column alone
 and hold repaired at SS as well, the same placement routes globally with
-setup -28.9 ps on four load-path endpoints and hold met at SS (top-cts-2).
+setup -33.7 ps on the enables of three load-path clock gates and hold met
+at SS (top-cts-3).
 Every miss is listed with its figure in `signoff/pending`. `make signoff`
 builds the tile to its hand-off views, then the block against them, and has
 not yet run to its end. The picture shows
