@@ -30,7 +30,8 @@ setup -33.7 ps on the enables of three load-path clock gates and hold met
 at SS (top-cts-3).
 Every miss is listed with its figure in `signoff/pending`. `make signoff`
 builds the tile to its hand-off views, then the block against them, and has
-not yet run to its end. The picture shows
+not yet run to its end: a run from a clean clone of dee0988 reached the
+tile's detailed route. The picture shows
 top-route-6's wires on M2 to M7 over the eight tiles, with the crossbars in
 the center column.
 
