@@ -321,12 +321,12 @@ so every slack here is an estimate. Areas are die areas.
    * - top-route-10
      - f120eaf scripts (b2691a7's grid), global route with 30fe0f6's options, against tile-route-10-eco's views
      - hb_dce
-     - global route
-     - -42.2 (GR); +11.0 (tree)
-     - -0.13 (GR)
-     - -52.6 (GR); +7.8 (FF, after 7,491 hold buffers)
+     - detailed route (11 rounds), fill, final stage, GDS
+     - -128.65 (final stage, SS, extracted); -42.2 (GR); +11.0 (tree)
+     - -1.06 (final stage); -0.13 (GR)
+     - -44.35 (final stage, SS); -52.6 (GR); +7.8 (FF, after 7,491 hold buffers)
      - 12 after 30 rounds
-     - not routed
+     - 2,320 router markers
      - 134,349 (823.824 x 163.08)
    * - top-cts-1
      - dee0988 with the register tree built without the two west-edge sinks, hold repair at SS ahead of the global route, on top-route-10's placement
