@@ -326,7 +326,7 @@ so every slack here is an estimate. Areas are die areas.
      - -1.06 (final stage); -0.13 (GR)
      - -44.35 (final stage, SS); -52.6 (GR); +7.8 (FF, after 7,491 hold buffers)
      - 12 after 30 rounds
-     - 2,320 router markers
+     - 2,318 router markers
      - 134,349 (823.824 x 163.08)
    * - top-cts-1
      - dee0988 with the register tree built without the two west-edge sinks, hold repair at SS ahead of the global route, on top-route-10's placement
