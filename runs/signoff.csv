@@ -1,4 +1,7 @@
 name,figure,value
+hb_dce,hold_slack_ns,-0.067107
+hb_dce,period_ns,0.937
+hb_dce,setup_slack_ns,-0.12865
 hb_tile,bench_all_fractional_samples_per_cycle,2.918
 hb_tile,bench_round_trip_cycles,7
 hb_tile,bench_sustained_samples_per_cycle,5.272
