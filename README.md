@@ -57,7 +57,7 @@ timing figure here is an estimate.
 | hold, routed tile | clean at SS, TT and FF | WNS -15.2 ps at FF in func and shift, 2 endpoints from `scan_in` | signoff on tile-route-10-eco, slack again with the SDCs of 923c1d3 |
 | IR drop, tile | 1% (tile's share of 3%) | 0.88% (6.1 mV), fed at the supply pins on M5 only, SRAMs at 5 mW (estimate) | signoff on tile-route-9, tile-route-10 and tile-route-10-eco |
 | routing, DRC and LVS, tile | clean | 3 router markers after the ECO round, 2 deck markers in the 36 windows drawn, 2 LVS shorts, all at one place in `u_reorder` (x = 151 um) | signoff on tile-route-10-eco |
-| top, routed | every target | detailed route of 10 rounds with 468 router markers, fill, GDS with the routed tile merged (the SRAM cell empty); sign-off in both modes: setup -207.6 ps at SS (s_axi_araddr to the read data), hold -65.2 ps at FF, 458 slew misses, port-register skew 59.7 ps, 39 LVS shorts; gatesim 20 of 20 on the synthesized and routed netlists. Routed again with the stage saved before extraction (6 rounds): 82 DRC markers in the windows drawn where there were 34,966, no wire missing from the GDS, 71 LVS shorts at 1,337 router markers | top-route-6 (c3f070b), sign-off configuration of 05d6e64; top-route-6b (21b77b0's stage), configuration of this commit |
+| top, routed | every target | detailed route of 10 rounds with 468 router markers, fill, GDS with the routed tile merged (the SRAM cell empty); sign-off in both modes: setup -207.6 ps at SS (s_axi_araddr to the read data), hold -65.2 ps at FF, 458 slew misses, port-register skew 59.7 ps, 39 LVS shorts; gatesim 20 of 20 on the synthesized and routed netlists. Routed again with the stage saved before extraction (6 rounds): 82 DRC markers in the windows drawn where there were 34,966, no wire missing from the GDS, 71 LVS shorts at 1,337 router markers. Built against the tile's hand-off views and routed in 11 rounds (2,318 router markers): setup -128.65 ps at SS on 51 endpoints of the load path, hold -44.4 ps at SS and -67.1 ps at FF, 531 slew misses, port skew over only on the phase register (timing groups only) | top-route-6 (c3f070b), sign-off configuration of 05d6e64; top-route-6b (21b77b0's stage); top-route-10 (f120eaf scripts, 30fe0f6's global route), configuration of 6423971 |
 | IR drop, top | 2% (top's share of 3%) | VSS 45.6%, VDD 4.16% (estimate); the VSS rails on the middle channel's edges had no via to M5, fixed in b2691a7's grid, which is not routed yet | signoff on top-route-6 |
 | flat timing, SS and FF | clean | both final netlists with their SPEF: func SS WNS -207.6 ps (TNS -19.34 ns), hold -55.0 ps; func FF WNS +29.0 ps, hold -86.8 ps; shift hold -55.0 ps at SS and -69.1 ps at FF | flat-2, shift from flat-3 (top-route-6 with tile-route-10) |
 | scan shift through every chain | no mismatch | tile: pass, 8,069 registers on tile-route-9's routed netlist; top: pass, 8 chains of 8,780 or 8,781 registers (70,244) on top-route-6's routed netlist with tile-route-10's | `make tile-scan-sim`, `make top-scan-sim` |
