@@ -436,9 +436,11 @@ rules:
 * a bank beat is applied while no run is active (idle or armed);
 * an offset beat is applied while a run is armed or active, as far as the
   addressed tile has room in its two-beat buffer and its offset SRAM;
-* a beat that cannot be applied waits at the head of the port and holds the
-  beats of its side (west tiles 0, 1, 4, 5 or east tiles 2, 3, 6, 7) behind
-  it. Beats of one tile are always applied in port order.
+* an offset beat that cannot be applied waits inside the block. Each side
+  (west tiles 0, 1, 4, 5 or east tiles 2, 3, 6, 7) holds up to two such
+  beats, and a further beat for a full side waits at the head of the port
+  and holds every beat behind it. Beats of one tile are always applied in
+  port order.
 
 ``ld_ready`` comes from a register and cannot look at the beat offered in the
 same cycle, so the port works in two modes:
@@ -446,7 +448,7 @@ same cycle, so the port works in two modes:
 * open: ``ld_ready`` stays high while any beat could be applied, which is
   while a run is armed and while an active run still needs offset beats (the
   block counts ceil(9 P_t / 8) beats per tile). Up to two beats can then wait
-  inside the block for tile room.
+  at the head of the port for tile room.
 * exact: otherwise an offered beat waits at the pins for one cycle, and
   ``ld_ready`` rises only if that beat's kind can be applied. Bank beats
   while no run is armed go at one per two cycles.

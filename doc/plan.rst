@@ -384,3 +384,17 @@ scores are 90% and 85% (``hb_dce``) and 97% and 80% (``hb_tile``). The tile
 and block outlines above follow from this RTL's synthesis. A later RTL change
 needs a reason from a report, a review or a failing test, and is recorded
 here with it.
+
+Changes after the freeze:
+
+* The load path takes its head on registered state alone, and each side
+  has a spare entry for a second offset beat. The reason is top-route-10's
+  timing sign-off (``runs/top_route.rst``): setup missed by up to 128.7 ps
+  at SS, and every endpoint beyond 21 ps lay behind the tiles' ``ld_ready``
+  outputs, in the take decision, the skid and side clock-gate enables and
+  the lane registers. Those wires now reach only the tiles' ``ld_valid``
+  registers. The load path grows from 2,987 to 4,951 cells in synthesis. On
+  RTL the bench gives 5.29 samples per cycle and a round trip of 7 cycles,
+  coverage stays at 100% of lines and branches, and the ``hb_dce`` mutant
+  scores are 93% and 85%, with no survivor that the known misses in
+  ``tb/README.rst`` do not already list. The outlines are unchanged.

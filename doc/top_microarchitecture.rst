@@ -144,7 +144,8 @@ The load path has four register stages:
 * Each side has one register set that feeds its tiles: 256 bits of data, the
   beat kind (``ld_offset``) and the word address (``ld_waddr``). The west
   side feeds tiles 0, 1, 4 and 5, and the east side tiles 2, 3, 6 and 7. Each
-  side has its own clock gate.
+  side also has a spare entry for one offset beat, and each of these register
+  sets has its own clock gate.
 
 A bank beat at quad (X, Y) writes bank b = (X[1:0] + Y[1:0]) mod 4 of every
 group at word {Y, X[4:2]}. Group g goes to quadrant (g + b) mod 4, to the
@@ -152,11 +153,19 @@ outer tile for groups 0 and 1 and the inner tile for groups 2 and 3, as local
 bank g mod 2 from lane g. Every bank beat therefore writes two tiles on each
 side, and it is issued as a one-cycle pulse that needs both buses.
 
-An offset beat goes to tile ``ld_addr[2:0]`` on its side's bus. It leaves the
-head only while the tile's ``ld_ready`` is high, and its ``ld_valid`` stays
-high until the tile takes it. Meanwhile its bus is busy, so a later beat for
-the same side waits at the head, while a beat for the other side can still
-go. With the specified rotation each side carries one beat per cycle.
+An offset beat goes to tile ``ld_addr[2:0]`` on its side's bus, and its
+``ld_valid`` stays high until the tile takes it. The bus is free again one
+edge later, once ``ld_valid`` has fallen. A second offset beat for a busy
+side waits in that side's spare entry, so the head can move on to the other
+side. A side therefore carries one offset beat per two cycles, which is four
+taps per cycle, or one per cycle for each of its tiles under the specified
+rotation.
+
+The head is taken on registered state alone. The tiles' ``ld_ready`` wires
+cross up to half the block, and they reach only the tiles' ``ld_valid``
+registers. When they also decided the take, the skid and side clock-gate
+enables and the lane registers, top-route-10 missed setup on its extracted
+wires by up to 128.7 ps on exactly these endpoints (``runs/top_route.rst``).
 
 The head is taken under the rules of the load port:
 
@@ -181,8 +190,8 @@ the same cycle. We therefore run it in two modes:
 The run control counts the offset beats that a run needs. Tile t needs
 ceil(9 P_t / 8) beats, and the sum takes one tile per edge after
 ``cfg_start``. Until the sum is known, an active run uses the exact mode.
-While a run is open, up to two beats can wait inside, in the port and skid
-registers, for tile room.
+While a run is open, up to two beats can wait in the port and skid registers
+for tile room, and two more on each side, on its bus and in its spare entry.
 
 .. list-table::
    :header-rows: 1
@@ -400,6 +409,10 @@ without ``-flatten`` gives the split by unit:
    * - total without flattening
      - 22,077
      - 5,692
+
+These figures are from before the freeze. The spare entries that the load
+path gained after it take ``hb_load_path`` from 2,987 to 4,951 cells in the
+flow's own synthesis (``doc/plan.rst``).
 
 The top is about 44% over the plan's 15,000 cells. Most of the difference is
 the response side of the crossbars: 2,048 response flops and their 4:1

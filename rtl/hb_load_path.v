@@ -65,21 +65,44 @@ module hb_load_path (
     wire [7:0]   head_waddr;
     wire [255:0] head_data;
 
-    wire [7:0]   pending;
-    wire         west_busy;
-    wire         east_busy;
-    wire         target_ready;
-    wire         target_busy;
+    wire         head_west;
+    wire         head_east;
     wire         bank_go;
     wire         offset_go;
     wire         take;
-    wire [7:0]   issue;
+    wire [7:0]   taken;
+
+    wire         west_free;         // no offset beat on the bus at the last edge
+    wire         east_free;
+    wire         west_room;
+    wire         east_room;
+    wire         west_enter;
+    wire         east_enter;
+    wire         west_load;
+    wire         east_load;
+    wire         west_park;
+    wire         east_park;
     wire         west_clk;
     wire         east_clk;
     reg          west_offset;
     reg          east_offset;
     reg  [7:0]   west_waddr;
     reg  [7:0]   east_waddr;
+    wire         west_spare_clk;
+    wire         east_spare_clk;
+    reg          west_spare_valid;
+    reg          east_spare_valid;
+    reg  [7:0]   west_spare_target;
+    reg  [7:0]   east_spare_target;
+    reg  [7:0]   west_spare_waddr;
+    reg  [7:0]   east_spare_waddr;
+    reg  [255:0] west_spare_data;
+    reg  [255:0] east_spare_data;
+
+    wire [7:0]   west_issue;
+    wire [7:0]   east_issue;
+    wire [7:0]   issue;
+    wire [7:0]   pending;
     integer      i;
 
     genvar t;
@@ -207,21 +230,106 @@ module hb_load_path (
 
     // ACCEPTANCE
 
-    // An offset beat holds its side's data bus until its tile takes it.
-    assign pending = tile_valid & tile_offset & ~tile_ready;
-    assign west_busy = ((pending & WEST_TILES) != 8'd0);
-    assign east_busy = ((pending & EAST_TILES) != 8'd0);
-    assign target_ready = ((head_target & tile_ready) != 8'd0);
-    assign target_busy = (((head_target & WEST_TILES) != 8'd0) & west_busy)
-                       | (((head_target & EAST_TILES) != 8'd0) & east_busy);
+    // The head is taken on registered state alone. The tiles' ld_ready wires
+    // cross half the block, so they reach only the tile_valid registers.
+    assign head_west = ((head_target & WEST_TILES) != 8'd0);
+    assign head_east = ((head_target & EAST_TILES) != 8'd0);
 
-    assign bank_go = head_valid & ~head_offset & ~run_active & ~west_busy & ~east_busy;
-    assign offset_go = head_valid & head_offset & offset_open & target_ready & ~target_busy;
+    assign bank_go = head_valid & ~head_offset & ~run_active & west_free & west_room & east_free & east_room;
+    assign offset_go = head_valid & head_offset & offset_open & ~(head_west & ~west_room) & ~(head_east & ~east_room);
     assign take = bank_go | offset_go;
     assign offset_taken = offset_go;
-    assign issue = head_target & {8{take}};
+    assign taken = head_target & {8{take}};
+
+    // SIDE BUSES
+
+    // Each side drives its tiles from one register set. An offset beat holds
+    // it until its tile takes the beat, and the side is free again one edge
+    // later, when tile_valid has fallen. A second offset beat for the side
+    // waits meanwhile in the spare entry, so the head can move on to the
+    // other side.
+    assign west_free = ~(west_offset & ((tile_valid & WEST_TILES) != 8'd0));
+    assign east_free = ~(east_offset & ((tile_valid & EAST_TILES) != 8'd0));
+    assign west_room = ~west_spare_valid;
+    assign east_room = ~east_spare_valid;
+    assign west_enter = take & head_west;
+    assign east_enter = take & head_east;
+    assign west_load = west_free & (west_spare_valid | west_enter);
+    assign east_load = east_free & (east_spare_valid | east_enter);
+    assign west_park = west_enter & ~west_free;
+    assign east_park = east_enter & ~east_free;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            west_spare_valid <= 1'b0;
+            east_spare_valid <= 1'b0;
+        end else begin
+            west_spare_valid <= west_spare_valid ? ~west_free : west_park;
+            east_spare_valid <= east_spare_valid ? ~east_free : east_park;
+        end
+    end
+
+    hb_clock_gate u_west_spare_gate (
+        .clk         (clk),
+        .enable      (west_park | reset),
+        .test_enable (scan_en),
+        .gated_clk   (west_spare_clk)
+    );
+
+    hb_clock_gate u_east_spare_gate (
+        .clk         (clk),
+        .enable      (east_park | reset),
+        .test_enable (scan_en),
+        .gated_clk   (east_spare_clk)
+    );
+
+    always @(posedge west_spare_clk) begin
+        west_spare_target <= head_target;
+        west_spare_waddr <= head_waddr;
+        west_spare_data <= head_data;
+    end
+
+    always @(posedge east_spare_clk) begin
+        east_spare_target <= head_target;
+        east_spare_waddr <= head_waddr;
+        east_spare_data <= head_data;
+    end
+
+    hb_clock_gate u_west_gate (
+        .clk         (clk),
+        .enable      (west_load | reset),
+        .test_enable (scan_en),
+        .gated_clk   (west_clk)
+    );
+
+    hb_clock_gate u_east_gate (
+        .clk         (clk),
+        .enable      (east_load | reset),
+        .test_enable (scan_en),
+        .gated_clk   (east_clk)
+    );
+
+    // Only offset beats are parked, and every offset beat goes to one tile.
+    always @(posedge west_clk) begin
+        west_offset <= west_spare_valid | head_offset;
+        west_waddr <= west_spare_valid ? west_spare_waddr : head_waddr;
+        west_data <= west_spare_valid ? west_spare_data : head_data;
+    end
+
+    always @(posedge east_clk) begin
+        east_offset <= east_spare_valid | head_offset;
+        east_waddr <= east_spare_valid ? east_spare_waddr : head_waddr;
+        east_data <= east_spare_valid ? east_spare_data : head_data;
+    end
 
     // TILE CONTROL
+
+    assign west_issue = (west_spare_valid ? west_spare_target : head_target) & WEST_TILES & {8{west_load}};
+    assign east_issue = (east_spare_valid ? east_spare_target : head_target) & EAST_TILES & {8{east_load}};
+    assign issue = west_issue | east_issue;
+
+    // An offset beat's tile_valid stays high until its tile takes it.
+    assign pending = tile_valid & tile_offset & ~tile_ready;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -231,9 +339,11 @@ module hb_load_path (
         end
     end
 
+    // The lane matters to bank beats only, which never park, so it is set
+    // when the head is taken.
     always @(posedge clk) begin
         for (i = 0; i < 8; i = i + 1) begin
-            if (issue[i]) begin
+            if (taken[i]) begin
                 tile_lane[2*i +: 2] <= head_group[2*i +: 2];
             end
         end
@@ -241,7 +351,7 @@ module hb_load_path (
 
     // A tile's local bank is the low bit of its lane (group g goes to bank
     // g mod 2), and the beat kind and word address are the same for every
-    // tile of a side, so these come from the side registers below.
+    // tile of a side, so these come from the side registers.
     generate
         for (t = 0; t < 8; t = t + 1) begin : tile_control
             localparam WEST = WEST_TILES[t];
@@ -251,35 +361,5 @@ module hb_load_path (
             assign tile_waddr[8*t +: 8] = WEST ? west_waddr : east_waddr;
         end
     endgenerate
-
-    // SIDE BUSES
-
-    // A side takes nothing new while one of its tiles still holds an offset
-    // beat, so its control stays with that beat until the tile takes it.
-    hb_clock_gate u_west_gate (
-        .clk         (clk),
-        .enable      ((take & ((head_target & WEST_TILES) != 8'd0)) | reset),
-        .test_enable (scan_en),
-        .gated_clk   (west_clk)
-    );
-
-    hb_clock_gate u_east_gate (
-        .clk         (clk),
-        .enable      ((take & ((head_target & EAST_TILES) != 8'd0)) | reset),
-        .test_enable (scan_en),
-        .gated_clk   (east_clk)
-    );
-
-    always @(posedge west_clk) begin
-        west_offset <= head_offset;
-        west_waddr <= head_waddr;
-        west_data <= head_data;
-    end
-
-    always @(posedge east_clk) begin
-        east_offset <= head_offset;
-        east_waddr <= head_waddr;
-        east_data <= head_data;
-    end
 
 endmodule
