@@ -358,6 +358,26 @@ so every slack here is an estimate. Areas are die areas.
      - 3 after 30 rounds
      - not routed
      - 134,349 (823.824 x 163.08)
+   * - top-route-11
+     - 21bceac's RTL (load path on registered state), de5eee6's scripts, against tile-route-10-eco's hand-off views
+     - hb_dce
+     - global route, stopped in its third set of thirty rounds
+     - +55.3 (tree)
+     - 0.00 (tree)
+     - +7.4 (FF, after 4,863 hold buffers)
+     - not reached
+     - not routed
+     - 134,349 (823.824 x 163.08)
+   * - top-eco-1
+     - the ECO round of this commit's ``eco.tcl`` on top-route-10's detailed route (not adopted)
+     - hb_dce
+     - stopped in the second round of the ECO's detailed route
+     - -128.65 before the round (extracted)
+     - -1.06 before the round
+     - -44.35 before the round (SS)
+     - some congestion left (incremental)
+     - 21,414 after the first round (2,318 before)
+     - 134,349 (823.824 x 163.08)
    * - gr-repair-1
      - repair_design and an incremental global route on top-route-10's global route, in a session of its own (not adopted)
      - hb_dce

@@ -6,10 +6,11 @@
 # route each tile therefore takes a copy of its master without the M5
 # obstruction, and a routing blockage on M5 over the tile stands in for it.
 # The timer needs a Liberty cell for any master that an instance takes, so
-# the copy gets one too. The tiles go back to hb_tile right after the route,
-# and incremental routing keeps the capacities of this first run.
+# the copy gets one too. The tiles go back to hb_tile right after the route.
+# An incremental route in a later session (eco.tcl) swaps them again, so
+# that it starts from the capacities of the first run.
 
-proc global_route_over_tiles {args} {
+proc tiles_to_route_copy {} {
     global build
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -69,9 +70,11 @@ proc global_route_over_tiles {args} {
         lappend tiles $inst
     }
     utl::report "[llength $tiles] tiles routed over with M5 blockages in place of their obstruction."
+    return [list $master $route_master $tiles $blockages]
+}
 
-    global_route {*}$args
-
+proc tiles_back {state} {
+    lassign $state master route_master tiles blockages
     foreach inst $tiles {
         $inst swapMaster $master
     }
@@ -79,4 +82,10 @@ proc global_route_over_tiles {args} {
         odb::dbObstruction_destroy $blockage
     }
     odb::dbLib_destroy [$route_master getLib]
+}
+
+proc global_route_over_tiles {args} {
+    set state [tiles_to_route_copy]
+    global_route {*}$args
+    tiles_back $state
 }

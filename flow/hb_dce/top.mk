@@ -28,7 +28,7 @@ TOP_FINAL   = $(TOP_BUILD)/6_final.odb
 TOP_GDS     = $(TOP_BUILD)/6_final.gds
 TOP_ROUTED_PICTURE = $(TOP_BUILD)/hb_dce_routed.png
 
-.PHONY: top-synth top-floorplan top-place top-route-trial top-picture top-early top-clean FORCE
+.PHONY: top-eco top-synth top-floorplan top-place top-route-trial top-picture top-early top-clean FORCE
 .PHONY: top-cts top-route top-final top-gds top-routed-picture top-timing
 
 top-synth: $(TOP_BUILD)/1_synth.v
@@ -65,6 +65,8 @@ TOP_INPUTS_5_1_global_route = $(TOP_CTS) flow/hb_dce/global_route.tcl flow/hb_dc
                               flow/hb_dce/clock_tree.tcl $(TOP_COMMON)
 TOP_INPUTS_5_2_detail_route = $(TOP_BUILD)/5_1_global_route.odb flow/hb_dce/detail_route.tcl $(TOP_COMMON)
 TOP_INPUTS_5_3_fill         = $(TOP_BUILD)/5_2_detail_route.odb flow/hb_dce/fill.tcl $(TOP_COMMON)
+TOP_INPUTS_5_3_eco          = $(TOP_BUILD)/5_2_detail_route.odb flow/hb_dce/extract.tcl flow/hb_dce/eco.tcl \
+                              flow/hb_dce/route_over_tiles.tcl $(TOP_COMMON)
 TOP_INPUTS_6_final          = $(TOP_ROUTED) flow/hb_dce/final.tcl flow/hb_dce/clock_tree.tcl $(TOP_COMMON)
 TOP_INPUTS_gds              = $(TOP_FINAL) flow/hb_dce/gds.py $(TOP_TILE_LEF) $(wildcard $(TOP_TILE_GDS))
 TOP_INPUTS_routed_picture   = $(TOP_FINAL) flow/hb_dce/picture.py $(TOP_TILE_LEF)
@@ -158,6 +160,17 @@ $(TOP_BUILD)/5_2_detail_route.odb: $(TOP_BUILD)/hash/5_2_detail_route.sha1
 
 $(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/hash/5_3_fill.sha1
 	$(call top_stage,fill,5_3_fill)
+
+# ECO ROUND, A TRIAL
+# Repair on the extracted wires of the detailed route, then an incremental
+# global and detailed route. It is not in the chain to the final stage:
+# on top-route-10 its detailed route found 21,414 violations after its
+# first round, against 2,318 before it (top-eco-1, runs/top_route.rst).
+top-eco: $(TOP_BUILD)/5_3_eco.odb
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/hash/5_3_eco.sha1
+	$(call top_stage,extract,5_2_extract)
+	$(call top_stage,eco,5_3_eco)
 
 # FINAL DATABASE, NETLIST AND PARASITICS
 $(TOP_FINAL): $(TOP_BUILD)/hash/6_final.sha1
