@@ -369,7 +369,7 @@ so every slack here is an estimate. Areas are die areas.
      - not routed
      - 134,349 (823.824 x 163.08)
    * - top-eco-1
-     - the ECO round of this commit's ``eco.tcl`` on top-route-10's detailed route (not adopted)
+     - 3f9677a's ECO round (``eco.tcl``) on top-route-10's detailed route (not adopted)
      - hb_dce
      - stopped in the second round of the ECO's detailed route
      - -128.65 before the round (extracted)
