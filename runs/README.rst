@@ -378,6 +378,16 @@ so every slack here is an estimate. Areas are die areas.
      - some congestion left (incremental)
      - 21,414 after the first round (2,318 before)
      - 134,349 (823.824 x 163.08)
+   * - gr-repair-2
+     - repair on top-cts-3's global route in a session of its own, with the tiles' route copies swapped in (not adopted)
+     - hb_dce
+     - stopped in the parasitics estimate (EST-0104) before any repair
+     - -33.7 (GR, before)
+     - -0.083 (GR, before)
+     - +19.3 (GR, SS, before)
+     - not reached
+     - not routed
+     - 134,349 (823.824 x 163.08)
    * - gr-repair-1
      - repair_design and an incremental global route on top-route-10's global route, in a session of its own (not adopted)
      - hb_dce
