@@ -361,11 +361,11 @@ so every slack here is an estimate. Areas are die areas.
    * - top-route-11
      - 21bceac's RTL (load path on registered state), de5eee6's scripts, against tile-route-10-eco's hand-off views
      - hb_dce
-     - global route, stopped in its third set of thirty rounds
-     - +55.3 (tree)
-     - 0.00 (tree)
-     - +7.4 (FF, after 4,863 hold buffers)
-     - not reached
+     - global route (ninety rounds, four hours)
+     - -17.5 (GR); +55.3 (tree)
+     - -0.109 (GR)
+     - -12.2 (GR, SS); +7.4 (FF, after 4,863 hold buffers)
+     - 119 after 90 rounds
      - not routed
      - 134,349 (823.824 x 163.08)
    * - top-eco-1
