@@ -31,7 +31,13 @@ tile's hand-off views (top-route-10) routes globally with 12 overflow and
 setup -42.2 ps. With its register tree built over the center column alone
 and hold repaired at SS as well, the same placement routes globally with
 setup -33.7 ps on the enables of three load-path clock gates and hold met
-at SS (top-cts-3).
+at SS (top-cts-3). With the load path of 21bceac the global routes read
+setup -17.5 ps on crossbar 0's queue selects, and no load path endpoint
+misses by more than 0.03 ps, but the spare entries' cells in the center
+column leave 119 overflow (top-route-11). An ECO round on the extracted
+wires of the routed top (`make top-eco`) is a trial outside the chain,
+since its detailed route found 21,414 violations after one round
+(top-eco-1).
 Every miss is listed with its figure in `signoff/pending`. `make signoff`
 builds the tile to its hand-off views, then the block against them, and has
 not yet run to its end: a run from a clean clone of dee0988 reached the
