@@ -146,3 +146,66 @@ Cases of the second review
        pixel times the stride, no padding) and the scalar (unsigned, 128 is
        1.0), with ties rounded toward plus infinity.
      - ``review`` case 4, model unit tests
+
+Review of the load path after the freeze
+----------------------------------------
+
+The load path's change after the freeze (spare entries, head taken on
+registered state, ``doc/plan.rst``) was reviewed against the requirements,
+the interface specification and the load path's description alone, with
+cycle-by-cycle cases. Rates, per-tile order with the spare ahead of the
+head, deadlock at run start, short runs, the port's two modes and resets
+were worked through without a fault. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The description did not say that a side's spare entry goes onto the
+       free bus ahead of the head. Read the other way, tile 0's beats a, b
+       and c sent back to back reach the tile as a, c, b.
+     - medium
+     - Stated in the description. The RTL gives the spare priority, since a
+       full spare closes its side to the head.
+     - no test of its own yet
+   * - L2
+     - The sample ports' text still said that a held tile's beats hold the
+       port, where each side now holds two beats and the other side goes on.
+     - low
+     - Text of the sample ports corrected.
+     - none
+   * - L3
+     - In the open mode ``ld_ready`` can now fall with every tile ready,
+       when four beats for one side come in a row at the end of a rotation,
+       because a side's bus takes two cycles per offset beat. One or two
+       port cycles are lost per run.
+     - low
+     - Stated in the port's description and rate table.
+     - none
+   * - L4
+     - The interface said that the first offset beat accepted at the port
+       makes an armed run active, and the description said the first one
+       taken from the head. An AXI read in between sees ARMED where the
+       interface promises ACTIVE.
+     - low
+     - The interface now gives the event as the RTL has it, when the beat
+       leaves the port's queue.
+     - none
+   * - L5
+     - A surplus offset beat that transfers at the edge where the run ends
+       stays at the head while no run is armed or active. The next input
+       tile's bank beats wait behind it, and after START it leaves as the
+       new run's first offset beat, after which the bank beats are held until
+       a run ends whose offsets wait behind them. This was in the load path
+       before the change too.
+     - medium
+     - None yet. The fix is a bit per head entry that drops an offset beat
+       accepted during a run once no run is open, or to hold surplus beats
+       at the pins, and it is an RTL change with this finding as its reason.
+     - none

@@ -324,7 +324,8 @@ the geometry and then START. START is taken by the core domain and then
 * otherwise: nothing changes except that START_REJECTED is set.
 
 The first offset beat accepted while a run is armed makes it active (ARMED
-falls, ACTIVE rises). The run ends when every tile has handed its last sample
+falls, ACTIVE rises) when it leaves the port's queue, one cycle or more
+after its transfer at the pins. The run ends when every tile has handed its last sample
 to the matrix engine: ACTIVE falls and DONE is set at the same edge. A tile
 with no output pixels is finished as soon as the run is armed. If every tile
 has output pixels, no run can end before offsets arrive.
@@ -396,9 +397,10 @@ Tile t's samples leave on ``smp_valid[t]``, ``smp_ready[t]`` and
 ``smp_data[64t+63:64t]``, in tap order, channel c in bits ``8c+7:8c``. Each
 port can carry one sample per cycle. ``smp_ready`` may stay low for any time:
 the tile stops taking taps when its rings are full, its reads already sent
-complete normally, and nothing is lost or reordered. Other tiles go on,
-except that offset beats for the held tile wait at the load port and hold
-the beats behind them.
+complete normally, and nothing is lost or reordered. Other tiles go on.
+Offset beats for the held tile wait inside the block, two at most for its
+side (see the load port), and a further beat for that side waits at the
+load port and holds the beats behind it.
 
 Load port
 ---------
@@ -448,7 +450,10 @@ same cycle, so the port works in two modes:
 * open: ``ld_ready`` stays high while any beat could be applied, which is
   while a run is armed and while an active run still needs offset beats (the
   block counts ceil(9 P_t / 8) beats per tile). Up to two beats can then wait
-  at the head of the port for tile room.
+  at the head of the port for tile room. A side's bus takes two cycles per
+  offset beat, so ``ld_ready`` can also fall for a cycle with every tile
+  ready, when the rotation's last round sends four beats to one side in a
+  row.
 * exact: otherwise an offered beat waits at the pins for one cycle, and
   ``ld_ready`` rises only if that beat's kind can be applied. Bank beats
   while no run is armed go at one per two cycles.
@@ -467,7 +472,7 @@ same cycle, so the port works in two modes:
      - one per two cycles
    * - offset, still needed by the run
      - armed or active
-     - one per cycle
+     - one per cycle in full rounds of the rotation
    * - offset beyond the run's need
      - armed or active
      - one per two cycles, then discarded by the tile

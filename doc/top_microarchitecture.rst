@@ -157,7 +157,9 @@ An offset beat goes to tile ``ld_addr[2:0]`` on its side's bus, and its
 ``ld_valid`` stays high until the tile takes it. The bus is free again one
 edge later, once ``ld_valid`` has fallen. A second offset beat for a busy
 side waits in that side's spare entry, so the head can move on to the other
-side. A side therefore carries one offset beat per two cycles, which is four
+side. A full spare goes onto the bus as soon as the bus is free, and its
+side takes nothing from the head until then, so one tile's beats stay in
+port order. A side therefore carries one offset beat per two cycles, which is four
 taps per cycle, or one per cycle for each of its tiles under the specified
 rotation.
 
@@ -412,9 +414,11 @@ without ``-flatten`` gives the split by unit:
 
 These figures are from before the freeze. The spare entries that the load
 path gained after it take ``hb_load_path`` from 2,987 to 4,951 cells in the
-flow's own synthesis (``doc/plan.rst``).
+flow's own synthesis (``doc/plan.rst``), which puts the flat count near
+23,600.
 
-The top is about 44% over the plan's 15,000 cells. Most of the difference is
+The top was about 44% over the plan's 15,000 cells at the freeze, and is
+about 57% over with the spare entries. Most of the difference is
 the response side of the crossbars: 2,048 response flops and their 4:1
 steering take about 8,000 cells, which the stage list fixes. The tile
 interface leaves no smaller arrangement, because each tile has its own
