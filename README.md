@@ -40,8 +40,9 @@ since its detailed route found 21,414 violations after one round
 (top-eco-1).
 Every miss is listed with its figure in `signoff/pending`. `make signoff`
 builds the tile to its hand-off views, then the block against them, and has
-not yet run to its end: a run from a clean clone of dee0988 reached the
-tile's detailed route. The picture shows
+not yet run to its end: a run from a clean clone, begun at dee0988 and
+resumed at 21bceac, was again in the tile's detailed route (round 31) when
+this was written, since each stop ends the runs and the route starts over. The picture shows
 top-route-6's wires on M2 to M7 over the eight tiles, with the crossbars in
 the center column.
 
