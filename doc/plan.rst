@@ -397,4 +397,6 @@ Changes after the freeze:
   RTL the bench gives 5.29 samples per cycle and a round trip of 7 cycles,
   coverage stays at 100% of lines and branches, and the ``hb_dce`` mutant
   scores are 93% and 85%, with no survivor that the known misses in
-  ``tb/README.rst`` do not already list. The outlines are unchanged.
+  ``tb/README.rst`` do not already list. The synthesized netlist of
+  top-route-11 passes all ten bench runs (``signoff run --only gatesim``,
+  four starts each). The outlines are unchanged.
