@@ -442,7 +442,11 @@ rules:
   (west tiles 0, 1, 4, 5 or east tiles 2, 3, 6, 7) holds up to two such
   beats, and a further beat for a full side waits at the head of the port
   and holds every beat behind it. Beats of one tile are always applied in
-  port order.
+  port order;
+* an offset beat that is still inside the block when its run ends, or that
+  transfers at the edge where it ends, is discarded. Beats that the run
+  needed are applied before it can end, so only beats beyond its need are
+  lost this way, and bank beats that follow them are applied as usual.
 
 ``ld_ready`` comes from a register and cannot look at the beat offered in the
 same cycle, so the port works in two modes:
@@ -487,7 +491,8 @@ So the producer sends a run's bank beats before its offset beats, and writes
 START before the offset beats arrive. A bank beat sent during an active run
 waits until the run ends; it never blocks that run's offsets when the order
 above is kept. Offset beats sent before START wait at the port until START is
-taken. Offset words beyond a tile's ceil(T_t / 2) are accepted and discarded.
+taken. Offset words beyond a tile's ceil(T_t / 2) are accepted and discarded,
+also when they arrive as the run ends.
 
 Each tile's offset SRAM has two halves of 128 words. A half becomes readable
 when its last word is written or when the tile's last word of the run is
