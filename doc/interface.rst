@@ -443,10 +443,14 @@ rules:
   beats, and a further beat for a full side waits at the head of the port
   and holds every beat behind it. Beats of one tile are always applied in
   port order;
-* an offset beat that is still inside the block when its run ends, or that
-  transfers at the edge where it ends, is discarded. Beats that the run
-  needed are applied before it can end, so only beats beyond its need are
-  lost this way, and bank beats that follow them are applied as usual.
+* an offset beat that transfers while no run is armed or active is
+  discarded, and so is one that is still inside the block when its run
+  ends. Because ``ld_ready`` comes from a register, a beat can transfer
+  after the end only if it was offered while the run was active, and then
+  only at the edge where the run ends or at the next one. A run cannot end
+  before it has applied every beat that it needs, so only beats beyond its
+  need are lost this way, and bank beats that follow them are applied as
+  usual.
 
 ``ld_ready`` comes from a register and cannot look at the beat offered in the
 same cycle, so the port works in two modes:
@@ -492,7 +496,7 @@ START before the offset beats arrive. A bank beat sent during an active run
 waits until the run ends; it never blocks that run's offsets when the order
 above is kept. Offset beats sent before START wait at the port until START is
 taken. Offset words beyond a tile's ceil(T_t / 2) are accepted and discarded,
-also when they arrive as the run ends.
+also when they transfer as the run ends.
 
 Each tile's offset SRAM has two halves of 128 words. A half becomes readable
 when its last word is written or when the tile's last word of the run is

@@ -175,6 +175,11 @@ The head is taken under the rules of the load port:
 * An offset beat leaves only while a run is armed or active and the tiles have
   taken ``cfg_start``.
 * The first offset beat that leaves while a run is armed makes the run active.
+* An offset beat at the head while no run is armed or active is dropped. It
+  can only be a beat beyond the last run's need that transferred at the edge
+  where that run ended, and kept there it would hold the next input tile's
+  bank beats, and after START it would reach its tile as the next run's
+  first offset word.
 
 Port acceptance
 ~~~~~~~~~~~~~~~

@@ -70,6 +70,8 @@ module hb_load_path (
     wire         bank_go;
     wire         offset_go;
     wire         take;
+    wire         drop;
+    wire         advance;
     wire [7:0]   taken;
 
     wire         west_free;         // no offset beat on the bus at the last edge
@@ -129,7 +131,7 @@ module hb_load_path (
             port_valid <= 1'b0;
         end else if (ld_ready) begin
             port_valid <= ld_valid;
-        end else if (take & ~skid_valid) begin
+        end else if (advance & ~skid_valid) begin
             port_valid <= 1'b0;
         end
     end
@@ -161,8 +163,8 @@ module hb_load_path (
     // ld_ready can be high only while the skid register is empty. A port beat
     // that is not taken moves there, decoded, and the port register is free
     // for the next one.
-    assign skid_load = ld_ready & port_valid & ~take;
-    assign skid_valid_next = skid_valid ? ~take : skid_load;
+    assign skid_load = ld_ready & port_valid & ~advance;
+    assign skid_valid_next = skid_valid ? ~advance : skid_load;
 
     hb_clock_gate u_skid_gate (
         .clk         (clk),
@@ -240,6 +242,12 @@ module hb_load_path (
     assign take = bank_go | offset_go;
     assign offset_taken = offset_go;
     assign taken = head_target & {8{take}};
+
+    // An offset beat can transfer at the edge where its run ends, and it is
+    // then beyond the run's need. It is dropped at the head, because no run
+    // would take it before the next input tile's bank beats.
+    assign drop = head_valid & head_offset & ~run_armed & ~run_active;
+    assign advance = take | drop;
 
     // SIDE BUSES
 
