@@ -2166,6 +2166,136 @@ package hb_dce_tb_pkg;
 
     // REVIEW CASES
 
+    // Every tile but `held` finishes its run, and the held tile's last sample waits at its port.
+    task hold_last_sample(input int held, input string note);
+      longint deadline = port.cycle + STALL_LIMIT;
+      forever begin
+        if (expected[held].size() <= 1) begin
+          ready_percent[held]  = 0;
+          port.smp_ready[held] = 1'b0;
+        end
+        if (expected[held].size() == 1 && expected_left() == 1 && port.smp_valid[held] === 1'b1 &&
+            load_queue.size() == 0 && !port.ld_valid)
+          return;
+        if (port.cycle > deadline) begin
+          report_error($sformatf("%s: the run did not reach its last sample, samples left %0d, %0d beats queued",
+                                 note, expected_left(), load_queue.size()));
+          return;
+        end
+        step();
+      end
+    endtask
+
+    // The run ends when the held tile's last sample is released. With `surplus` set, the finished tiles
+    // get offset beats beyond their need until the stream is cut, and the next tile's bank beats follow
+    // the last of them. The last surplus beat must then transfer `aim` edges after the run's end, which
+    // falls `end_delay` cycles after the last sample. Without `surplus`, the first bank beat waits at the
+    // pins through the run's end, and bank_delay returns the cycles from the last sample to its transfer.
+    task surplus_at_run_end(input int held, input bit surplus, input int lead, input int phase, input int aim,
+                            input int end_delay, output int bank_delay);
+      geometry_t g = make_geometry(64, 64, 8, 2, 1, 1);
+      string  note = surplus ? $sformatf("review case 5, lead %0d, phase %0d", lead, phase)
+                             : "review case 5, run without surplus beats";
+      int     accepted;
+      longint deadline;
+      longint release_tick;
+      longint stop_tick;
+      longint surplus_cycle;
+      longint end_cycle;
+      longint end_edge;
+      int     errors_before = errors;
+
+      bank_delay = 0;
+      make_random_taps(g, 40);
+      prepare_run(g);
+      program_geometry(g);
+      start_run();
+      queue_offsets(ORDER_ROTATING);
+      hold_last_sample(held, note);
+
+      // surplus stream
+      step(8);
+      if (surplus) begin
+        deadline = port.cycle + 200;
+        for (int round = 0; round < 16; round++)
+          for (int t = 0; t < 8; t++)
+            if (t != held)
+              load_queue.push_back(offset_beat(t, tile_beats(t) + round));
+        accepted = offset_beats_accepted;
+        while (offset_beats_accepted - accepted < 6 && port.cycle <= deadline)
+          step();
+        do step(); while (!ld_fire && port.cycle <= deadline);
+        surplus_cycle = port.cycle;
+        if (port.cycle > deadline)
+          report_error($sformatf("%s: offset beats beyond the run's need are not accepted while it is active", note));
+      end
+
+      // release and cut
+      // Surplus beats go one per two cycles, so the beat kept at the pins by the cut transfers one or two
+      // edges later, and `phase` moves the end against that rhythm. A cut at the run's last active cycle
+      // keeps a beat offered there, which transfers at the edge after the end.
+      release_tick = port.cycle + 8 + phase;
+      stop_tick    = surplus ? release_tick + end_delay - 1 - lead : release_tick - 4;
+      accepted     = offset_beats_accepted;
+      forever begin
+        if (offset_beats_accepted != accepted) begin
+          accepted      = offset_beats_accepted;
+          surplus_cycle = port.cycle;
+        end
+        if (port.cycle == stop_tick) begin
+          int keep = port.ld_valid ? 1 : 0;
+          while (load_queue.size() > keep)
+            load_queue.delete(load_queue.size() - 1);
+          random_image();
+          bank_accept_cycle[0] = -1;
+          queue_tile_load(1'b0);
+        end
+        if (port.cycle == release_tick) begin
+          ready_percent[held]  = 100;
+          port.smp_ready[held] = 1'b1;
+        end
+        if (port.cycle > stop_tick && expected_left() == 0 && load_queue.size() > 0 && !load_queue[0].address[10])
+          break;
+        if (port.cycle > release_tick + STALL_LIMIT) begin
+          if (expected_left() == 0)
+            report_error($sformatf("%s: an offset beat beyond the run's need still waits at the pins after the last sample",
+                                   note));
+          else
+            report_error($sformatf("%s: the held sample did not transfer after its release", note));
+          break;
+        end
+        step();
+      end
+      ready_percent[held] = 100;
+      end_cycle = last_sample_cycle;
+      end_edge  = end_cycle + end_delay;
+      finish_run(note);
+      if (surplus) begin
+        $display("%s: last surplus offset beat %0d cycles after the last sample and %0d from the run's end",
+                 note, surplus_cycle - end_cycle, surplus_cycle - end_edge);
+        if (surplus_cycle - end_edge != aim)
+          report_error($sformatf("%s: the last surplus offset beat transferred %0d edges from the run's end, not %0d",
+                                 note, surplus_cycle - end_edge, aim));
+      end
+
+      // next tile and a checked run
+      wait_load_drained(3000);
+      if (bank_accept_cycle[0] >= 0) begin
+        bank_delay = int'(bank_accept_cycle[0] - end_cycle);
+        if (bank_delay <= 0)
+          report_error($sformatf("%s: bank beat accepted at cycle %0d, before the last sample of the active run at %0d",
+                                 note, bank_accept_cycle[0], end_cycle));
+      end
+      small_run({note, ", run on the next tile"});
+
+      // recover from a failed alignment
+      if (errors != errors_before) begin
+        pulse_core_reset(4);
+        wait_resets_over();
+        load_new_tile();
+      end
+    endtask
+
     task test_review();
       geometry_t g;
       geometry_t other;
@@ -2306,6 +2436,27 @@ package hb_dce_tb_pkg;
               report_error($sformatf("review case 4: tap %0d at (4,4) with m 64 gave %h, expected %h", k,
                                      received[4][36 + k], half));
         end
+      end
+
+      // case 5: surplus offset beats at the run's end
+      // The specification gives no delay from the last sample to the run's end, so a run without surplus
+      // beats measures when a waiting bank beat goes in. ld_ready is a register fed by the run's state
+      // before each edge, so that beat goes in at the second edge after the end. Without the figure the
+      // end is taken as the edge after the last sample, because smp_ready enters a register.
+      $display("review case 5: offset beats beyond the run's need at the edge where the run ends");
+      begin
+        int bank_delay;
+        int end_delay = 1;
+
+        // lead, phase and the last surplus beat's edge from the end
+        int alignments [5][3] = '{'{0, 0, 0}, '{0, 1, -1}, '{1, 0, -2}, '{1, 1, -1}, '{-1, 1, 1}};
+
+        surplus_at_run_end(5, 1'b0, 0, 0, 0, 0, bank_delay);
+        if (bank_delay > 0)
+          end_delay = bank_delay - 2;
+        $display("review case 5: a waiting bank beat goes in %0d cycles after the last sample", bank_delay);
+        foreach (alignments[a])
+          surplus_at_run_end(5, 1'b1, alignments[a][0], alignments[a][1], alignments[a][2], end_delay, bank_delay);
       end
     endtask
 
