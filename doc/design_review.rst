@@ -205,7 +205,10 @@ were worked through without a fault. The findings:
        a run ends whose offsets wait behind them. This was in the load path
        before the change too.
      - medium
-     - None yet. The fix is a bit per head entry that drops an offset beat
-       accepted during a run once no run is open, or to hold surplus beats
-       at the pins, and it is an RTL change with this finding as its reason.
-     - none
+     - An offset beat at the head while no run is armed or active is
+       dropped. The interface states that such a beat can only have been
+       offered while the run was active and can transfer at the edge where
+       the run ends or at the next one.
+     - ``review`` case 5, five alignments from two edges before the end to
+       the edge after it; on the previous load path the alignments at the
+       end edge and the one after it stop with 1,023 bank beats held

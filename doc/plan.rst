@@ -400,3 +400,10 @@ Changes after the freeze:
   ``tb/README.rst`` do not already list. The synthesized netlist of
   top-route-11 passes all ten bench runs (``signoff run --only gatesim``,
   four starts each). The outlines are unchanged.
+* The load path drops an offset beat that is at its head while no run is
+  armed or active. The reason is finding L5 of the load path's review
+  (``doc/design_review.rst``): a beat beyond a run's need that transferred
+  as the run ended stayed at the head and held the next input tile's bank
+  beats. ``review`` case 5 of the bench fails on the previous RTL and
+  passes on this one, and the other bench runs give the same figures
+  (5.29 samples per cycle, round trip 7, all-fractional 2.945).
