@@ -406,4 +406,6 @@ Changes after the freeze:
   as the run ended stayed at the head and held the next input tile's bank
   beats. ``review`` case 5 of the bench fails on the previous RTL and
   passes on this one, and the other bench runs give the same figures
-  (5.29 samples per cycle, round trip 7, all-fractional 2.945).
+  (5.29 samples per cycle, round trip 7, all-fractional 2.945). Coverage
+  stays at 100% of lines and branches, and the ``hb_dce`` mutant scores at
+  93% and 85%, with the same five survivors as before.

@@ -14,10 +14,11 @@ registers.
 
 The design is **not signed off**. The RTL is frozen (commit 6a0627e, see
 `doc/plan.rst`), and so are the tile's pins (`flow/hb_tile/pin_plan.tcl`).
-One change came after the freeze, with its reason in `doc/plan.rst`: the
+Two changes came after the freeze, each with its reason in `doc/plan.rst`: the
 load path takes beats on registered state alone (21bceac), since
 top-route-10's worst paths ran from the tiles' `ld_ready` into its clock
-gates.
+gates, and it drops an offset beat beyond a run's need that transferred as
+the run ended (451d555), which had held the next tile's bank beats.
 Both levels have been taken to GDS once and the sign-off command has run on
 each in both modes: the tile on tile-route-10 and, after one ECO round on
 its routed database, on tile-route-10-eco (setup -24.8 ps at SS, 3 router
@@ -54,11 +55,11 @@ timing figure here is an estimate.
 
 | target | specification | result | run (commit) |
 |---|---|---|---|
-| sustained rate, 40/50/10 mix | at least 5 samples/cycle | 5.29 on RTL (model: 5.60 steady, 5.34 whole run) | bench `test=workload`, RTL of 21bceac |
-| read round trip, no contention | at most 8 cycles | 7 on RTL, every tile and bank | bench `test=latency`, RTL of 21bceac |
-| all-fractional rate | bank bound 4 | 2.945 on RTL (model: 3.08) | bench `test=all_fractional`, RTL of 21bceac |
-| coverage | 90% lines and branches | 100% and 100% at both levels | signoff coverage, RTL of 21bceac |
-| mutants caught | 26 of 30, 14 of 20 in control | hb_dce 93% and 85%, hb_tile 97% and 80% | signoff mutants, RTL of 21bceac |
+| sustained rate, 40/50/10 mix | at least 5 samples/cycle | 5.29 on RTL (model: 5.60 steady, 5.34 whole run) | bench `test=workload`, RTL of 451d555 (bench of 0add7d9) |
+| read round trip, no contention | at most 8 cycles | 7 on RTL, every tile and bank | bench `test=latency`, RTL of 451d555 (bench of 0add7d9) |
+| all-fractional rate | bank bound 4 | 2.945 on RTL (model: 3.08) | bench `test=all_fractional`, RTL of 451d555 (bench of 0add7d9) |
+| coverage | 90% lines and branches | 100% and 100% at both levels | signoff coverage, hb_dce on 451d555 (bench of 0add7d9), hb_tile on 21bceac |
+| mutants caught | 26 of 30, 14 of 20 in control | hb_dce 93% and 85%, hb_tile 97% and 80% | signoff mutants, hb_dce on 451d555 (bench of 0add7d9), hb_tile on 21bceac |
 | tile size | about 24,000 cells | 38,061 cells at synthesis, 8,069 flops; 42,632 placed | tile-route-4 (6a0627e) |
 | gate-level runs, routed tile | every bench run passes | 20 of 20 (synthesized and routed netlists, four starts each), so the bench's bounds (at least 5 samples/cycle, a 7-cycle round trip) hold on the routed tile's netlist, simulated without cell delays | signoff gatesim on tile-route-4 and on tile-route-9 |
 | block outline | strip about 5:1, channels at most 10 um | 823.824 x 163.08 um, 5.05:1, from the frozen tile | doc/plan.rst |
