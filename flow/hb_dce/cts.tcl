@@ -186,7 +186,16 @@ foreach pin $tile_pins {
 # AXI CLOCK GROUPS
 # Each group of axi_clk registers gets a buffer at its middle. The center
 # group's feed runs from the gate along the middle channel with a repeater
-# every 80 um, as the tiles' trunk does.
+# every 80 um, as the tiles' trunk does. That buffer drives leaf buffers,
+# each for a run of at most 12 registers within 20 um along the channel.
+# With all 86 registers of the west group on one net, the clock pins saw
+# 126 ps of slew at TT (top-route-10), over the limit of 60 ps.
+set leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set leaf_size 12
+set leaf_span [ord::microns_to_dbu 20.0]
+proc by_x {a b} {
+    expr {[[[$a getInst] getBBox] xMin] - [[[$b getInst] getBBox] xMin]}
+}
 $gate_output connect $axi_net
 set gate_x [[$gate getBBox] xMin]
 set groups [dict create west {} center {}]
@@ -223,11 +232,40 @@ dict for {group members} $groups {
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
-    foreach iterm $members {
-        $iterm disconnect
-        $iterm connect $net
+    set runs {}
+    set run_members {}
+    foreach iterm [lsort -command by_x $members] {
+        set iterm_x [[[$iterm getInst] getBBox] xMin]
+        if {[llength $run_members] == $leaf_size || ([llength $run_members] && $iterm_x - $run_start > $leaf_span)} {
+            lappend runs $run_members
+            set run_members {}
+        }
+        if {![llength $run_members]} { set run_start $iterm_x }
+        lappend run_members $iterm
     }
-    utl::report "axi_clock_$group drives [llength $members] registers after $count repeaters."
+    lappend runs $run_members
+    set leaves [llength $runs]
+    for {set leaf 0} {$leaf < $leaves} {incr leaf} {
+        set run_members [lindex $runs $leaf]
+        set leaf_x 0
+        set leaf_y 0
+        foreach iterm $run_members {
+            incr leaf_x [expr {[[[$iterm getInst] getBBox] xMin] / [llength $run_members]}]
+            incr leaf_y [expr {[[[$iterm getInst] getBBox] yMin] / [llength $run_members]}]
+        }
+        set leaf_net [odb::dbNet_create $block axi_clock_${group}_leaf_$leaf]
+        $leaf_net setSigType CLOCK
+        set leaf_buffer [odb::dbInst_create $block $leaf_master axi_clock_${group}_leaf_buffer_$leaf]
+        $leaf_buffer setLocation $leaf_x $leaf_y
+        $leaf_buffer setPlacementStatus PLACED
+        [$leaf_buffer findITerm A] connect $net
+        [$leaf_buffer findITerm Y] connect $leaf_net
+        foreach iterm $run_members {
+            $iterm disconnect
+            $iterm connect $leaf_net
+        }
+    }
+    utl::report "axi_clock_$group drives [llength $members] registers through $leaves leaf buffers after $count repeaters."
 }
 repair_clock_nets
 
@@ -306,10 +344,13 @@ utl::report [format "%d delay buffers ahead of the tree for a register mean of %
 # on every path from an s_axi_ input.
 proc group_mean {group} {
     set late {}
-    foreach iterm [[[ord::get_db_block] findNet axi_clock_$group] getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set arrival [clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] max]
-        if {$arrival ne ""} { lappend late $arrival }
+    foreach net [[ord::get_db_block] getNets] {
+        if {![string match axi_clock_${group}_leaf_* [$net getName]]} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set arrival [clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] max]
+            if {$arrival ne ""} { lappend late $arrival }
+        }
     }
     if {![llength $late]} {
         utl::error FLW 61 "No register of axi_clock_$group has a clock arrival."
