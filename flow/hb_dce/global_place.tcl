@@ -14,17 +14,22 @@ set_dont_touch [get_nets -of_objects [get_pins u_clock_div2/u_gate/u_icg/GCLK]]
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 
 # CENTER COLUMN REGION
-# Three loops read registers that also feed the tiles: each crossbar's
-# arbiters pop its eight input queues in the cycle that they grant, the load
-# path picks the tiles for a beat from all eight ld_ready inputs, and run
+# Two loops read registers that also feed the tiles: each crossbar's
+# arbiters pop its eight input queues in the cycle that they grant, and run
 # control sums the eight tiles' pixel counts through one multiplexer. Left
 # free, the placer pulls those registers toward their tiles and the loops
-# cross the strip twice, so the three units are fenced into the center column
+# cross the strip twice, so both units are fenced into the center column
 # for global placement. The core reset synchronizer joins them, because it
 # reaches every tile in one cycle and the end tiles are half the strip away
 # from the center but all of it from the west edge. The fence reaches 45 um
 # either side of the middle channel, which keeps each loop inside a box of
 # about 58 by 90 um.
+#
+# The load path stays out of the fence. It takes the head on its own
+# registers, and its side and spare entries (about 2,000 cells) left 119
+# overflow in the center column's M5 and M7 when they were fenced
+# (top-route-11). Free, they spread along the middle channel toward the
+# tiles that they feed.
 set block [ord::get_db_block]
 set tile_boxes [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}
@@ -43,7 +48,7 @@ odb::dbBox_create $region [expr {$west_edge + $halo}] [expr {$middle - $reach}] 
     [expr {$east_edge - $halo}] [expr {$middle + $reach}]
 set group [odb::dbGroup_create $region center_column]
 foreach inst [$block getInsts] {
-    if {[regexp {^(u_xbar\d|u_load_path|u_run_control|u_core_reset_sync)/} [$inst getName]]} {
+    if {[regexp {^(u_xbar\d|u_run_control|u_core_reset_sync)/} [$inst getName]]} {
         $group addInst $inst
     }
 }

@@ -2,8 +2,8 @@ source flow/hb_dce/load.tcl
 open_stage 3_3_scan_stitch
 
 # CENTER COLUMN REGION
-# The region has placed the crossbars, the load path and run control in
-# global placement.
+# The region has placed the crossbars, run control and the core reset
+# synchronizer in global placement.
 # It goes now, so that repair can put buffers where the wires need them and
 # the legalizer does not keep taps and repair buffers out of the column.
 set block [ord::get_db_block]
