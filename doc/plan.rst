@@ -408,4 +408,6 @@ Changes after the freeze:
   passes on this one, and the other bench runs give the same figures
   (5.29 samples per cycle, round trip 7, all-fractional 2.945). Coverage
   stays at 100% of lines and branches, and the ``hb_dce`` mutant scores at
-  93% and 85%, with the same five survivors as before.
+  93% and 85%, with the same five survivors as before. The synthesized
+  netlist of top-route-12 passes all ten bench runs (``signoff run --only
+  gatesim``, four starts each), and the four-state reset check passes.

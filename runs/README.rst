@@ -378,6 +378,26 @@ so every slack here is an estimate. Areas are die areas.
      - some congestion left (incremental)
      - 21,414 after the first round (2,318 before)
      - 134,349 (823.824 x 163.08)
+   * - top-route-12
+     - 451d555's RTL, a67f0aa's placement with the load path out of the center column's fence, the clock tree script before 1d7000c, against tile-route-10-eco's hand-off views
+     - hb_dce
+     - global route (thirty rounds, 87 minutes)
+     - +26.7 (GR); +48.6 (tree)
+     - 0 (GR)
+     - +1.4 (GR, SS); +9.4 (FF, after 5,197 hold buffers)
+     - 41 after 30 rounds (M5 19, M7 21, M2 1)
+     - not routed
+     - 134,349 (823.824 x 163.08)
+   * - top-cts-4
+     - top-route-12's placement, the tree of 1d7000c (leaf buffers on axi_clk)
+     - hb_dce
+     - clock tree and hold
+     - +48.6 (tree)
+     - 0 (tree)
+     - +7.7 (FF, after 5,124 hold buffers)
+     - not routed
+     - not routed
+     - 134,349 (823.824 x 163.08)
    * - gr-repair-2
      - repair on top-cts-3's global route in a session of its own, with the tiles' route copies swapped in (not adopted)
      - hb_dce

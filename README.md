@@ -35,7 +35,10 @@ setup -33.7 ps on the enables of three load-path clock gates and hold met
 at SS (top-cts-3). With the load path of 21bceac the global routes read
 setup -17.5 ps on crossbar 0's queue selects, and no load path endpoint
 misses by more than 0.03 ps, but the spare entries' cells in the center
-column leave 119 overflow (top-route-11). An ECO round on the extracted
+column leave 119 overflow (top-route-11). With the load path out of the
+center column's placement fence, the global routes read setup +26.7 ps and
+hold +1.4 ps at SS with 41 overflow (top-route-12), not yet routed in
+detail. An ECO round on the extracted
 wires of the routed top (`make top-eco`) is a trial outside the chain,
 since its detailed route found 21,414 violations after one round
 (top-eco-1).
@@ -73,7 +76,7 @@ timing figure here is an estimate.
 | IR drop, top | 2% (top's share of 3%) | VSS 45.6%, VDD 4.16% (estimate); the VSS rails on the middle channel's edges had no via to M5, fixed in b2691a7's grid, which is not routed yet | signoff on top-route-6 |
 | flat timing, SS and FF | clean | both final netlists with their SPEF: func SS WNS -207.6 ps (TNS -19.34 ns), hold -55.0 ps; func FF WNS +29.0 ps, hold -86.8 ps; shift hold -55.0 ps at SS and -69.1 ps at FF | flat-2, shift from flat-3 (top-route-6 with tile-route-10) |
 | scan shift through every chain | no mismatch | tile: pass, 8,069 registers on tile-route-9's routed netlist; top: pass, 8 chains of 8,780 or 8,781 registers (70,244) on top-route-6's routed netlist with tile-route-10's | `make tile-scan-sim`, `make top-scan-sim` |
-| four-state reset check | no unknown control output | pass, 500 cycles after both resets | `make xcheck`, RTL of 6a0627e |
+| four-state reset check | no unknown control output | pass, 500 cycles after both resets | `make xcheck`, RTL of 451d555 |
 
 Open items are listed in `signoff/pending`.
 
