@@ -398,6 +398,16 @@ so every slack here is an estimate. Areas are die areas.
      - not routed
      - not routed
      - 134,349 (823.824 x 163.08)
+   * - gr-repair-3
+     - repair on top-route-11's and top-route-12's global routes in sessions of their own, incremental and full second routes (trials)
+     - hb_dce
+     - second global route without rip-up rounds; the incremental route stops with GRT-0183
+     - +16.8 (GR, after; +26.7 before)
+     - 0 (GR, after)
+     - -4.6 (GR, SS, after)
+     - not judged (no rip-up rounds)
+     - not routed
+     - 134,349 (823.824 x 163.08)
    * - gr-repair-2
      - repair on top-cts-3's global route in a session of its own, with the tiles' route copies swapped in (not adopted)
      - hb_dce
