@@ -173,7 +173,9 @@ were worked through without a fault. The findings:
      - medium
      - Stated in the description. The RTL gives the spare priority, since a
        full spare closes its side to the head.
-     - no test of its own yet
+     - ``review`` case 6, a held tile's beats back to back with its side
+       full; a load path in which the head passes a full spare after a long
+       hold fails it (two beats swapped)
    * - L2
      - The sample ports' text still said that a held tile's beats hold the
        port, where each side now holds two beats and the other side goes on.

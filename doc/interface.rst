@@ -437,7 +437,10 @@ rules:
 
 * a bank beat is applied while no run is active (idle or armed);
 * an offset beat is applied while a run is armed or active, as far as the
-  addressed tile has room in its two-beat buffer and its offset SRAM;
+  addressed tile has room in its two-beat buffer and its offset SRAM. A
+  side's bus carries one offset beat at a time and keeps it until its tile
+  takes it, so a beat for a tile without room also holds the beats behind
+  it for the other tiles of that side;
 * an offset beat that cannot be applied waits inside the block. Each side
   (west tiles 0, 1, 4, 5 or east tiles 2, 3, 6, 7) holds up to two such
   beats, and a further beat for a full side waits at the head of the port

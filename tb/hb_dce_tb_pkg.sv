@@ -2296,6 +2296,149 @@ package hb_dce_tb_pkg;
       end
     endtask
 
+    // Tile `held` keeps smp_ready low from START and never finishes reading its first half, so it takes
+    // exactly its beats 0 to 65 (two halves and its two-beat buffer). Its beats 66 and 67 then wait in
+    // its side, and beat 68 waits at the head of the port. Tile `ahead` on the other side completes its
+    // second half between beats 67 and 68, so it must pass its 256th sample during the hold. Tile `behind`
+    // completes its second half with the beat after beat 68, so it must not.
+    task full_side_in_order(input int held, input int gap, input int hold_extra);
+      geometry_t g    = make_geometry(64, 64, 32, 16, 1, 1);
+      string     note = $sformatf("review case 6, tile %0d, gap %0d, hold %0d", held, gap, hold_extra);
+      bit        west = held inside {0, 1, 4, 5};
+      int        far_tiles [$];
+      int        near_beats [$];
+      int        far_beats [$];
+      int        rest [$];
+      int        order [$];
+      int        used [8];
+      int        next [8];
+      int        ahead;
+      int        behind;
+      int        blocker;
+      int        first_accepted;
+      int        accepted;
+      int        ahead_samples;
+      int        behind_samples;
+      longint    quiet_since;
+      longint    deadline;
+
+      make_mix_taps(g, 20, 10, 4);
+      for (int t = 0; t < 8; t++) begin
+        used[t] = 0;
+        next[t] = 0;
+        if ((t inside {0, 1, 4, 5}) != west)
+          far_tiles.push_back(t);
+      end
+      far_tiles.shuffle();
+      ahead  = far_tiles[0];
+      behind = far_tiles[1];
+
+      // lead-in, sides alternating and each side's tiles shuffled in every round
+      for (int t = 0; t < 8; t++)
+        used[t] = t == held ? 66 : (t == ahead || t == behind ? 63 : 64);
+      for (int round = 0; round < used[held]; round++) begin
+        int near_round [$];
+        int far_round [$];
+        for (int t = 0; t < 8; t++)
+          if (round < used[t])
+            if ((t inside {0, 1, 4, 5}) == west)
+              near_round.push_back(t);
+            else
+              far_round.push_back(t);
+        near_round.shuffle();
+        far_round.shuffle();
+        near_beats = {near_beats, near_round};
+        far_beats  = {far_beats, far_round};
+      end
+      while (near_beats.size() > 0 || far_beats.size() > 0) begin
+        if (near_beats.size() > 0)
+          order.push_back(near_beats.pop_front());
+        if (far_beats.size() > 0)
+          order.push_back(far_beats.pop_front());
+      end
+
+      // held beats 66 to 71, `gap` beats apart
+      for (int b = 66; b < tile_beats(held); b++) begin
+        for (int f = 0; f < gap && b > 66; f++) begin
+          int t;
+          if (b == 68 && f == 0)
+            t = ahead;
+          else if (b == 69 && f == 0)
+            t = behind;
+          else if (b < 69)
+            t = far_tiles[2 + $urandom_range(1)];
+          else
+            do t = $urandom_range(7); while (t == held || used[t] >= tile_beats(t));
+          order.push_back(t);
+          used[t]++;
+        end
+        if (b == 68)
+          blocker = order.size();
+        order.push_back(held);
+        used[held]++;
+        if (b == 68 && gap == 0) begin
+          order.push_back(behind);
+          used[behind]++;
+        end
+      end
+      if (gap == 0) begin
+        order.push_back(ahead);
+        used[ahead]++;
+      end
+
+      // the rest, shuffled
+      for (int t = 0; t < 8; t++)
+        repeat (tile_beats(t) - used[t]) rest.push_back(t);
+      rest.shuffle();
+      order = {order, rest};
+
+      // held run
+      prepare_run(g);
+      program_geometry(g);
+      ready_percent[held] = 0;
+      start_run();
+      first_accepted = offset_beats_accepted;
+      foreach (order[i]) begin
+        load_queue.push_back(offset_beat(order[i], next[order[i]]));
+        next[order[i]]++;
+      end
+
+      // hold until the port stops and `ahead` is into its second half
+      accepted    = offset_beats_accepted;
+      quiet_since = port.cycle;
+      deadline    = port.cycle + 2000;
+      do begin
+        step();
+        if (offset_beats_accepted != accepted) begin
+          accepted    = offset_beats_accepted;
+          quiet_since = port.cycle;
+        end
+        ahead_samples = tile_taps(g, ahead) - expected[ahead].size();
+      end while ((port.cycle - quiet_since < 40 || (gap > 0 && ahead_samples <= 256)) && port.cycle < deadline);
+      step(hold_extra);
+
+      // checks before the release
+      accepted       = offset_beats_accepted - first_accepted;
+      ahead_samples  = tile_taps(g, ahead) - expected[ahead].size();
+      behind_samples = tile_taps(g, behind) - expected[behind].size();
+      $display("%s: %0d beats in before the release, beat 68 of tile %0d is beat %0d of the run", note, accepted,
+               held, blocker);
+      if (accepted != blocker + 1 && accepted != blocker + 2)
+        report_error($sformatf("%s: %0d offset beats transferred while tile %0d was held, expected %0d or %0d",
+                               note, accepted, held, blocker + 1, blocker + 2));
+      if (gap > 0 && ahead_samples <= 256)
+        report_error($sformatf("%s: tile %0d stopped at %0d samples, though its second half went in ahead of the waiting beat",
+                               note, ahead, ahead_samples));
+      if (behind_samples > 256)
+        report_error($sformatf("%s: tile %0d has %0d samples, though its second half needs the beat behind the waiting one",
+                               note, behind, behind_samples));
+
+      // release and every sample in tap order
+      ready_percent[held] = 100;
+      wait_samples(note);
+      finish_run(note);
+    endtask
+
     task test_review();
       geometry_t g;
       geometry_t other;
@@ -2457,6 +2600,15 @@ package hb_dce_tb_pkg;
         $display("review case 5: a waiting bank beat goes in %0d cycles after the last sample", bank_delay);
         foreach (alignments[a])
           surplus_at_run_end(5, 1'b1, alignments[a][0], alignments[a][1], alignments[a][2], end_delay, bank_delay);
+      end
+
+      // case 6: one tile's offset beats back to back while its side is full
+      $display("review case 6: one tile's offset beats back to back while its side is full");
+      begin
+        // cycles held after the port stops
+        int holds [6] = '{0, 150, 20, 300, 5, 60};
+        foreach (holds[h])
+          full_side_in_order(h < 3 ? 0 : 6, h % 3, holds[h]);
       end
     endtask
 
