@@ -58,11 +58,11 @@ timing figure here is an estimate.
 
 | target | specification | result | run (commit) |
 |---|---|---|---|
-| sustained rate, 40/50/10 mix | at least 5 samples/cycle | 5.29 on RTL (model: 5.60 steady, 5.34 whole run) | bench `test=workload`, RTL of 451d555 (bench of 0add7d9) |
-| read round trip, no contention | at most 8 cycles | 7 on RTL, every tile and bank | bench `test=latency`, RTL of 451d555 (bench of 0add7d9) |
-| all-fractional rate | bank bound 4 | 2.945 on RTL (model: 3.08) | bench `test=all_fractional`, RTL of 451d555 (bench of 0add7d9) |
-| coverage | 90% lines and branches | 100% and 100% at both levels | signoff coverage, hb_dce on 451d555 (bench of 0add7d9), hb_tile on 21bceac |
-| mutants caught | 26 of 30, 14 of 20 in control | hb_dce 93% and 85%, hb_tile 97% and 80% | signoff mutants, hb_dce on 451d555 (bench of 0add7d9), hb_tile on 21bceac |
+| sustained rate, 40/50/10 mix | at least 5 samples/cycle | 5.29 on RTL (model: 5.60 steady, 5.34 whole run) | bench `test=workload`, RTL of 451d555 (bench of 813966d) |
+| read round trip, no contention | at most 8 cycles | 7 on RTL, every tile and bank | bench `test=latency`, RTL of 451d555 (bench of 813966d) |
+| all-fractional rate | bank bound 4 | 2.945 on RTL (model: 3.08) | bench `test=all_fractional`, RTL of 451d555 (bench of 813966d) |
+| coverage | 90% lines and branches | 100% and 100% at both levels | signoff coverage, hb_dce on 451d555 (bench of 813966d), hb_tile on 21bceac |
+| mutants caught | 26 of 30, 14 of 20 in control | hb_dce 93% and 85%, hb_tile 97% and 80% | signoff mutants, hb_dce on 451d555 (bench of 813966d), hb_tile on 21bceac |
 | tile size | about 24,000 cells | 38,061 cells at synthesis, 8,069 flops; 42,632 placed | tile-route-4 (6a0627e) |
 | gate-level runs, routed tile | every bench run passes | 20 of 20 (synthesized and routed netlists, four starts each), so the bench's bounds (at least 5 samples/cycle, a 7-cycle round trip) hold on the routed tile's netlist, simulated without cell delays | signoff gatesim on tile-route-4 and on tile-route-9 |
 | block outline | strip about 5:1, channels at most 10 um | 823.824 x 163.08 um, 5.05:1, from the frozen tile | doc/plan.rst |
