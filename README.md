@@ -44,9 +44,10 @@ since its detailed route found 21,414 violations after one round
 (top-eco-1).
 Every miss is listed with its figure in `signoff/pending`. `make signoff`
 builds the tile to its hand-off views, then the block against them, and has
-not yet run to its end: a run from a clean clone, begun at dee0988 and
-resumed at 21bceac, was again in the tile's detailed route (round 31) when
-this was written, since each stop ends the runs and the route starts over. The picture shows
+not yet run to its end. The chain needs about twenty hours, and a stop
+ends the stage that is running while finished stages are kept. A run in a
+clean clone, restarted at 3a047dd, was in the tile's detailed route
+(round 35) when this was written. The picture shows
 top-route-6's wires on M2 to M7 over the eight tiles, with the crossbars in
 the center column.
 
