@@ -398,6 +398,16 @@ so every slack here is an estimate. Areas are die areas.
      - not routed
      - not routed
      - 134,349 (823.824 x 163.08)
+   * - gr-repair-4
+     - gr_repair.tcl on top-route-12's global route: repair, then a second full route (trial, not in the chain)
+     - hb_dce
+     - second global route (thirty rounds)
+     - +23.3 (GR)
+     - 0 (GR)
+     - +5.0 (GR, SS)
+     - 62 (M5 28, M7 34)
+     - not routed
+     - 134,349 (823.824 x 163.08)
    * - gr-repair-3
      - repair on top-route-11's and top-route-12's global routes in sessions of their own, incremental and full second routes (trials)
      - hb_dce

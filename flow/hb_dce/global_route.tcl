@@ -31,15 +31,12 @@ check_placement -verbose
 # path on M2 and M4 in the middle channel (top-route-8). top-route-8's tree
 # routed so went from -166.7 to -66.1 ps and from 95 to 14 overflow
 # (gr-trial-1, at 4 threads in place of 6).
-set_global_routing_layer_adjustment M2-M5 0.15
-set_global_routing_layer_adjustment M6-M7 0.05
-global_route_over_tiles -verbose -allow_congestion -congestion_iterations 30 \
-    -critical_nets_percentage 5 -resistance_aware \
-    -congestion_report_file $build/reports/global_route_congestion.rpt
+route_block $build/reports/global_route_congestion.rpt
 
-# Repair on global routes (repair_design, then repair_timing) made no
-# progress in ten minutes on this database, with some 49,000 nets, so it
-# is left out here and timing is only reported.
+# Repair on these routes is a trial outside the chain (gr_repair.tcl, make
+# top-gr-repair). It has to run in a session of its own, because once the
+# tiles' route copies have been swapped in and out, repair_design stops
+# with EST-0104 (gr-repair-3).
 
 # REPORTS
 estimate_parasitics -global_routing
@@ -47,6 +44,7 @@ report_design_area
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators > $build/reports/global_route_electrical.txt
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $build/reports/global_route_setup.txt
 report_checks -path_delay max -group_path_count 200 -format end >> $build/reports/global_route_setup.txt
 report_clock_tree $build/reports/clock_tree.txt

@@ -89,3 +89,13 @@ proc global_route_over_tiles {args} {
     global_route {*}$args
     tiles_back $state
 }
+
+# Signals stay on M2 to M7, with the layer adjustments and rounds that
+# global_route.tcl gives its reasons for.
+proc route_block {congestion_report} {
+    set_global_routing_layer_adjustment M2-M5 0.15
+    set_global_routing_layer_adjustment M6-M7 0.05
+    global_route_over_tiles -verbose -allow_congestion -congestion_iterations 30 \
+        -critical_nets_percentage 5 -resistance_aware \
+        -congestion_report_file $congestion_report
+}

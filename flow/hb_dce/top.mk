@@ -28,7 +28,7 @@ TOP_FINAL   = $(TOP_BUILD)/6_final.odb
 TOP_GDS     = $(TOP_BUILD)/6_final.gds
 TOP_ROUTED_PICTURE = $(TOP_BUILD)/hb_dce_routed.png
 
-.PHONY: top-eco top-synth top-floorplan top-place top-route-trial top-picture top-early top-clean FORCE
+.PHONY: top-eco top-gr-repair top-synth top-floorplan top-place top-route-trial top-picture top-early top-clean FORCE
 .PHONY: top-cts top-route top-final top-gds top-routed-picture top-timing
 
 top-synth: $(TOP_BUILD)/1_synth.v
@@ -160,6 +160,19 @@ $(TOP_BUILD)/5_2_detail_route.odb: $(TOP_BUILD)/hash/5_2_detail_route.sha1
 
 $(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/hash/5_3_fill.sha1
 	$(call top_stage,fill,5_3_fill)
+
+# REPAIR ON THE GLOBAL ROUTES, A TRIAL
+# Repair on the global routes' wires, then a second full global route. On
+# top-route-12 it left 55 slew violations where there were 138, but 62
+# overflow where there were 41 (gr-repair-4, runs/top_route.rst), so it is
+# not in the chain.
+top-gr-repair: $(TOP_BUILD)/5_1_gr_repair.odb
+
+TOP_INPUTS_5_1_gr_repair = $(TOP_BUILD)/5_1_global_route.odb flow/hb_dce/gr_repair.tcl \
+                           flow/hb_dce/route_over_tiles.tcl flow/hb_dce/clock_tree.tcl $(TOP_COMMON)
+
+$(TOP_BUILD)/5_1_gr_repair.odb: $(TOP_BUILD)/hash/5_1_gr_repair.sha1
+	$(call top_stage,gr_repair,5_1_gr_repair)
 
 # ECO ROUND, A TRIAL
 # Repair on the extracted wires of the detailed route, then an incremental

@@ -1,0 +1,35 @@
+source flow/hb_dce/load.tcl
+source flow/hb_dce/route_over_tiles.tcl
+source flow/hb_dce/clock_tree.tcl
+set ::clock_tree_built 1
+open_stage 5_1_global_route
+
+file mkdir $build/reports
+
+# REPAIR ON THE GLOBAL ROUTES
+# Long nets of the middle channel detour over the tile rows once routed,
+# which the repair at placement cannot see (138 slew violations on
+# top-route-12's global routes). They are repaired on these
+# routes, and the block is then routed again in full, because the
+# incremental route stops with GRT-0183 on this design (gr-repair-3).
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -sequence "sizeup,swap,buffer"
+detailed_placement -max_displacement {500 150}
+check_placement -verbose
+
+# SECOND ROUTE
+route_block $build/reports/gr_repair_congestion.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators > $build/reports/gr_repair_electrical.txt
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $build/reports/gr_repair_setup.txt
+report_checks -path_delay max -group_path_count 200 -format end >> $build/reports/gr_repair_setup.txt
+report_clock_tree $build/reports/gr_repair_clock_tree.txt
+
+save_stage 5_1_gr_repair
