@@ -7,9 +7,13 @@ set reports $build/reports
 file mkdir $reports
 
 # DETAILED ROUTE
-# A trial route may stop after a few rounds (DRT_END_ITER), with the
-# violations left in the report, to reach GDS and sign-off early.
-set rounds {}
+# The router stops after 24 rounds, as in tile-route-10, whose route and
+# ECO round the hand-off figures come from. Left to its default of 64, the
+# make signoff run at 3a047dd had 12 violations after round 27 and 11 from
+# round 32 to round 43, where it was stopped after five and a half hours;
+# the ECO round reroutes what is left. A trial may stop sooner
+# (DRT_END_ITER), with the violations left in the report.
+set rounds [list -droute_end_iter 24]
 if {[info exists ::env(DRT_END_ITER)]} {
     set rounds [list -droute_end_iter $::env(DRT_END_ITER)]
 }

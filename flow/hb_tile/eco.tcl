@@ -226,8 +226,10 @@ dict for {name boxes} $guides_before {
 utl::report "ECO: wires taken off $reguided more nets whose guides changed"
 
 # DETAILED ROUTE
-# A trial may stop after a few rounds (DRT_END_ITER), as the first route.
-set rounds {}
+# The router stops after 24 rounds, as in the first route and in
+# tile-route-10-eco (3 violations left after round 15). A trial may stop
+# sooner (DRT_END_ITER).
+set rounds [list -droute_end_iter 24]
 if {[info exists ::env(DRT_END_ITER)]} {
     set rounds [list -droute_end_iter $::env(DRT_END_ITER)]
 }
