@@ -441,6 +441,8 @@ report_clock_tree $build/reports/clock_tree.txt
 # finish at this size, so setup is repaired here with 60 ps of margin.
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 250
 repair_timing -setup -setup_margin 60 -repair_tns 100
+source flow/hb_dce/off_tiles.tcl
+move_cells_off_tiles
 detailed_placement -max_displacement {500 150}
 optimize_mirroring
 check_placement -verbose

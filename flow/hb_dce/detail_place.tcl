@@ -8,13 +8,14 @@ detailed_placement -max_displacement {500 150}
 improve_placement -max_displacement {5 1}
 
 # REPAIR AFTER LEGALIZATION
-# Repair buffers on wires that cross a tile first stand over the tile, where
-# there are no rows, and legalization moves them to the nearest channel.
-# Transitions and timing are repaired again on the legal placement, and the
-# new buffers are legalized in turn.
+# Transitions and timing are repaired again on the legal placement. New
+# buffers over a tile go back towards their drivers (off_tiles.tcl) and
+# are legalized in turn.
+source flow/hb_dce/off_tiles.tcl
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 250
 repair_timing -setup -setup_margin 10 -repair_tns 100
+move_cells_off_tiles
 detailed_placement -max_displacement {500 150}
 optimize_mirroring
 check_placement -verbose

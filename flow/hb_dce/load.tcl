@@ -38,6 +38,14 @@ proc set_parasitics {} {
     # The platform estimates clock wires at 51 ohm/um, where the tree's
     # layers have about 19.
     set_wire_rc -clock -layer M5
+    # It estimates signal wires at 32 ohm/um and 0.173 fF/um. Weighted by
+    # each layer's share of top-route-12's global route (M6 and M7, the
+    # only layers over a tile, carry 55% of it), the top's wires have
+    # 20.3 ohm/um and 0.170 fF/um. At 32 ohm/um repair split every wire
+    # from an outer tile to the center column over the inner tile, and
+    # 3,554 of its 4,061 long-wire buffers stood over a tile; at 20.3 it
+    # placed 1,571, 1,191 of them over a tile (3_4_resize of top-route-12).
+    set_wire_rc -signal -resistance 0.0203 -capacitance 0.170
 }
 
 # Once the tree is built (::clock_tree_built), the SDC counts the port

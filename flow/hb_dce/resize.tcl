@@ -13,6 +13,9 @@ foreach group [$block getGroups] {
     odb::dbRegion_destroy $region
 }
 
+source flow/hb_dce/off_tiles.tcl
+# Timing-driven placement's buffers too stand over the tiles.
+move_cells_off_tiles
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
@@ -20,9 +23,13 @@ estimate_parasitics -placement
 # the west edge would stay unbuffered. A 250 um limit on wire length buffers
 # those wires too.
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 250
+move_cells_off_tiles
+estimate_parasitics -placement
 
 # SETUP REPAIR
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+move_cells_off_tiles
+estimate_parasitics -placement
 
 report_design_area
 report_worst_slack -max
