@@ -1,6 +1,6 @@
 source flow/hb_dce/load.tcl
 set ::clock_tree_built 1
-open_stage 5_1_global_route
+open_stage 5_1_gr_repair
 
 file mkdir $build/reports
 

@@ -7,14 +7,18 @@ open_stage 5_1_global_route
 file mkdir $build/reports
 
 # REPAIR ON THE GLOBAL ROUTES
-# Long nets of the middle channel detour over the tile rows once routed,
-# which the repair at placement cannot see (138 slew violations on
-# top-route-12's global routes). They are repaired on these
-# routes, and the block is then routed again in full, because the
-# incremental route stops with GRT-0183 on this design (gr-repair-3).
+# Placement estimates every wire at the global route's mean layer mix
+# (load.tcl), which is optimistic for nets on M2 and M3 alone, such as the
+# scan enable's tree in the center column: top-route-13's first route had
+# 982 slew violations, 797 of them on crossbar pins. They are repaired on
+# these routes, and the block is then routed again in full, because the
+# incremental route stops with GRT-0183 on this design (gr-repair-3). On
+# top-route-13 that left 79 violations and no overflow, in seven minutes.
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -sequence "sizeup,swap,buffer"
+source flow/hb_dce/off_tiles.tcl
+move_cells_off_tiles
 detailed_placement -max_displacement {500 150}
 check_placement -verbose
 

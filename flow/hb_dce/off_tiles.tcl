@@ -100,6 +100,16 @@ proc move_cells_off_tiles {} {
                     set placed 1
                 }
             }
+            # A driving cell's output pin can lie a fraction of a micron
+            # inside a tile while its origin is clear of it.
+            if {!$placed && $driver_inst ne "NULL" && ![[$driver_inst getMaster] isBlock]} {
+                lassign [$driver_inst getLocation] px py
+                if {![inside_tile $boxes $px $py]} {
+                    $inst setLocation $px $py
+                    incr moved
+                    set placed 1
+                }
+            }
             if {!$placed} { lappend left $inst }
         }
         set over $waiting

@@ -12,7 +12,7 @@ open_stage $stage $corner
 # after it, and extraction once the wires are drawn.
 if {[string match 3_* $stage] || [string match 4_* $stage]} {
     estimate_parasitics -placement
-} elseif {$stage eq "5_1_global_route"} {
+} elseif {$stage in {5_1_global_route 5_1_gr_repair}} {
     estimate_parasitics -global_routing
 } else {
     define_process_corner -ext_model_index 0 X

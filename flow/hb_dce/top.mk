@@ -63,7 +63,7 @@ TOP_INPUTS_4_2_cts          = $(TOP_PLACED) flow/hb_dce/cts.tcl flow/hb_dce/cloc
 TOP_INPUTS_4_3_hold         = $(TOP_BUILD)/4_2_cts.odb flow/hb_dce/hold.tcl $(TOP_TILE_FAST_LIB) $(TOP_COMMON)
 TOP_INPUTS_5_1_global_route = $(TOP_CTS) flow/hb_dce/global_route.tcl flow/hb_dce/route_over_tiles.tcl \
                               flow/hb_dce/clock_tree.tcl $(TOP_COMMON)
-TOP_INPUTS_5_2_detail_route = $(TOP_BUILD)/5_1_global_route.odb flow/hb_dce/detail_route.tcl $(TOP_COMMON)
+TOP_INPUTS_5_2_detail_route = $(TOP_BUILD)/5_1_gr_repair.odb flow/hb_dce/detail_route.tcl $(TOP_COMMON)
 TOP_INPUTS_5_3_fill         = $(TOP_BUILD)/5_2_detail_route.odb flow/hb_dce/fill.tcl $(TOP_COMMON)
 TOP_INPUTS_5_3_eco          = $(TOP_BUILD)/5_2_detail_route.odb flow/hb_dce/extract.tcl flow/hb_dce/eco.tcl \
                               flow/hb_dce/route_over_tiles.tcl $(TOP_COMMON)
@@ -155,24 +155,24 @@ $(TOP_BUILD)/4_3_hold.odb: $(TOP_BUILD)/hash/4_3_hold.sha1
 $(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/hash/5_1_global_route.sha1
 	$(call top_stage,global_route,5_1_global_route)
 
+# Repair on the global routes' wires, then a second full global route
+# (gr_repair.tcl). On top-route-13 the first route left 982 slew
+# violations, most on the scan enable's tree in the center column, and the
+# second 79, with no overflow after either (runs/top_route.rst).
+$(TOP_BUILD)/5_1_gr_repair.odb: $(TOP_BUILD)/hash/5_1_gr_repair.sha1
+	$(call top_stage,gr_repair,5_1_gr_repair)
+
 $(TOP_BUILD)/5_2_detail_route.odb: $(TOP_BUILD)/hash/5_2_detail_route.sha1
 	$(call top_stage,detail_route,5_2_detail_route)
 
 $(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/hash/5_3_fill.sha1
 	$(call top_stage,fill,5_3_fill)
 
-# REPAIR ON THE GLOBAL ROUTES, A TRIAL
-# Repair on the global routes' wires, then a second full global route. On
-# top-route-12 it left 55 slew violations where there were 138, but 62
-# overflow where there were 41 (gr-repair-4, runs/top_route.rst), so it is
-# not in the chain.
+# REPAIR ON THE GLOBAL ROUTES
 top-gr-repair: $(TOP_BUILD)/5_1_gr_repair.odb
 
 TOP_INPUTS_5_1_gr_repair = $(TOP_BUILD)/5_1_global_route.odb flow/hb_dce/gr_repair.tcl \
-                           flow/hb_dce/route_over_tiles.tcl flow/hb_dce/clock_tree.tcl $(TOP_COMMON)
-
-$(TOP_BUILD)/5_1_gr_repair.odb: $(TOP_BUILD)/hash/5_1_gr_repair.sha1
-	$(call top_stage,gr_repair,5_1_gr_repair)
+                           flow/hb_dce/route_over_tiles.tcl flow/hb_dce/clock_tree.tcl flow/hb_dce/off_tiles.tcl $(TOP_COMMON)
 
 # ECO ROUND, A TRIAL
 # Repair on the extracted wires of the detailed route, then an incremental
