@@ -330,6 +330,17 @@ M2, M4 and M6 (about 640 tracks) with repeater rows, and the M8 straps over
 tiles stay narrow so that their via stacks block few M6 tracks. The first
 global route of the top decides whether the rows grow.
 
+Repair buffers. A wire from an outer tile to the center column crosses
+the inner tile, where there is no row. Repair at placement estimates every
+wire at the global route's mean layer mix (20.3 ohm/um, M6 and M7 carrying
+more than half of it), so that most such wires need no buffer, and a
+buffer that still lands over a tile goes back along its input net to the
+point next to its driver: beside the outer tile's pin, in the channel
+between the two tiles, or at the center column's edge. Left to the
+legalizer, such buffers went to the middle channel, and their wires came
+back down over the inner tile; that was all of top-route-12's global-route
+overflow (``runs/top_route.rst``, top-route-13).
+
 Layers. Tiles route M1 to M5 and bring their supply out on M5 straps. The
 top routes signals up to M7. M8 and M9 carry power only.
 

@@ -378,6 +378,26 @@ so every slack here is an estimate. Areas are die areas.
      - some congestion left (incremental)
      - 21,414 after the first round (2,318 before)
      - 134,349 (823.824 x 163.08)
+   * - top-route-13
+     - the placement and routing scripts of abfe747 (repair buffers off the tiles, wires estimated at the global route's layer mix; repair on the global routes and a second route in the chain), 4 threads, against tile-route-10-eco's hand-off views
+     - hb_dce
+     - global route (6 minutes), repair and second route (7 minutes); detailed route running
+     - +13.2 (GR after repair; +5.9 before); +62.5 (tree)
+     - 0 (GR)
+     - -6.2 (GR, SS, after repair); +8.9 (FF, after 5,558 hold buffers)
+     - 0 (before and after the repair)
+     - not yet routed
+     - 134,349 (823.824 x 163.08)
+   * - top-route-12c
+     - 9f5ad26's chain on top-route-12's placement with 1d7000c's tree (leaf buffers on axi_clk), 4 threads
+     - hb_dce
+     - global route (thirty rounds, 93 minutes)
+     - +2.5 (GR); +48.6 (tree)
+     - 0 (GR)
+     - -6.6 (GR, SS); +7.7 (FF, after 5,124 hold buffers)
+     - 8 (M5 3, M7 5)
+     - not routed
+     - 134,349 (823.824 x 163.08)
    * - top-route-12
      - 451d555's RTL, a67f0aa's placement with the load path out of the center column's fence, the clock tree script before 1d7000c, against tile-route-10-eco's hand-off views
      - hb_dce
@@ -399,7 +419,7 @@ so every slack here is an estimate. Areas are die areas.
      - not routed
      - 134,349 (823.824 x 163.08)
    * - gr-repair-4
-     - gr_repair.tcl on top-route-12's global route: repair, then a second full route (trial, not in the chain)
+     - gr_repair.tcl on top-route-12's global route: repair, then a second full route (a trial then; in the chain from top-route-13)
      - hb_dce
      - second global route (thirty rounds)
      - +23.3 (GR)
