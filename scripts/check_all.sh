@@ -1,25 +1,30 @@
 #!/usr/bin/env bash
 # Runs every check that a landing must pass and prints one line per check.
+# The checks run in three lanes side by side (function, tile bench and
+# reset check, placement of both levels), each in order; a check leaves its
+# exit status in a file, and the summary reads them all at the end.
 set -u
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-6}
+# The tile bench lane gets two jobs, so that the three lanes take about
+# THREADS * 2 + 2 cores.
+TILE_BENCH_JOBS=2
 OUT=build/check
 mkdir -p "$OUT"
-passed=0
-failed=0
-failures=()
+rm -f "$OUT"/*.status
+CHECKS=(lock model_tests dce_bench tile_bench xcheck xcheck_rejects_bad tile_place tile_early
+        tile_floorplan_rejects_bad top_place top_early)
 
 check() {
     local name=$1
     shift
     local start=$SECONDS
     if "$@" > "$OUT/$name.log" 2>&1; then
-        passed=$((passed + 1))
+        echo 0 > "$OUT/$name.status"
         echo "PASS  $name  ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo 1 > "$OUT/$name.status"
         echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $OUT/$name.log:"
         tail -n 25 "$OUT/$name.log" | sed 's/^/      /'
     fi
@@ -41,22 +46,40 @@ check lock signoff lock
 check model_tests python3 -m unittest discover model
 
 # FUNCTION
-check dce_bench signoff_check "$OUT/dce_bench" signoff/hb_dce.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/so_dce_bench"
-check tile_bench signoff_check "$OUT/tile_bench" signoff/hb_tile.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/so_tile_bench"
+{
+    check dce_bench signoff_check "$OUT/dce_bench" signoff/hb_dce.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/so_dce_bench"
+} &
 
-# FOUR-STATE RESET CHECK
-check xcheck make xcheck
-check xcheck_rejects_bad make xcheck-bad
+# TILE FUNCTION AND FOUR-STATE RESET CHECK
+{
+    check tile_bench signoff_check "$OUT/tile_bench" signoff/hb_tile.toml --only lock,design,bench,coverage,mutants -j "$TILE_BENCH_JOBS" --out "$OUT/so_tile_bench"
+    check xcheck make xcheck
+    check xcheck_rejects_bad make xcheck-bad
+} &
 
-# TILE THROUGH PLACEMENT
-check tile_place make tile-place THREADS="$THREADS"
-check tile_early signoff_check "$OUT/tile_early" signoff/hb_tile.toml --early build/hb_tile/3_3_detail_place.odb -j "$THREADS" --out "$OUT/so_tile_early"
-check tile_floorplan_rejects_bad make tile-check-bad THREADS="$THREADS"
+# TILE THROUGH PLACEMENT, THEN THE TOP AGAINST THE PLACED TILE'S VIEWS
+{
+    check tile_place make tile-place THREADS="$THREADS"
+    check tile_early signoff_check "$OUT/tile_early" signoff/hb_tile.toml --early build/hb_tile/3_3_detail_place.odb -j "$THREADS" --out "$OUT/so_tile_early"
+    check tile_floorplan_rejects_bad make tile-check-bad THREADS="$THREADS"
+    check top_place make top-place THREADS="$THREADS"
+    check top_early signoff_check "$OUT/top_early" signoff/hb_dce.toml --early build/hb_dce/3_5_detail_place.odb -j "$THREADS" --out "$OUT/so_top_early"
+} &
+wait
 
-# TOP THROUGH PLACEMENT, AGAINST THE PLACED TILE'S VIEWS
-check top_place make top-place THREADS="$THREADS"
-check top_early signoff_check "$OUT/top_early" signoff/hb_dce.toml --early build/hb_dce/3_5_detail_place.odb -j "$THREADS" --out "$OUT/so_top_early"
-
+# SUMMARY
+# A check without a status file did not run to its end, and counts as failed.
+passed=0
+failed=0
+failures=()
+for name in "${CHECKS[@]}"; do
+    if [ "$(cat "$OUT/$name.status" 2>/dev/null)" = 0 ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+    fi
+done
 echo
 if [ $failed -ne 0 ]; then
     echo "failed: ${failures[*]}"
