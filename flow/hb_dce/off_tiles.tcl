@@ -13,6 +13,13 @@
 # tiles, or at the edge of the center column. The wire over the tile is
 # then driven by a buffer at its end, on M6 or M7, the only layers over a
 # tile. Detailed placement legalizes the cells afterwards.
+#
+# The next repair, which estimates the wire at the mean layer mix, buffers
+# such a wire again, and the new buffer lands beside the one that drives
+# it. On top-route-13, 1,265 of the 2,151 long-wire buffers after the tree
+# were driven so by a buffer within 5 um that drove nothing else. Where a
+# moved buffer's driver is such a buffer, the driver is removed and the
+# moved buffer, which repair sized for the wire, takes its place.
 
 proc tile_boxes {} {
     set boxes {}
@@ -52,8 +59,49 @@ proc input_driver_location {inst} {
     return {}
 }
 
+proc is_buffer {inst} {
+    return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# A buffer whose output drives only the given instance.
+proc drives_only {driver inst} {
+    foreach iterm [$driver getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} { return 0 }
+        if {[llength [$net getITerms]] != 2} { return 0 }
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst} { return 1 }
+        }
+    }
+    return 0
+}
+
+# Removes a buffer that drives only the given instance, which then takes
+# the buffer's input net. The database's callbacks keep the timer's
+# network in step.
+proc bypass_buffer {driver inst} {
+    set in_net NULL
+    set out_net NULL
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} { set in_net [$iterm getNet] }
+        if {[$iterm isOutputSignal]} { set out_net [$iterm getNet] }
+    }
+    if {$in_net eq "NULL" || $out_net eq "NULL"} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq $out_net} {
+            $iterm disconnect
+            $iterm connect $in_net
+        }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $out_net
+    return 1
+}
+
 proc move_cells_off_tiles {} {
     set block [ord::get_db_block]
+    set removed 0
     set boxes [tile_boxes]
     set step [$block micronsToDbu 0.5]
     set over {}
@@ -100,14 +148,12 @@ proc move_cells_off_tiles {} {
                     set placed 1
                 }
             }
-            # A driving cell's output pin can lie a fraction of a micron
-            # inside a tile while its origin is clear of it.
-            if {!$placed && $driver_inst ne "NULL" && ![[$driver_inst getMaster] isBlock]} {
+            if {$placed && $driver_inst ne "NULL" && [is_buffer $inst] && [is_buffer $driver_inst]
+                && ![$driver_inst isDoNotTouch] && [drives_only $driver_inst $inst]} {
                 lassign [$driver_inst getLocation] px py
                 if {![inside_tile $boxes $px $py]} {
                     $inst setLocation $px $py
-                    incr moved
-                    set placed 1
+                    incr removed [bypass_buffer $driver_inst $inst]
                 }
             }
             if {!$placed} { lappend left $inst }
@@ -116,5 +162,6 @@ proc move_cells_off_tiles {} {
     }
     set left [concat $left $over]
     utl::report "Cells over tiles: $moved moved back towards their drivers, [llength $left] left to the legalizer."
+    utl::report "Buffers removed ahead of a moved buffer: $removed."
     return $moved
 }
