@@ -378,6 +378,16 @@ so every slack here is an estimate. Areas are die areas.
      - some congestion left (incremental)
      - 21,414 after the first round (2,318 before)
      - 134,349 (823.824 x 163.08)
+   * - top-route-14
+     - top-route-13 from the resize stage with 333ca61's removal of buffers beside a lone driving buffer, 2 threads
+     - hb_dce
+     - repair on the global routes and second route
+     - -24.5 (GR after repair, u_tile7/scan_in; +11.9 next); +61.6 (tree)
+     - -0.024 (GR after repair)
+     - -20.0 (GR, SS, after repair); +9.7 (FF, after 5,506 hold buffers)
+     - 0 (before and after the repair)
+     - not routed
+     - 134,349 (823.824 x 163.08)
    * - top-route-13
      - the placement and routing scripts of abfe747 (repair buffers off the tiles, wires estimated at the global route's layer mix; repair on the global routes and a second route in the chain), 4 threads, against tile-route-10-eco's hand-off views
      - hb_dce

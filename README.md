@@ -37,8 +37,15 @@ setup -17.5 ps on crossbar 0's queue selects, and no load path endpoint
 misses by more than 0.03 ps, but the spare entries' cells in the center
 column leave 119 overflow (top-route-11). With the load path out of the
 center column's placement fence, the global routes read setup +26.7 ps and
-hold +1.4 ps at SS with 41 overflow (top-route-12), not yet routed in
-detail. An ECO round on the extracted
+hold +1.4 ps at SS with 41 overflow (top-route-12). That overflow came from
+repair buffers over the tiles that the legalizer had moved into the middle
+channel: from 0c0fae5 they go back towards their drivers, and placement
+estimates wires at the global route's layer mix. The top then routes
+globally with no overflow in six minutes, where it took ninety, and after
+repair on the global routes and a second route (in the chain since
+abfe747) reads setup +13.2 ps, hold -6.2 ps at SS and 79 slew misses
+(top-route-13); its detailed route was running when this was written.
+An ECO round on the extracted
 wires of the routed top (`make top-eco`) is a trial outside the chain,
 since its detailed route found 21,414 violations after one round
 (top-eco-1).
@@ -108,7 +115,7 @@ fills.
 
 | command | what it does |
 |---|---|
-| `make test` | the checks of every landing (CI): lock, model tests, bench, coverage and mutants at both levels, four-state reset check, tile through placement with its floorplan check and early sign-off, top through placement and early sign-off |
+| `make test` | the checks of every landing (CI), in three lanes side by side: lock, model tests, bench, coverage and mutants at both levels, four-state reset check, tile through placement with its floorplan check and early sign-off, top through placement and early sign-off |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, scan shift simulation, four-state check and flat timing (hours, outside CI) |
 | `make tile-handoff` | the tile to GDS and its hand-off views: LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF and SDC |
 | `make top-place`, `make top-picture` | the top through detailed placement, and its picture |
