@@ -15,8 +15,10 @@ set rounds 10
 if {[info exists ::env(DRT_END_ITER)]} {
     set rounds $::env(DRT_END_ITER)
 }
+# The violations are written after every round, so that a run stopped
+# midway still shows where they are.
 detailed_route -droute_end_iter $rounds \
-    -output_drc $build/reports/detail_route_drc.rpt -verbose 1
+    -output_drc $build/reports/detail_route_drc.rpt -drc_report_iter_step 1 -verbose 1
 
 # The stage is saved ahead of the extraction for the reports, because
 # extraction encodes every net's wires again, chained through their vias.
