@@ -51,10 +51,12 @@ since its detailed route found 21,414 violations after one round
 (top-eco-1).
 Every miss is listed with its figure in `signoff/pending`. `make signoff`
 builds the tile to its hand-off views, then the block against them, and has
-not yet run to its end. The chain needs about twenty hours, and a stop
+not yet run to its end. The chain needs about seventeen hours, and a stop
 ends the stage that is running while finished stages are kept. A run in a
-clean clone, restarted at 3a047dd, was in the tile's detailed route
-(round 35) when this was written. The picture shows
+clean clone, restarted at 9f5ad26 (the tile's routes stop after 24 rounds)
+and given the top's scripts of dba4c76 while it was still in the tile, had
+saved the tile's detailed route (16 violations, 4.3 hours at 9 threads)
+and was in the tile's ECO round when this was written. The picture shows
 top-route-6's wires on M2 to M7 over the eight tiles, with the crossbars in
 the center column.
 
