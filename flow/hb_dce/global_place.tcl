@@ -40,7 +40,7 @@ set south_top [lindex [lsort -integer [lmap box $tile_boxes { $box yMax }]] 0]
 set north_bottom [lindex [lsort -integer [lmap box $tile_boxes { $box yMin }]] end]
 set middle [expr {($south_top + $north_bottom) / 2}]
 set halo [ord::microns_to_dbu 1.08]
-set reach [ord::microns_to_dbu 70.0]
+set reach [ord::microns_to_dbu 45.0]
 
 set region [odb::dbRegion_create $block center_column]
 $region setRegionType INCLUSIVE
