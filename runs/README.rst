@@ -378,6 +378,16 @@ so every slack here is an estimate. Areas are die areas.
      - some congestion left (incremental)
      - 21,414 after the first round (2,318 before)
      - 134,349 (823.824 x 163.08)
+   * - top-route-15
+     - top-route-14's scripts with the center column's fence 70 um either side of the middle channel in place of 45 (a trial, not adopted), 3 to 4 threads
+     - hb_dce
+     - hold repair; the global route was stopped
+     - +15.2 (detailed placement, +66.4 on top-route-14); +10.0 (tree, +61.6)
+     - 0 (tree)
+     - -3.6 (FF, after hold repair)
+     - not reached
+     - not routed
+     - 134,349 (823.824 x 163.08)
    * - top-route-14
      - top-route-13 from the resize stage with 333ca61's removal of buffers beside a lone driving buffer, 2 threads
      - hb_dce
@@ -391,12 +401,12 @@ so every slack here is an estimate. Areas are die areas.
    * - top-route-13
      - the placement and routing scripts of abfe747 (repair buffers off the tiles, wires estimated at the global route's layer mix; repair on the global routes and a second route in the chain), 4 threads, against tile-route-10-eco's hand-off views
      - hb_dce
-     - global route (6 minutes), repair and second route (7 minutes); detailed route running
+     - global route (6 minutes), repair and second route (7 minutes); detailed route to round 3 (3,542 violations, 96% in the center column) when this was written
      - +13.2 (GR after repair; +5.9 before); +62.5 (tree)
      - 0 (GR)
      - -6.2 (GR, SS, after repair); +8.9 (FF, after 5,558 hold buffers)
      - 0 (before and after the repair)
-     - not yet routed
+     - 31,176, 12,129, 12,887 and 3,542 after rounds 0 to 3 (top-route-10: 41,335, 20,406, 20,185, 7,260)
      - 134,349 (823.824 x 163.08)
    * - top-route-12c
      - 9f5ad26's chain on top-route-12's placement with 1d7000c's tree (leaf buffers on axi_clk), 4 threads
