@@ -401,12 +401,12 @@ so every slack here is an estimate. Areas are die areas.
    * - top-route-13
      - the placement and routing scripts of abfe747 (repair buffers off the tiles, wires estimated at the global route's layer mix; repair on the global routes and a second route in the chain), 4 threads, against tile-route-10-eco's hand-off views
      - hb_dce
-     - global route (6 minutes), repair and second route (7 minutes); detailed route to round 3 (3,542 violations, 96% in the center column) when this was written
+     - global route (6 minutes), repair and second route (7 minutes); detailed route of five rounds (0 to 4), 4 hours 17 minutes at 6 threads
      - +13.2 (GR after repair; +5.9 before); +62.5 (tree)
      - 0 (GR)
      - -6.2 (GR, SS, after repair); +8.9 (FF, after 5,558 hold buffers)
      - 0 (before and after the repair)
-     - 31,176, 12,129, 12,887 and 3,542 after rounds 0 to 3 (top-route-10: 41,335, 20,406, 20,185, 7,260)
+     - 31,176, 12,129, 12,887, 3,542 and 2,124 after rounds 0 to 4, all of the last in the center column (top-route-10: 41,335, 20,406, 20,185, 7,260, 4,767; 2,318 after eleven)
      - 134,349 (823.824 x 163.08)
    * - top-route-12c
      - 9f5ad26's chain on top-route-12's placement with 1d7000c's tree (leaf buffers on axi_clk), 4 threads

@@ -44,9 +44,10 @@ estimates wires at the global route's layer mix. The top then routes
 globally with no overflow in six minutes, where it took ninety, and after
 repair on the global routes and a second route (in the chain since
 abfe747) reads setup +13.2 ps, hold -6.2 ps at SS and 79 slew misses
-(top-route-13). Its detailed route had 3,542 violations after round 3,
-against top-route-10's 7,260, 96% of them in the center column's fence and
-most within 20 um of its edges, beside the inner tiles' crossbar pins.
+(top-route-13). Its detailed route had 2,124 violations after five rounds,
+against top-route-10's 4,767 (2,318 after eleven), all of them in the
+center column and most within 20 um of its west edge, beside the inner
+tile's crossbar pins.
 An ECO round on the extracted
 wires of the routed top (`make top-eco`) is a trial outside the chain,
 since its detailed route found 21,414 violations after one round
