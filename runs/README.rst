@@ -401,7 +401,7 @@ so every slack here is an estimate. Areas are die areas.
    * - top-route-13
      - the placement and routing scripts of abfe747 (repair buffers off the tiles, wires estimated at the global route's layer mix; repair on the global routes and a second route in the chain), 4 threads, against tile-route-10-eco's hand-off views
      - hb_dce
-     - global route (6 minutes), repair and second route (7 minutes); detailed route of five rounds (0 to 4), 4 hours 17 minutes at 6 threads
+     - global route (6 minutes), repair and second route (7 minutes); detailed route of five rounds (0 to 4), 3 hours 30 minutes at 6 threads
      - +13.2 (GR after repair; +5.9 before); +62.5 (tree)
      - 0 (GR)
      - -6.2 (GR, SS, after repair); +8.9 (FF, after 5,558 hold buffers)
