@@ -134,7 +134,10 @@ We keep these rules at the load buffer:
   the entry now holds an offset beat, and only then do the pointer and the
   count move.
 * A bank beat lands in the same entry without moving the pointer and is
-  written to its bank from there in the next cycle.
+  written to its bank from there in the next cycle. While both entries hold
+  offset beats that the run still needs, a 64-bit spare register takes lane
+  ``ld_lane`` of ``ld_data`` at every edge instead, so a bank beat is
+  accepted in every cycle, as the tile's port rule requires.
 * ``ld_ready`` is a register computed from registered state. It counts the
   beats held after the current edge plus one beat that may land at that
   edge whenever ``ld_ready`` is high, and it stays high only if one more beat
@@ -417,6 +420,9 @@ registers in front of it.
    * - load buffer entry, 256 bits
      - 2
      - free entry at the write pointer
+   * - spare lane register, 64 bits
+     - 1
+     - both entries hold offset beats that the run still needs
    * - held pixel, 64 bits
      - 4
      - response read from the response register of that group
@@ -501,7 +507,7 @@ the limit of 48,000. Flip-flops are 21% of the cells. Most of the storage is
 in ``hb_reorder``: 2,048 flip-flops hold corner pixels, 1,024 slot pixels,
 1,280 the request queues with their tags and stamps, 256 the response
 registers and 274 the lane register. The load buffer adds 512 in
-``hb_offset_fe``. Most of the logic is the multiplexing around that storage
+``hb_offset_fe``, and its spare lane register 64. Most of the logic is the multiplexing around that storage
 (a 4:1 group select in front of every slot pixel, the 16:1 and 8:1 head
 reads, the queue reads) and the arithmetic of the eight channels in
 ``hb_interp``, about 1,500 cells each. Each step of ``REORDER_DEPTH`` costs

@@ -177,7 +177,8 @@ module hb_offset_fe (
     // ld_valid reaches no clock-gate enable, and the beat registers tell one
     // edge later whether it now holds a beat. A bank beat lands there too but
     // never moves the pointer. With both entries full the writing stops,
-    // unless the beats are left over from a finished run and being dropped.
+    // unless the beats are left over from a finished run and being dropped,
+    // and a bank beat lands in the spare lane register below.
     generate
         for (b = 0; b < 2; b = b + 1) begin : entry
             reg  [255:0] data;
@@ -198,6 +199,23 @@ module hb_offset_fe (
         end
     endgenerate
 
+    // While both entries hold offset beats that the run still needs, the
+    // spare lane register takes lane ld_lane of ld_data at every edge, so a
+    // bank beat that lands then is written from there.
+    reg          spare_taken;       // the spare took ld_data at the last edge
+    reg  [63:0]  spare;
+    wire         spare_clk;
+
+    hb_clock_gate u_spare_gate (
+        .clk         (clk),
+        .enable      (!entry_open | !reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (spare_clk)
+    );
+
+    always @(posedge spare_clk)
+        spare <= ld_data[64*ld_lane +: 64];
+
     // ld_ready counts a beat that may land at this edge, which is not known
     // until the next one, so the buffer is never offered a third beat.
     always @(posedge clk) begin
@@ -207,11 +225,13 @@ module hb_offset_fe (
             buffer_count <= 2'd0;
             ready_shown  <= 1'b0;
             ld_ready     <= 1'b0;
+            spare_taken  <= 1'b0;
         end else begin
             buffer_write <= entry_next;
             buffer_read  <= buffer_read ^ pop;
             buffer_count <= count_next;
             ready_shown  <= ld_ready;
+            spare_taken  <= !entry_open;
             ld_ready     <= ({1'b0, count_next} + {2'b00, ld_ready}) < 3'd2;
         end
     end
@@ -221,7 +241,7 @@ module hb_offset_fe (
     wire       word_entry = bank_write ? buffer_write : buffer_read;
     wire [1:0] word_lane  = bank_write ? bank_lane : word_select;
 
-    assign load_word = buffer[256*word_entry + 64*word_lane +: 64];
+    assign load_word = (bank_write & spare_taken) ? spare : buffer[256*word_entry + 64*word_lane +: 64];
 
     // OFFSET SRAM
 

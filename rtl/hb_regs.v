@@ -72,6 +72,7 @@ module hb_regs (
     wire [3:0]  write_strb;
     wire        start_write;
     wire        status_write;
+    wire        start_blocked = core_reset | core_reset_seen;
 
     wire        ar_fire;
     wire        r_valid_next;
@@ -172,7 +173,10 @@ module hb_regs (
     // COMMANDS AND EVENTS
 
     // A command lasts exactly one axi_clk cycle, because the next write waits
-    // for this write's response. The core takes it on its phase.
+    // for this write's response. The core takes it on its phase. START is
+    // dropped while the internal core reset acts (core_reset) or while
+    // STATUS.CORE_RESET shows it, so a START that the core would take inside
+    // its reset always sets START_DROPPED.
     always @(posedge clk) begin
         if (reset) begin
             start_command <= 1'b0;
@@ -182,10 +186,10 @@ module hb_regs (
             core_reset_seen <= 1'b1;
             irq <= 1'b0;
         end else begin
-            start_command <= start_write & ~core_reset_seen;
+            start_command <= start_write & ~start_blocked;
             clear_done_command <= status_write & write_data[2];
             clear_rejected_command <= status_write & write_data[3];
-            if (start_write & core_reset_seen) begin
+            if (start_write & start_blocked) begin
                 start_dropped <= 1'b1;
             end else if (status_write & write_data[4]) begin
                 start_dropped <= 1'b0;
