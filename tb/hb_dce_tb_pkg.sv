@@ -1864,6 +1864,53 @@ package hb_dce_tb_pkg;
       small_run({"after ", note});
     endtask
 
+    // A START is performed `offset` edges after edge n, the edge that samples core_rst_n low. The
+    // internal core reset acts from n+3, and a START performed at or after that edge must set
+    // START_DROPPED. Only a START performed before n is known to have been taken outside the reset.
+    task start_near_core_reset(input int offset);
+      logic [31:0] status;
+      longint written = start_write_cycle;
+      longint sampled_low;
+      longint performed;
+      string  note;
+
+      // START is performed eight fabric edges after this one, so n is 16 - offset edges after it
+      fabric_step();
+      fork
+        begin
+          repeat (6) fabric_step();
+          start_run();
+        end
+        begin
+          step(15 - offset);
+          port.core_rst_n = 1'b0;
+          step(4);
+          while (start_write_cycle == written) step();
+          step(4);
+          port.core_rst_n = 1'b1;
+        end
+      join
+      sampled_low = core_reset_start_cycle - 3;
+      performed   = start_write_cycle;
+      note = $sformatf("START at n%s%0d, core_rst_n sampled low at n", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+      if (performed - sampled_low != offset)
+        report_error($sformatf("%s: the write was performed at n%s%0d", note, performed < sampled_low ? "-" : "+",
+                               performed < sampled_low ? sampled_low - performed : performed - sampled_low));
+      wait_resets_over();
+
+      read_register(STATUS, status);
+      if ((status & ~START_DROPPED) != 0)
+        report_error($sformatf("%s: STATUS %h after the reset", note, status));
+      if (offset >= 3 && (status & START_DROPPED) == 0)
+        report_error($sformatf("%s, inside the internal core reset from n+3: STATUS %h, START_DROPPED not set",
+                               note, status));
+      if (offset < 0 && (status & START_DROPPED) != 0)
+        report_error($sformatf("%s, before the reset: STATUS %h, START_DROPPED set", note, status));
+      if ((status & START_DROPPED) != 0)
+        clear_status(START_DROPPED);
+      expect_register(STATUS, 32'h0, 32'hFFFF_FFFF, {"after ", note});
+    endtask
+
     task test_resets();
       geometry_t g;
       logic [31:0] data;
@@ -2014,6 +2061,13 @@ package hb_dce_tb_pkg;
         wait_samples("after a core reset that followed START");
         finish_run("after a core reset that followed START");
       end
+
+      // START swept across the start of a core reset, both phases
+      section("START swept across the start of a core reset, both phases");
+      for (int phase = 0; phase < 2; phase++)
+        for (int offset = phase - 6; offset <= 10; offset += 2)
+          start_near_core_reset(offset);
+      small_run("after the START sweep across a core reset");
 
       // AXI reset in mid-run, both phases, minimum length, access in the first cycle after
       section("AXI reset in mid-run, both phases, minimum length, access in the first cycle after");
