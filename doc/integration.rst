@@ -8,12 +8,29 @@ specified in ``interface.rst``.
 Hand-off views
 --------------
 
-``make tile-views`` writes the tile's LEF abstract and Liberty views at SS, TT
-and FF, each corner in an openroad session of its own, from an SDC without
-``set_driving_cell``. The views written so far come from the placed tile
-before its clock tree, so their clock latencies are estimates and the top
-must not balance its tree to them. Views of the routed tile, and the block's
-GDS, netlist, SPEF and flat timing, are not built yet.
+``make tile-handoff`` writes the tile's hand-off to ``build/hb_tile/handoff``:
+the LEF abstract, Liberty views at SS, TT and FF (``hb_tile_slow.lib``,
+``hb_tile_typical.lib``, ``hb_tile_fast.lib``), the GDS, the netlist and the
+SPEF. The views come from the final routed tile with its SPEF and a
+propagated clock, each corner in an openroad session of its own, and the top
+balances its tree to the clock latency they give.
+
+The views are timed with the functional SDC, ``constraints/hb_tile.sdc``,
+which goes with them as ``hb_tile.sdc``. Its ``set_driving_cell`` line is left
+out when the views are written (``hb_tile_views.sdc``), because
+``write_timing_model`` would add the clock port's driver to every arc. Shift
+mode has no view.
+
+``make signoff`` builds the hand-off and then the block to GDS against it,
+with the tile's GDS merged in. The block itself is delivered as GDS, netlist
+and SPEF (``build/hb_dce/6_final.gds``, ``6_final.v``, ``6_final.spef``) and
+flat timing (``make flat-timing``), which reads the block's and the tile's
+netlists and SPEFs in functional and shift mode at the slow and fast corners.
+There is no LEF or Liberty view of ``hb_dce``.
+
+Plain ``make`` runs the landing checks, which place the top against views of
+the placed tile (``make tile-views``). Those views have no clock tree and are
+not for hand-off.
 
 Block port budgets
 ------------------

@@ -178,27 +178,39 @@ the block every register has a synchronous reset.
 
 The core reset passes a two-flop synchronizer and then one register at each
 level, in the top and in every tile, so that the whole core domain enters and
-leaves reset at the same edge. The internal core reset is asserted from the
-third edge after the edge that samples ``core_rst_n`` low until the third edge
-after the edge that samples it high. The AXI reset has no such register: it
-is asserted from the second ``axi_clk`` edge after the one that samples
-``axi_rst_n`` low until the second ``axi_clk`` edge after the one that samples
-it high. While a
-domain is in reset, its ports accept nothing: ``ld_ready``, ``smp_valid``,
+leaves reset at the same edge. With ``core_rst_n`` sampled low at edge n and
+high at edge m, the internal core reset acts at every edge from n+3 to m+2.
+The AXI reset has no such register: it is asserted from the second
+``axi_clk`` edge after the one that samples ``axi_rst_n`` low until the second
+``axi_clk`` edge after the one that samples it high. While a domain is in
+reset, its ports accept nothing: ``ld_ready``, ``smp_valid``,
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
-``s_axi_rvalid`` are low. A transfer that completes in the cycles between a reset input falling and
-the internal reset is discarded by that reset.
+``s_axi_rvalid`` are low. A transfer that completes in the cycles between a
+reset input falling and the internal reset may or may not take effect. A bank
+beat that transfers before ``core_rst_n`` falls is written to its banks,
+unless it is still held behind an offset beat of an active run.
+
+The load producer is reset with the core domain: it withdraws an offered beat
+while ``core_rst_n`` is low. A beat that stays offered through the reset is
+taken afterwards under the handshake rule, and an offset beat of the run that
+the reset ended would then become the next run's first beat for its tile.
 
 After core reset ends, the load port accepts bank beats at once and offset
 beats once a run is armed. After AXI reset ends, the first AXI transfer may
 start in the first cycle; ready rises no later than the third ``axi_clk``
 edge after the internal reset ends.
 
-A core reset alone does not change an AXI register. A START written while the
-core domain is in reset (STATUS.CORE_RESET high) is dropped and sets
-START_DROPPED. A core reset in mid-run ends the run without DONE. An AXI reset
-alone leaves a run in progress intact: it finishes with the configuration
-that its START copied, and DONE is seen after the AXI reset ends.
+A core reset alone does not change an AXI register. A START performed at an
+``axi_clk`` edge at which the internal core reset acts, or at the first
+``axi_clk`` edge at which it no longer acts, is dropped and sets
+START_DROPPED. These are the ``axi_clk`` edges from the first at or after n+3
+to the first at or after m+3, and START is taken again from the next one. A
+START performed after ``core_rst_n`` falls and before the first of these
+edges may arm a run briefly or be lost. The reset leaves no run either way,
+and neither DONE nor START_DROPPED is set. A core reset in mid-run ends the
+run without DONE. An AXI reset alone leaves a run in progress intact: it
+finishes with the configuration that its START copied, and DONE is seen
+after the AXI reset ends.
 
 Registers
 ---------
@@ -253,7 +265,7 @@ read 0.
      - [4] START_DROPPED
      - R/W1C
      - 0
-     - START was written while the core domain was in reset
+     - START was dropped by a core reset (see Resets)
    * -
      -
      - [5] CORE_RESET
@@ -291,9 +303,10 @@ read 0.
      - 0
      - largest read round trip of tile t since the last START, in cycles
 
-STATUS.CORE_RESET reads the core reset as the AXI side samples it, so it is
-also 1 while the AXI domain leaves its own reset before the core domain has
-left its reset. ``irq`` is high while (DONE and IRQ_ENABLE[0]) or
+STATUS.CORE_RESET is set at every ``axi_clk`` edge at which the internal core
+reset acts and cleared at the first one at which it does not. With n and m as
+in Resets, it rises at the first ``axi_clk`` edge at or after n+3 and falls at
+the first at or after m+3. ``irq`` is high while (DONE and IRQ_ENABLE[0]) or
 ((START_REJECTED or START_DROPPED) and IRQ_ENABLE[1]); it comes from a
 register, one ``axi_clk`` cycle after the cause.
 
@@ -323,12 +336,14 @@ the geometry and then START. START is taken by the core domain and then
   the run is armed;
 * otherwise: nothing changes except that START_REJECTED is set.
 
-The first offset beat accepted while a run is armed makes it active (ARMED
-falls, ACTIVE rises) when it leaves the port's queue, one cycle or more
-after its transfer at the pins. The run ends when every tile has handed its last sample
-to the matrix engine: ACTIVE falls and DONE is set at the same edge. A tile
-with no output pixels is finished as soon as the run is armed. If every tile
-has output pixels, no run can end before offsets arrive.
+With START taken at edge E, the first offset beat makes the run active (ARMED
+falls, ACTIVE rises) at the edge at which it leaves the head of the port. That
+is the later of E+4 and the edge after its transfer, when nothing waits ahead
+of it. The run ends when every tile has handed its last sample to the matrix
+engine. ACTIVE falls and DONE is set at the third edge after the last
+sample's transfer. A tile with no output pixels is finished as soon as the
+run is armed. If every tile has output pixels, no run can end before offsets
+arrive.
 
 Output pixels are numbered n = 0 to N-1 in raster order, N = OW x OH, with
 OW = OUT_WIDTH_M1 + 1 and OH = OUT_HEIGHT_M1 + 1. Pixel n is at
@@ -460,11 +475,12 @@ same cycle, so the port works in two modes:
 
 * open: ``ld_ready`` stays high while any beat could be applied, which is
   while a run is armed and while an active run still needs offset beats (the
-  block counts ceil(9 P_t / 8) beats per tile). Up to two beats can then wait
-  at the head of the port for tile room. A side's bus takes two cycles per
-  offset beat, so ``ld_ready`` can also fall for a cycle with every tile
-  ready, when the rotation's last round sends four beats to one side in a
-  row.
+  block counts ceil(9 P_t / 8) beats per tile). An active run uses the exact
+  mode until its beat total is summed, at the tenth edge after START is
+  taken. Up to two beats can wait at the head of the port for tile room.
+  ``ld_ready`` can also fall for a cycle in full rounds with room in every
+  tile, because a tile that holds one beat is ready only in every second
+  cycle.
 * exact: otherwise an offered beat waits at the pins for one cycle, and
   ``ld_ready`` rises only if that beat's kind can be applied. Bank beats
   while no run is armed go at one per two cycles.
@@ -483,7 +499,9 @@ same cycle, so the port works in two modes:
      - one per two cycles
    * - offset, still needed by the run
      - armed or active
-     - one per cycle in full rounds of the rotation
+     - one per cycle in full rounds of the rotation, with a cycle lost at
+       times (see open mode), and one per two cycles while active until the
+       tenth edge after START is taken
    * - offset beyond the run's need
      - armed or active
      - one per two cycles, then discarded by the tile
@@ -498,8 +516,8 @@ So the producer sends a run's bank beats before its offset beats, and writes
 START before the offset beats arrive. A bank beat sent during an active run
 waits until the run ends; it never blocks that run's offsets when the order
 above is kept. Offset beats sent before START wait at the port until START is
-taken. Offset words beyond a tile's ceil(T_t / 2) are accepted and discarded,
-also when they transfer as the run ends.
+taken. The producer sends no beat beyond a tile's need. One that arrives after
+the run has ended is taken as the next run's first beat for its tile.
 
 Each tile's offset SRAM has two halves of 128 words. A half becomes readable
 when its last word is written or when the tile's last word of the run is
@@ -556,6 +574,12 @@ the edge at which the tile's response register captures the pixel. With no
 other traffic every read takes 7 cycles, whatever the tile and bank. The
 specification's bound is 8. Each tile's monitor keeps the largest count since
 the last START (ROUND_TRIP_t), saturating at 31.
+
+ROUND_TRIP_t reads 0 for a read whose address is taken from the sixth edge
+after START is taken (the fourth ``axi_clk`` edge after the START write) until
+the tile's first response of the run is counted. A response captured at edge
+r is in ``sts_round_trip`` after r+2 and in ROUND_TRIP_t for a read whose
+address is taken from r+4.
 
 Scan
 ----
@@ -667,11 +691,11 @@ Tile timing at its ports:
 
 * ``rst_n`` is the last stage of the top's core reset synchronizer and is
   registered once inside the tile, as the top registers its own copy.
-* ``cfg_start`` is taken at the edge after it is seen high. ``sts_done`` is
-  low from the second edge after ``cfg_start`` until the last sample has
-  been handed out; a tile with ``cfg_pixels`` = 0 raises it again by the
-  fourth edge. The top therefore ignores ``sts_done`` for four cycles after
-  ``cfg_start``.
+* With ``cfg_start`` launched at edge c, the tile registers it at c+1 and
+  clears its run state at c+2. ``sts_done`` and ``sts_round_trip`` are low
+  after c+2. ``sts_done`` is high again after the edge that follows the last
+  sample's transfer, or after c+3 with ``cfg_pixels`` = 0. The top counts
+  ``sts_done`` from its value after c+3.
 * A request on ``xreq_valid[g]`` is sent only when the tile holds a credit for
   group g. Each tile starts with four credits per group after reset and gets
   one back for each ``xreq_credit[g]`` pulse.
