@@ -1,7 +1,7 @@
 CHECKS_BUILD ?= build/verif
 CHECKS_PYTHON ?= python3
 
-.PHONY: tile-scan-sim top-scan-sim tile-scan-sim-bad xcheck xcheck-bad flat-timing flat-timing-bad checks-placed-views
+.PHONY: tile-scan-sim top-scan-sim tile-scan-sim-bad xcheck xcheck-bad flat-timing flat-timing-bad checks-placed-views tile-port-bench
 
 # SCAN SHIFT SIMULATION
 TILE_SCAN_NETLIST ?= build/hb_tile/6_final.v
@@ -115,3 +115,26 @@ checks-placed-views:
 	VIEW_DB=build/hb_dce/3_5_detail_place.odb VIEW_LIBS=build/hb_tile/views/hb_tile_typical.lib \
 	VIEW_NETLIST=$(PLACED_VIEWS)/hb_dce.v VIEW_SPEF=$(PLACED_VIEWS)/hb_dce_estimated.spef \
 	    openroad -no_init -no_splash -exit -threads 1 scripts/placed_views.tcl > $(PLACED_VIEWS)/hb_dce.log 2>&1
+
+# TILE PORT BENCH
+# hb_tile alone at its ports, built as the sign-off builds benches. Lines
+# that start with "- " are Verilator's closing report, after the verdict.
+TILE_PORT_RTL   = $(shell $(CHECKS_PYTHON) -c 'import json; print(" ".join(json.load(open("designs/hb_tile.json"))["files"]))' 2>/dev/null)
+TILE_PORT_BENCH = tb/scan/asap7_clock_gates.v tb/fakeram_256x64.v tb/tile/hb_tile_ports_tb.sv
+TILE_PORT_TESTS = bank_writes held
+TILE_PORT_OUT   = $(CHECKS_BUILD)/tile_port_bench
+
+tile-port-bench:
+	@test -n "$(TILE_PORT_RTL)" || { echo "designs/hb_tile.json names no RTL"; exit 1; }
+	@mkdir -p $(TILE_PORT_OUT)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	    --x-initial unique --x-assign unique --build-jobs 4 --top-module hb_tile_ports_tb --Mdir $(TILE_PORT_OUT)/obj \
+	    -o bench $(TILE_PORT_BENCH) $(TILE_PORT_RTL) > $(TILE_PORT_OUT)/build.log 2>&1 \
+	    || { tail -20 $(TILE_PORT_OUT)/build.log; exit 1; }
+	status=0; for test in $(TILE_PORT_TESTS); do \
+	    timeout 120 $(TILE_PORT_OUT)/obj/bench +verilator+seed+1 +test=$$test +period_ns=0.937 \
+	        > $(TILE_PORT_OUT)/$$test.log 2>&1; code=$$?; \
+	    verdict=$$(grep -v "^- " $(TILE_PORT_OUT)/$$test.log | tail -n 1); \
+	    echo "tile-port-bench $$test: $$verdict (exit $$code)"; \
+	    [ $$code -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; exit $$status

@@ -32,6 +32,12 @@ reason = "scan flops replace the flops after floorplan and are stitched into one
 [[macro]]
 name = "fakeram_256x64"
 
+# The tile at its own ports, with bank writes during a run
+[[extra_bench]]
+top = "hb_tile_ports_tb"
+files = ["tb/tile/hb_tile_ports_tb.sv"]
+plusargs = ["+test=bank_writes", "+test=held"]
+
 # PORT BUDGETS
 # Entries bind in order, so ports with a budget of their own come first.
 [[timing.port]]
