@@ -1,7 +1,7 @@
 CHECKS_BUILD ?= build/verif
 CHECKS_PYTHON ?= python3
 
-.PHONY: tile-scan-sim top-scan-sim tile-scan-sim-bad xcheck xcheck-bad flat-timing flat-timing-bad checks-placed-views tile-port-bench
+.PHONY: tile-scan-sim top-scan-sim tile-scan-sim-bad xcheck xcheck-bad flat-timing flat-timing-bad flat-timing-judge-bad slvt-share slvt-share-bad checks-placed-views tile-port-bench
 
 # SCAN SHIFT SIMULATION
 TILE_SCAN_NETLIST ?= build/hb_tile/6_final.v
@@ -82,10 +82,14 @@ FLAT_RUNS          = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNER
 FLAT_ENV = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
     FLAT_STA=$(FLAT_STA) FLAT_THREADS=$(FLAT_THREADS) FLAT_TIMEOUT=$(FLAT_TIMEOUT)
 
-flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
-	cat $(foreach run,$(FLAT_RUNS),$(FLAT_OUT)/$(run)/summary.txt) | tee $(FLAT_OUT)/summary.txt
+# Every session runs, also after one has failed, and each prints its verdict.
+# A negative setup or hold WNS in any mode and corner fails the check.
+flat-timing:
+	@mkdir -p $(FLAT_OUT)
+	status=0; $(MAKE) --no-print-directory -k $(addprefix flat-timing-,$(FLAT_RUNS)) || status=1; \
+	    for run in $(FLAT_RUNS); do cat $(FLAT_OUT)/$$run/verdict.txt || { echo "FLAT $$run FAIL no verdict"; status=1; }; \
+	    done | tee $(FLAT_OUT)/summary.txt; exit $$status
 
-# Slack is recorded, not judged.
 flat-timing-%:
 	$(FLAT_ENV) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) scripts/flat_timing.sh $(subst -, ,$*) $(FLAT_OUT)/$*
 
@@ -102,6 +106,44 @@ flat-timing-bad:
 	! $(FLAT_ENV) FLAT_TILE_SPEF=$(FLAT_BAD)/tile_without_net.spef scripts/flat_timing.sh func slow $(FLAT_BAD)/dropped \
 	    > $(FLAT_BAD)/dropped.log 2>&1
 	grep -E "^FLAT func slow FAIL 8 unannotated and [0-9]+ partially annotated drivers" $(FLAT_BAD)/dropped.log
+
+# The check must fail on a session with negative hold slack and on one with
+# negative setup slack, and pass on one with met slack. A stand-in for sta
+# prints each session's figures.
+FLAT_JUDGE = $(CHECKS_BUILD)/flat_judge
+flat-timing-judge-bad:
+	rm -rf $(FLAT_JUDGE)
+	@mkdir -p $(FLAT_JUDGE)
+	! FLAT_STA=tests/cases/flat_sta_negative_hold.sh scripts/flat_timing.sh func fast $(FLAT_JUDGE)/hold > $(FLAT_JUDGE)/hold.log 2>&1
+	grep -x "FLAT func fast FAIL setup WNS 12.5 ps, hold WNS -3.2 ps" $(FLAT_JUDGE)/hold/verdict.txt
+	! FLAT_STA=tests/cases/flat_sta_negative_setup.sh scripts/flat_timing.sh shift slow $(FLAT_JUDGE)/setup > $(FLAT_JUDGE)/setup.log 2>&1
+	grep -x "FLAT shift slow FAIL setup WNS -0.1 ps, hold WNS 4.0 ps" $(FLAT_JUDGE)/setup/verdict.txt
+	FLAT_STA=tests/cases/flat_sta_clean.sh scripts/flat_timing.sh func slow $(FLAT_JUDGE)/clean > $(FLAT_JUDGE)/clean.log 2>&1
+	grep -x "FLAT func slow PASS setup WNS 0.0 ps, hold WNS 7.5 ps" $(FLAT_JUDGE)/clean/verdict.txt
+
+# SLVT SHARE
+# On the final databases by default. CI runs it on the placed ones.
+SLVT_TILE_DB ?= build/hb_tile/6_final.odb
+SLVT_TOP_DB  ?= build/hb_dce/6_final.odb
+SLVT_OUT      = $(CHECKS_BUILD)/slvt
+OPENROAD_CHECK = openroad -no_init -no_splash -exit -threads 1
+
+slvt-share:
+	@mkdir -p $(SLVT_OUT)
+	set -o pipefail; SLVT_TILE_DB=$(SLVT_TILE_DB) SLVT_TOP_DB=$(SLVT_TOP_DB) \
+	    $(OPENROAD_CHECK) scripts/slvt_share.tcl 2>&1 | tee $(SLVT_OUT)/slvt.log
+	grep -q "^SLVT PASS" $(SLVT_OUT)/slvt.log
+
+# The check must reject a tile whose logic cells are all swapped to SLVT
+# where a twin exists.
+slvt-share-bad:
+	@mkdir -p $(SLVT_OUT)
+	SLVT_BAD_FROM=$(SLVT_TILE_DB) SLVT_BAD_TO=$(SLVT_OUT)/hb_tile_slvt.odb \
+	    $(OPENROAD_CHECK) tests/cases/slvt_swap.tcl > $(SLVT_OUT)/swap.log 2>&1 || { cat $(SLVT_OUT)/swap.log; exit 1; }
+	! SLVT_TILE_DB=$(SLVT_OUT)/hb_tile_slvt.odb SLVT_TOP_DB=$(SLVT_TOP_DB) \
+	    $(OPENROAD_CHECK) scripts/slvt_share.tcl > $(SLVT_OUT)/bad.log 2>&1
+	grep -E "^SLVT hb_tile .* cells, [0-9.]+% \(over 25%\)" $(SLVT_OUT)/bad.log
+	grep "^SLVT FAIL share over 25.0%" $(SLVT_OUT)/bad.log
 
 # PLACED VIEWS
 # Netlists and estimated SPEFs of the placed databases, to run the checks

@@ -57,7 +57,8 @@ echo "      $(verdict "$OUT/top_signoff.log")"
 step tile_scan_sim make tile-scan-sim
 step top_scan_sim make top-scan-sim
 step xcheck make xcheck
-step flat_timing make flat-timing
+step slvt_share make slvt-share
+step flat_timing make -j 2 flat-timing
 
 echo
 failures=$(grep -l 1 "$OUT"/*.status | xargs -r -n1 basename | sed 's/\.status$//' | tr '\n' ' ')
