@@ -1,6 +1,6 @@
 # FLOORPLAN
 set tile_height 76.68
-set tile_width ""                       ;# empty: sized from the synthesized area
+set tile_width 186.072                  ;# frozen with the pins; empty: sized from the synthesized area
 set target_utilization 0.54
 set core_margin_y 0.27
 set sram_master fakeram_256x64
