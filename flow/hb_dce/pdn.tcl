@@ -98,6 +98,28 @@ add_pdn_connect -grid tiles -layers {M5 M8} -max_rows 2 -cut_pitch {0.078 0.078}
 
 pdngen
 
+# SUPPLY PINS
+# pdngen also turns the ends of the M1 and M2 rails and of the M8 straps on
+# the west and east die edges into pins. The block is fed through its M9
+# straps alone, so only their pins are kept.
+foreach net {VDD VSS} {
+    set bterm [$block findBTerm $net]
+    set kept {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] eq "M9"} {
+                lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach shape $kept {
+        odb::dbBox_create $bpin {*}$shape
+    }
+    $bpin setPlacementStatus FIRM
+}
+
 # CHECKS
 # Cells are not placed yet, so only the grid itself is checked here.
 foreach net {VDD VSS} {
