@@ -344,6 +344,18 @@ overflow (``runs/top_route.rst``, top-route-13).
 Layers. Tiles route M1 to M5 and bring their supply out on M5 straps. The
 top routes signals up to M7. M8 and M9 carry power only.
 
+Floorplan checks. ``make tile-check`` and ``make top-check`` run
+``flow/check_floorplan.tcl`` on the placed tile and block, which holds the
+database and the flow's settings to the rules in
+``flow/hb_tile/floorplan_rules.tcl`` or ``flow/hb_dce/floorplan_rules.tcl``.
+The block's rules cover the outline of about 5 : 1, the tiles' order,
+orientations and 1.08 um keep-outs, plain and middle channels of at most
+10 um beside a center column of at least 60 um, the pin edges, the eight
+scan chains, signal layers up to M7 and supply pins on M9.
+``make tile-check-bad`` and ``make top-check-bad`` give each check a bad
+input that it must reject (a bank SRAM turned R90, a tile moved 0.864 um
+east).
+
 Power
 -----
 

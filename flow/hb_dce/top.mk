@@ -30,6 +30,7 @@ TOP_ROUTED_PICTURE = $(TOP_BUILD)/hb_dce_routed.png
 
 .PHONY: top-eco top-gr-repair top-synth top-floorplan top-place top-route-trial top-picture top-early top-clean FORCE
 .PHONY: top-cts top-route top-final top-gds top-routed-picture top-timing
+.PHONY: top-check top-check-bad
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/3_1_pins.odb
@@ -129,6 +130,24 @@ $(TOP_BUILD)/3_4_resize.odb: $(TOP_BUILD)/hash/3_4_resize.sha1
 
 $(TOP_BUILD)/3_5_detail_place.odb: $(TOP_BUILD)/hash/3_5_detail_place.sha1
 	$(call top_stage,detail_place,3_5_detail_place)
+
+# FLOORPLAN CHECK
+top-check: $(TOP_PLACED)
+	CHECK_DB=$(TOP_PLACED) CHECK_RULES=flow/hb_dce/floorplan_rules.tcl \
+	    $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
+
+# The check must reject a block whose plain channel between u_tile0 and
+# u_tile1 is wider than 10 um.
+top-check-bad: $(TOP_PLACED)
+	@mkdir -p $(TOP_BUILD)/logs
+	TOP_BUILD=$(TOP_BUILD) $(OPENROAD) -no_init -no_splash -exit tests/cases/wide_channel.tcl \
+	    > $(TOP_BUILD)/logs/check_bad.log 2>&1
+	! CHECK_DB=$(TOP_BUILD)/bad_wide_channel.odb CHECK_RULES=flow/hb_dce/floorplan_rules.tcl \
+	    $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl >> $(TOP_BUILD)/logs/check_bad.log 2>&1
+	grep -q "^FLOORPLAN CHECK FAILED" $(TOP_BUILD)/logs/check_bad.log
+	grep -q "^FAIL channels: the plain channel between u_tile0 and u_tile1 is [0-9.]* um, outside 0 to 10.0 um" \
+	    $(TOP_BUILD)/logs/check_bad.log
+	grep "^FAIL\|FAILED" $(TOP_BUILD)/logs/check_bad.log
 
 # TRIAL GLOBAL ROUTE
 $(TOP_BUILD)/4_1_trial_route.odb: $(TOP_BUILD)/hash/4_1_trial_route.sha1
