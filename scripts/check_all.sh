@@ -14,7 +14,8 @@ OUT=build/check
 mkdir -p "$OUT"
 rm -f "$OUT"/*.status
 CHECKS=(lock model_tests dce_bench tile_bench xcheck xcheck_rejects_bad tile_place tile_early
-        tile_floorplan_rejects_bad top_place top_early)
+        tile_port_bench flat_timing_rejects_bad tile_floorplan_rejects_bad top_place top_floorplan
+        top_floorplan_rejects_bad slvt_share slvt_share_rejects_bad top_early)
 
 check() {
     local name=$1
@@ -55,6 +56,8 @@ check model_tests python3 -m unittest discover model
     check tile_bench signoff_check "$OUT/tile_bench" signoff/hb_tile.toml --only lock,design,bench,coverage,mutants -j "$TILE_BENCH_JOBS" --out "$OUT/so_tile_bench"
     check xcheck make xcheck
     check xcheck_rejects_bad make xcheck-bad
+    check tile_port_bench make tile-port-bench
+    check flat_timing_rejects_bad make flat-timing-judge-bad
 } &
 
 # TILE THROUGH PLACEMENT, THEN THE TOP AGAINST THE PLACED TILE'S VIEWS
@@ -63,6 +66,11 @@ check model_tests python3 -m unittest discover model
     check tile_early signoff_check "$OUT/tile_early" signoff/hb_tile.toml --early build/hb_tile/3_3_detail_place.odb -j "$THREADS" --out "$OUT/so_tile_early"
     check tile_floorplan_rejects_bad make tile-check-bad THREADS="$THREADS"
     check top_place make top-place THREADS="$THREADS"
+    check top_floorplan make top-check THREADS="$THREADS"
+    check top_floorplan_rejects_bad make top-check-bad THREADS="$THREADS"
+    placed_dbs=(SLVT_TILE_DB=build/hb_tile/3_3_detail_place.odb SLVT_TOP_DB=build/hb_dce/3_5_detail_place.odb)
+    check slvt_share make slvt-share "${placed_dbs[@]}"
+    check slvt_share_rejects_bad make slvt-share-bad "${placed_dbs[@]}"
     check top_early signoff_check "$OUT/top_early" signoff/hb_dce.toml --early build/hb_dce/3_5_detail_place.odb -j "$THREADS" --out "$OUT/so_top_early"
 } &
 wait
