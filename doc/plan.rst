@@ -404,7 +404,7 @@ response, and the response registers lost their clock gates. At the freeze
 the bench gives 5.27 samples per cycle and a round trip of 7 cycles on RTL,
 coverage is 100% of lines and branches at both levels, and the mutant
 scores are 90% and 85% (``hb_dce``) and 97% and 80% (``hb_tile``). The tile
-and block outlines above follow from this RTL's synthesis. A later RTL change
+and block outlines above follow from this RTL's synthesis and stay fixed. A later RTL change
 needs a reason from a report, a review or a failing test, and is recorded
 here with it.
 
@@ -434,3 +434,19 @@ Changes after the freeze:
   93% and 85%, with the same five survivors as before. The synthesized
   netlist of top-route-12 passes all ten bench runs (``signoff run --only
   gatesim``, four starts each), and the four-state reset check passes.
+* The tile's load buffer has a 64-bit spare lane register that takes lane
+  ``ld_lane`` of ``ld_data`` while both entries hold offset beats that the
+  run still needs. The reason is a failing test: a bank write that landed
+  then was written from an entry holding an offset beat, which breaks the
+  tile's port rule that a bank write is always accepted. The top sends bank
+  beats only while no run is active, so the block as built never gave that
+  input. The tile port bench (``tb/tile``) fails on the previous RTL and
+  passes on this one. The tile's outline stays at 186.072 um, now fixed in
+  ``flow/hb_tile/settings.tcl``, since its width is no longer taken from
+  the synthesized area.
+* The register block drops START also while the core domain's own reset
+  register shows the internal core reset, not only while STATUS.CORE_RESET
+  shows it. The reason is a failing test: a START performed at the first
+  ``axi_clk`` edges of the internal core reset was taken by the core inside
+  its reset and lost, with no START_DROPPED. The ``resets`` run of the
+  bench fails on the previous RTL and passes on this one.

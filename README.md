@@ -13,55 +13,46 @@ registers.
 ![Routed block](runs/hb_dce_routed.png)
 
 The design is **not signed off**. The RTL is frozen (commit 6a0627e, see
-`doc/plan.rst`), and so are the tile's pins (`flow/hb_tile/pin_plan.tcl`).
-Two changes came after the freeze, each with its reason in `doc/plan.rst`: the
-load path takes beats on registered state alone (21bceac), since
-top-route-10's worst paths ran from the tiles' `ld_ready` into its clock
-gates, and it drops an offset beat beyond a run's need that transferred as
-the run ended (451d555), which had held the next tile's bank beats.
+`doc/plan.rst`), and so are the tile's pins (`flow/hb_tile/pin_plan.tcl`)
+and outline (`flow/hb_tile/settings.tcl`). Four changes came after the
+freeze, each with its reason in `doc/plan.rst`: the load path takes beats on
+registered state alone (21bceac), it drops an offset beat beyond a run's
+need that transferred as the run ended (451d555), the tile keeps a bank
+beat that lands while its load buffer holds two needed offset beats in a
+spare lane register, and the register block drops a START performed once
+the internal core reset acts (both 49e8829). Every layout figure below
+comes from RTL before 49e8829. The current RTL has been placed at both
+levels in the landing checks and has not been routed yet.
+
 Both levels have been taken to GDS once and the sign-off command has run on
 each in both modes: the tile on tile-route-10 and, after one ECO round on
 its routed database, on tile-route-10-eco (setup -24.8 ps at SS, 3 router
 markers), the block on top-route-6 (10 rounds; setup -207.6 ps at SS,
-468 router markers, IR drop over its share, against tile-route-10). Flat timing has run on both final netlists (flat-2).
-Most of the block's DRC markers came from its detailed-route stage, which
-saved the database after an extraction that encodes the wires again. With
-that fixed (21b77b0), the same global route routed again has 82 markers in
-the windows drawn where it had 34,966 (top-route-6b, `runs/top_route.rst`). The block built against the
-tile's hand-off views (top-route-10) routes globally with 12 overflow and
-setup -42.2 ps. With its register tree built over the center column alone
-and hold repaired at SS as well, the same placement routes globally with
-setup -33.7 ps on the enables of three load-path clock gates and hold met
-at SS (top-cts-3). With the load path of 21bceac the global routes read
-setup -17.5 ps on crossbar 0's queue selects, and no load path endpoint
-misses by more than 0.03 ps, but the spare entries' cells in the center
-column leave 119 overflow (top-route-11). With the load path out of the
-center column's placement fence, the global routes read setup +26.7 ps and
-hold +1.4 ps at SS with 41 overflow (top-route-12). That overflow came from
-repair buffers over the tiles that the legalizer had moved into the middle
-channel: from 0c0fae5 they go back towards their drivers, and placement
-estimates wires at the global route's layer mix. The top then routes
-globally with no overflow in six minutes, where it took ninety, and after
-repair on the global routes and a second route (in the chain since
-abfe747) reads setup +13.2 ps, hold -6.2 ps at SS and 79 slew misses
-(top-route-13). Its detailed route had 2,124 violations after five rounds,
-against top-route-10's 4,767 (2,318 after eleven), all of them in the
-center column and most within 20 um of its west edge, beside the inner
-tile's crossbar pins.
-An ECO round on the extracted
-wires of the routed top (`make top-eco`) is a trial outside the chain,
-since its detailed route found 21,414 violations after one round
-(top-eco-1).
+468 router markers, IR drop over its share, against tile-route-10). Flat
+timing has run on both final netlists (flat-2), and since e0f7ef4 it fails
+on a negative WNS, which flat-2 has. The top's later runs
+(`runs/top_route.rst`) moved the load path out of the center column's
+fence and kept repair buffers off the tiles, and top-route-13 routes
+globally with no overflow in six minutes and, after repair on the global
+routes and a second route (in the chain since abfe747), reads setup
++13.2 ps, hold -6.2 ps at SS and 79 slew misses. Its detailed route had
+2,124 violations after five rounds (top-route-10: 4,767 after five, 2,318
+after eleven), all in the center column and most within 20 um of its west
+edge, beside the inner tile's crossbar pins.
+
+An ECO round on the extracted wires of the routed top (`make top-eco`,
+`flow/hb_dce/eco.tcl`) stays in the tree outside the chain and CI. It ran
+at 3f9677a on top-route-10, and its detailed route found 21,414 violations
+after one round (top-eco-1).
+
 Every miss is listed with its figure in `signoff/pending`. `make signoff`
-builds the tile to its hand-off views, then the block against them, and has
-not yet run to its end. The chain needs about seventeen hours, and a stop
-ends the stage that is running while finished stages are kept. A run in a
-clean clone, restarted at 9f5ad26 (the tile's routes stop after 24 rounds)
-and given the top's scripts of dba4c76 while it was still in the tile, had
-saved the tile's detailed route (16 violations, 4.3 hours at 9 threads)
-and was in the tile's ECO round when this was written. The picture shows
-top-route-6's wires on M2 to M7 over the eight tiles, with the crossbars in
-the center column.
+builds the tile to its hand-off views, then the block against them, runs
+`signoff` on both and the project's own checks, and has not yet run to its
+end. The chain needs about seventeen hours (the tile's detailed route took
+4.3 hours at 9 threads, its ECO round about three, the top's detailed route
+about seven on top-route-10), and a stop ends the stage that is running
+while finished stages are kept. The picture shows top-route-6's wires on M2
+to M7 over the eight tiles, with the crossbars in the center column.
 
 ## Targets and results
 
@@ -71,25 +62,25 @@ timing figure here is an estimate.
 
 | target | specification | result | run (commit) |
 |---|---|---|---|
-| sustained rate, 40/50/10 mix | at least 5 samples/cycle | 5.29 on RTL (model: 5.60 steady, 5.34 whole run) | bench `test=workload`, RTL of 451d555 (bench of 813966d) |
-| read round trip, no contention | at most 8 cycles | 7 on RTL, every tile and bank | bench `test=latency`, RTL of 451d555 (bench of 813966d) |
-| all-fractional rate | bank bound 4 | 2.945 on RTL (model: 3.08) | bench `test=all_fractional`, RTL of 451d555 (bench of 813966d) |
-| coverage | 90% lines and branches | 100% and 100% at both levels | signoff coverage, hb_dce on 451d555 (bench of 813966d), hb_tile on 21bceac |
-| mutants caught | 26 of 30, 14 of 20 in control | hb_dce 93% and 85%, hb_tile 97% and 80% | signoff mutants, hb_dce on 451d555 (bench of 813966d), hb_tile on 21bceac |
+| sustained rate, 40/50/10 mix | at least 5 samples/cycle | 5.29 on RTL (model: 5.60 steady, 5.34 whole run) | bench `test=workload`, RTL of 49e8829 (bench at cd3ec48) |
+| read round trip, no contention | at most 8 cycles | 7 on RTL, every tile and bank | bench `test=latency`, RTL of 49e8829 (bench at cd3ec48) |
+| all-fractional rate | bank bound 4 | 2.945 on RTL (model: 3.08) | bench `test=all_fractional`, RTL of 49e8829 (bench at cd3ec48) |
+| coverage | 90% lines and branches | hb_dce 100% and 99.75% (405 of 406: the tile's spare lane path, which the top never drives); hb_tile 100% and 100% with the tile port bench (99.6% with the block bench alone) | signoff coverage at cd3ec48 |
+| mutants caught | 26 of 30, 14 of 20 in control | hb_dce 93% and 85%, hb_tile 97% and 80% | signoff mutants at cd3ec48 |
 | tile size | about 24,000 cells | 38,061 cells at synthesis, 8,069 flops; 42,632 placed | tile-route-4 (6a0627e) |
 | gate-level runs, routed tile | every bench run passes | 20 of 20 (synthesized and routed netlists, four starts each), so the bench's bounds (at least 5 samples/cycle, a 7-cycle round trip) hold on the routed tile's netlist, simulated without cell delays | signoff gatesim on tile-route-4 and on tile-route-9 |
-| block outline | strip about 5:1, channels at most 10 um | 823.824 x 163.08 um, 5.05:1, from the frozen tile | doc/plan.rst |
+| block outline | strip about 5:1, channels at most 10 um | 823.824 x 163.08 um, 5.05:1, from the frozen tile; `make top-check` holds the placed block to its floorplan rules | doc/plan.rst; top-check in `make test` at cd3ec48 |
 | tile outline | 54% starting utilization | 186.072 x 76.68 um | tile-route-4 (6a0627e) |
-| SLVT share | at most 25% of cells | 13.7% of the routed tile's 42,632 cells | tile-route-4 |
+| SLVT share | at most 25% of cells | placed: tile 13.9% (5,572 of 40,170), top 0.0% (2 of 30,748), block 12.7% (44,578 of 352,108); not yet counted on final databases (`make slvt-share` in `make signoff`) | `make slvt-share` in `make test` at cd3ec48; tile-route-4 read 13.7% routed |
 | core clock at SS, routed tile | 937 ps, no negative slack | WNS -24.8 ps, 114 of 24,767 endpoints miss (TNS -0.70 ns), after one ECO round (-48.5 ps before it) | signoff on tile-route-10-eco (c3f070b scripts) |
 | hold, routed tile | clean at SS, TT and FF | WNS -15.2 ps at FF in func and shift, 2 endpoints from `scan_in` | signoff on tile-route-10-eco, slack again with the SDCs of 923c1d3 |
 | IR drop, tile | 1% (tile's share of 3%) | 0.88% (6.1 mV), fed at the supply pins on M5 only, SRAMs at 5 mW (estimate) | signoff on tile-route-9, tile-route-10 and tile-route-10-eco |
 | routing, DRC and LVS, tile | clean | 3 router markers after the ECO round, 2 deck markers in the 36 windows drawn, 2 LVS shorts, all at one place in `u_reorder` (x = 151 um) | signoff on tile-route-10-eco |
 | top, routed | every target | detailed route of 10 rounds with 468 router markers, fill, GDS with the routed tile merged (the SRAM cell empty); sign-off in both modes: setup -207.6 ps at SS (s_axi_araddr to the read data), hold -65.2 ps at FF, 458 slew misses, port-register skew 59.7 ps, 39 LVS shorts; gatesim 20 of 20 on the synthesized and routed netlists. Routed again with the stage saved before extraction (6 rounds): 82 DRC markers in the windows drawn where there were 34,966, no wire missing from the GDS, 71 LVS shorts at 1,337 router markers. Built against the tile's hand-off views and routed in 11 rounds (2,318 router markers): setup -128.65 ps at SS on 51 endpoints of the load path, hold -44.4 ps at SS and -67.1 ps at FF, 531 slew misses, port skew over only on the phase register (timing groups only) | top-route-6 (c3f070b), sign-off configuration of 05d6e64; top-route-6b (21b77b0's stage); top-route-10 (f120eaf scripts, 30fe0f6's global route), configuration of 6423971 |
 | IR drop, top | 2% (top's share of 3%) | VSS 45.6%, VDD 4.16% (estimate); the VSS rails on the middle channel's edges had no via to M5, fixed in b2691a7's grid, which is not routed yet | signoff on top-route-6 |
-| flat timing, SS and FF | clean | both final netlists with their SPEF: func SS WNS -207.6 ps (TNS -19.34 ns), hold -55.0 ps; func FF WNS +29.0 ps, hold -86.8 ps; shift hold -55.0 ps at SS and -69.1 ps at FF | flat-2, shift from flat-3 (top-route-6 with tile-route-10) |
+| flat timing, SS and FF | clean (`make flat-timing` fails on a negative WNS since e0f7ef4) | both final netlists with their SPEF: func SS WNS -207.6 ps (TNS -19.34 ns), hold -55.0 ps; func FF WNS +29.0 ps, hold -86.8 ps; shift hold -55.0 ps at SS and -69.1 ps at FF | flat-2, shift from flat-3 (top-route-6 with tile-route-10) |
 | scan shift through every chain | no mismatch | tile: pass, 8,069 registers on tile-route-9's routed netlist; top: pass, 8 chains of 8,780 or 8,781 registers (70,244) on top-route-6's routed netlist with tile-route-10's | `make tile-scan-sim`, `make top-scan-sim` |
-| four-state reset check | no unknown control output | pass, 500 cycles after both resets | `make xcheck`, RTL of 451d555 |
+| four-state reset check | no unknown control output | pass, 500 cycles after both resets | `make xcheck` at cd3ec48 |
 
 Open items are listed in `signoff/pending`.
 
@@ -120,11 +111,12 @@ fills.
 
 | command | what it does |
 |---|---|
-| `make test` | the checks of every landing (CI), in three lanes side by side: lock, model tests, bench, coverage and mutants at both levels, four-state reset check, tile through placement with its floorplan check and early sign-off, top through placement and early sign-off |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, scan shift simulation, four-state check and flat timing (hours, outside CI) |
+| `make test` | the checks of every landing (CI), in three lanes side by side: lock, model tests, bench, coverage and mutants at both levels, tile port bench, four-state reset check, the flat timing judgement's bad cases, tile through placement with its floorplan check and early sign-off, top through placement with its floorplan check and early sign-off, SLVT share on the placed databases, and each own check's bad input |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, scan shift simulation, four-state check, SLVT share and flat timing (hours, outside CI) |
 | `make tile-handoff` | the tile to GDS and its hand-off views: LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF and SDC |
 | `make top-place`, `make top-picture` | the top through detailed placement, and its picture |
-| `make tile-scan-sim`, `make top-scan-sim`, `make xcheck`, `make flat-timing` | the project's own checks on the final netlists |
+| `make tile-scan-sim`, `make top-scan-sim`, `make xcheck`, `make flat-timing`, `make slvt-share` | the project's own checks on the final netlists and databases |
+| `make tile-check`, `make top-check`, `make tile-port-bench` | floorplan checks of the placed tile and block, the tile's own port bench |
 | `make bench`, `make model` | the testbench through `signoff`; the Murphi models |
 
 The test command is `make test`.
