@@ -434,9 +434,8 @@ Changes after the freeze:
   93% and 85%, with the same five survivors as before. The synthesized
   netlist of top-route-12 passes all ten bench runs (``signoff run --only
   gatesim``, four starts each), and the four-state reset check passes.
-* The tile's load buffer has a 64-bit spare lane register that takes lane
-  ``ld_lane`` of ``ld_data`` while both entries hold offset beats that the
-  run still needs. The reason is a failing test: a bank write that landed
+* The tile's load buffer has a spare entry that takes ``ld_data`` while
+  both entries hold offset beats that the run still needs. The reason is a failing test: a bank write that landed
   then was written from an entry holding an offset beat, which breaks the
   tile's port rule that a bank write is always accepted. The top sends bank
   beats only while no run is active, so the block as built never gave that

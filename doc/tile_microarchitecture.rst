@@ -135,9 +135,13 @@ We keep these rules at the load buffer:
   count move.
 * A bank beat lands in the same entry without moving the pointer and is
   written to its bank from there in the next cycle. While both entries hold
-  offset beats that the run still needs, a 64-bit spare register takes lane
-  ``ld_lane`` of ``ld_data`` at every edge instead, so a bank beat is
-  accepted in every cycle, as the tile's port rule requires.
+  offset beats that the run still needs, a spare entry takes ``ld_data`` at
+  every edge instead, so a bank beat is accepted in every cycle, as the
+  tile's port rule requires. Its lane is selected behind the register with
+  the registered ``ld_lane``, as in the other entries. A lane select in
+  front of it missed setup by 72.8 ps on the global routes, since the
+  entries' gated clocks arrive about 80 ps ahead of the port registers that
+  the input budget counts from.
 * ``ld_ready`` is a register computed from registered state. It counts the
   beats held after the current edge plus one beat that may land at that
   edge whenever ``ld_ready`` is high, and it stays high only if one more beat
@@ -420,7 +424,7 @@ registers in front of it.
    * - load buffer entry, 256 bits
      - 2
      - free entry at the write pointer
-   * - spare lane register, 64 bits
+   * - spare entry, 256 bits
      - 1
      - both entries hold offset beats that the run still needs
    * - held pixel, 64 bits
@@ -507,7 +511,7 @@ the limit of 48,000. Flip-flops are 21% of the cells. Most of the storage is
 in ``hb_reorder``: 2,048 flip-flops hold corner pixels, 1,024 slot pixels,
 1,280 the request queues with their tags and stamps, 256 the response
 registers and 274 the lane register. The load buffer adds 512 in
-``hb_offset_fe``, and its spare lane register 64. Most of the logic is the multiplexing around that storage
+``hb_offset_fe``, and its spare entry 256 more. Most of the logic is the multiplexing around that storage
 (a 4:1 group select in front of every slot pixel, the 16:1 and 8:1 head
 reads, the queue reads) and the arithmetic of the eight channels in
 ``hb_interp``, about 1,500 cells each. Each step of ``REORDER_DEPTH`` costs

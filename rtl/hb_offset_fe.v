@@ -178,7 +178,7 @@ module hb_offset_fe (
     // edge later whether it now holds a beat. A bank beat lands there too but
     // never moves the pointer. With both entries full the writing stops,
     // unless the beats are left over from a finished run and being dropped,
-    // and a bank beat lands in the spare lane register below.
+    // and a bank beat lands in the spare entry below.
     generate
         for (b = 0; b < 2; b = b + 1) begin : entry
             reg  [255:0] data;
@@ -200,10 +200,12 @@ module hb_offset_fe (
     endgenerate
 
     // While both entries hold offset beats that the run still needs, the
-    // spare lane register takes lane ld_lane of ld_data at every edge, so a
-    // bank beat that lands then is written from there.
+    // spare entry takes ld_data at every edge, so a bank beat that lands
+    // then is written from there. Its lane is chosen after the register,
+    // because a lane select in front of it left no time after the load
+    // inputs' budget.
     reg          spare_taken;       // the spare took ld_data at the last edge
-    reg  [63:0]  spare;
+    reg  [255:0] spare;
     wire         spare_clk;
 
     hb_clock_gate u_spare_gate (
@@ -214,7 +216,7 @@ module hb_offset_fe (
     );
 
     always @(posedge spare_clk)
-        spare <= ld_data[64*ld_lane +: 64];
+        spare <= ld_data;
 
     // ld_ready counts a beat that may land at this edge, which is not known
     // until the next one, so the buffer is never offered a third beat.
@@ -241,7 +243,7 @@ module hb_offset_fe (
     wire       word_entry = bank_write ? buffer_write : buffer_read;
     wire [1:0] word_lane  = bank_write ? bank_lane : word_select;
 
-    assign load_word = (bank_write & spare_taken) ? spare : buffer[256*word_entry + 64*word_lane +: 64];
+    assign load_word = (bank_write & spare_taken) ? spare[64*bank_lane +: 64] : buffer[256*word_entry + 64*word_lane +: 64];
 
     // OFFSET SRAM
 

@@ -19,7 +19,7 @@ freeze, each with its reason in `doc/plan.rst`: the load path takes beats on
 registered state alone (21bceac), it drops an offset beat beyond a run's
 need that transferred as the run ended (451d555), the tile keeps a bank
 beat that lands while its load buffer holds two needed offset beats in a
-spare lane register, and the register block drops a START performed once
+spare entry, and the register block drops a START performed once
 the internal core reset acts (both 49e8829). Every layout figure below
 comes from RTL before 49e8829. The current RTL has been placed at both
 levels in the landing checks and has not been routed yet.
@@ -65,7 +65,7 @@ timing figure here is an estimate.
 | sustained rate, 40/50/10 mix | at least 5 samples/cycle | 5.29 on RTL (model: 5.60 steady, 5.34 whole run) | bench `test=workload`, RTL of 49e8829 (bench at cd3ec48) |
 | read round trip, no contention | at most 8 cycles | 7 on RTL, every tile and bank | bench `test=latency`, RTL of 49e8829 (bench at cd3ec48) |
 | all-fractional rate | bank bound 4 | 2.945 on RTL (model: 3.08) | bench `test=all_fractional`, RTL of 49e8829 (bench at cd3ec48) |
-| coverage | 90% lines and branches | hb_dce 100% and 99.75% (405 of 406: the tile's spare lane path, which the top never drives); hb_tile 100% and 100% with the tile port bench (99.6% with the block bench alone) | signoff coverage at cd3ec48 |
+| coverage | 90% lines and branches | hb_dce 100% and 99.75% (405 of 406: the tile's spare entry path, which the top never drives); hb_tile 100% and 100% with the tile port bench (99.6% with the block bench alone) | signoff coverage at cd3ec48 |
 | mutants caught | 26 of 30, 14 of 20 in control | hb_dce 93% and 85%, hb_tile 97% and 80% | signoff mutants at cd3ec48 |
 | tile size | about 24,000 cells | 38,061 cells at synthesis, 8,069 flops; 42,632 placed | tile-route-4 (6a0627e) |
 | gate-level runs, routed tile | every bench run passes | 20 of 20 (synthesized and routed netlists, four starts each), so the bench's bounds (at least 5 samples/cycle, a 7-cycle round trip) hold on the routed tile's netlist, simulated without cell delays | signoff gatesim on tile-route-4 and on tile-route-9 |
