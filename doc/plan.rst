@@ -290,10 +290,13 @@ Block size. The top's floorplan script places the tiles on multiples of
 0.432 um in x and 4.32 um in y, so that mirrored copies keep their pins on
 the top's tracks and their rails on its rows. From the frozen tile it takes
 the largest plain channel under 10 um, 9.624 um, a center column of at
-least 60 um (60.168 um on the grid) and a middle channel of 9.72 um. The
-block is then 4 x 186.072 + 2 x 9.624 + 60.168 = 823.704 um long,
-823.824 um on the grid, and 2 x 76.68 + 9.72 = 163.08 um high. The die is
-823.824 x 163.08 um (134,349 um2), 5.05 : 1.
+least 72 um (72.264 um on the grid) and a middle channel of 9.72 um. The
+block is then 4 x 186.072 + 2 x 9.624 + 72.264 = 835.8 um long,
+835.92 um on the grid, and 2 x 76.68 + 9.72 = 163.08 um high. The die is
+835.92 x 163.08 um (136,322 um2), 5.13 : 1. The column's cells would fit
+in 60 um, which gave a 823.824 um die until top-route-17. The extra 12 um
+leave room between the crossbars' cells and the inner tiles' pins, where
+the detailed route's violations gathered (``runs/top_route.rst``).
 
 SRAMs. In each tile the three SRAMs stand unrotated (R0 or MY) along the edge
 away from the middle channel, flush with it, with their M4 pin edge facing

@@ -378,6 +378,26 @@ so every slack here is an estimate. Areas are die areas.
      - some congestion left (incremental)
      - 21,414 after the first round (2,318 before)
      - 134,349 (823.824 x 163.08)
+   * - top-route-17
+     - RTL of 49e8829, cd3ec48's scripts with a 72 um center column (adopted), against the placed tile's views, 4 threads, detailed route 3 threads
+     - hb_dce
+     - detailed route, two rounds
+     - +14.0 (GR after repair); +59.7 (tree)
+     - 0 (GR after repair)
+     - placed tile views, not judged
+     - 0
+     - 9,513 after round 1 (27,339 after round 0)
+     - 136,322 (835.92 x 163.08)
+   * - top-route-16
+     - RTL of 49e8829, cd3ec48's scripts (60 um center column), against the placed tile's views, 4 threads, detailed route 3 threads
+     - hb_dce
+     - first detailed round, stopped at 80%
+     - +1.5 (GR after repair); +61.8 (tree)
+     - 0 (GR after repair)
+     - placed tile views, not judged
+     - 0
+     - 22,504 at 80% of round 0
+     - 134,349 (823.824 x 163.08)
    * - top-route-15
      - top-route-14's scripts with the center column's fence 70 um either side of the middle channel in place of 45 (a trial, not adopted), 3 to 4 threads
      - hb_dce

@@ -21,7 +21,12 @@ set tile_height [$tile_master getHeight]
 set x_step [ord::microns_to_dbu 0.432]
 set y_step [ord::microns_to_dbu 4.32]
 set plain_channel_max [ord::microns_to_dbu 10.0]
-set center_column_min [ord::microns_to_dbu 60.0]
+# The center column is 72 um wide, where 60 um would do for its cells: the
+# crossbars' pins on the inner tiles' edges and the cells of the fence left
+# 27,339 router violations after the first round at 72 um against some
+# 33,000 at 60 um, and setup on the global routes gained 12.5 ps
+# (top-route-16 and top-route-17).
+set center_column_min [ord::microns_to_dbu 72.0]
 set middle_channel_max [ord::microns_to_dbu 10.0]
 
 set slot_x(0) 0

@@ -69,7 +69,7 @@ timing figure here is an estimate.
 | mutants caught | 26 of 30, 14 of 20 in control | hb_dce 93% and 85%, hb_tile 97% and 80% | signoff mutants at cd3ec48 |
 | tile size | about 24,000 cells | 38,061 cells at synthesis, 8,069 flops; 42,632 placed | tile-route-4 (6a0627e) |
 | gate-level runs, routed tile | every bench run passes | 20 of 20 (synthesized and routed netlists, four starts each), so the bench's bounds (at least 5 samples/cycle, a 7-cycle round trip) hold on the routed tile's netlist, simulated without cell delays | signoff gatesim on tile-route-4 and on tile-route-9 |
-| block outline | strip about 5:1, channels at most 10 um | 823.824 x 163.08 um, 5.05:1, from the frozen tile; `make top-check` holds the placed block to its floorplan rules | doc/plan.rst; top-check in `make test` at cd3ec48 |
+| block outline | strip about 5:1, channels at most 10 um | 835.92 x 163.08 um, 5.13:1, from the frozen tile and a 72 um center column; `make top-check` holds the placed block to its floorplan rules | doc/plan.rst; top-check in `make test` at cd3ec48 |
 | tile outline | 54% starting utilization | 186.072 x 76.68 um | tile-route-4 (6a0627e) |
 | SLVT share | at most 25% of cells | placed: tile 13.9% (5,572 of 40,170), top 0.0% (2 of 30,748), block 12.7% (44,578 of 352,108); not yet counted on final databases (`make slvt-share` in `make signoff`) | `make slvt-share` in `make test` at cd3ec48; tile-route-4 read 13.7% routed |
 | core clock at SS, routed tile | 937 ps, no negative slack | WNS -24.8 ps, 114 of 24,767 endpoints miss (TNS -0.70 ns), after one ECO round (-48.5 ps before it) | signoff on tile-route-10-eco (c3f070b scripts) |
