@@ -19,10 +19,14 @@ freeze, each with its reason in `doc/plan.rst`: the load path takes beats on
 registered state alone (21bceac), it drops an offset beat beyond a run's
 need that transferred as the run ended (451d555), the tile keeps a bank
 beat that lands while its load buffer holds two needed offset beats in a
-spare entry, and the register block drops a START performed once
-the internal core reset acts (both 49e8829). Every layout figure below
-comes from RTL before 49e8829. The current RTL has been placed at both
-levels in the landing checks and has not been routed yet.
+spare entry (49e8829, with its lane selected behind the register since
+10b2eda), and the register block drops a START performed once the internal
+core reset acts (49e8829). The sign-off figures below come from RTL before
+49e8829. The current RTL has been placed at both levels in the landing
+checks, the top has been routed in trials against the placed tile's views
+(top-route-16 and top-route-17, which widened the center column to
+72 um), and a `make signoff` run from a clean clone has routed the tile
+(tile-route-11).
 
 Both levels have been taken to GDS once and the sign-off command has run on
 each in both modes: the tile on tile-route-10 and, after one ECO round on
@@ -62,16 +66,16 @@ timing figure here is an estimate.
 
 | target | specification | result | run (commit) |
 |---|---|---|---|
-| sustained rate, 40/50/10 mix | at least 5 samples/cycle | 5.29 on RTL (model: 5.60 steady, 5.34 whole run) | bench `test=workload`, RTL of 49e8829 (bench at cd3ec48) |
-| read round trip, no contention | at most 8 cycles | 7 on RTL, every tile and bank | bench `test=latency`, RTL of 49e8829 (bench at cd3ec48) |
-| all-fractional rate | bank bound 4 | 2.945 on RTL (model: 3.08) | bench `test=all_fractional`, RTL of 49e8829 (bench at cd3ec48) |
-| coverage | 90% lines and branches | hb_dce 100% and 99.75% (405 of 406: the tile's spare entry path, which the top never drives); hb_tile 100% and 100% with the tile port bench (99.6% with the block bench alone) | signoff coverage at cd3ec48 |
-| mutants caught | 26 of 30, 14 of 20 in control | hb_dce 93% and 85%, hb_tile 97% and 80% | signoff mutants at cd3ec48 |
+| sustained rate, 40/50/10 mix | at least 5 samples/cycle | 5.29 on RTL (model: 5.60 steady, 5.34 whole run) | bench `test=workload`, RTL of 10b2eda (bench at 0ea1755) |
+| read round trip, no contention | at most 8 cycles | 7 on RTL, every tile and bank | bench `test=latency`, RTL of 10b2eda (bench at 0ea1755) |
+| all-fractional rate | bank bound 4 | 2.945 on RTL (model: 3.08) | bench `test=all_fractional`, RTL of 10b2eda (bench at 0ea1755) |
+| coverage | 90% lines and branches | hb_dce 100% and 99.75% (405 of 406: the tile's spare entry path, which the top never drives); hb_tile 100% and 100% with the tile port bench (99.6% with the block bench alone) | signoff coverage at 0ea1755 |
+| mutants caught | 26 of 30, 14 of 20 in control | hb_dce 93% and 85%, hb_tile 97% and 80% | signoff mutants at 0ea1755 |
 | tile size | about 24,000 cells | 38,061 cells at synthesis, 8,069 flops; 42,632 placed | tile-route-4 (6a0627e) |
 | gate-level runs, routed tile | every bench run passes | 20 of 20 (synthesized and routed netlists, four starts each), so the bench's bounds (at least 5 samples/cycle, a 7-cycle round trip) hold on the routed tile's netlist, simulated without cell delays | signoff gatesim on tile-route-4 and on tile-route-9 |
-| block outline | strip about 5:1, channels at most 10 um | 835.92 x 163.08 um, 5.13:1, from the frozen tile and a 72 um center column; `make top-check` holds the placed block to its floorplan rules | doc/plan.rst; top-check in `make test` at cd3ec48 |
+| block outline | strip about 5:1, channels at most 10 um | 835.92 x 163.08 um, 5.13:1, from the frozen tile and a 72 um center column; `make top-check` holds the placed block to its floorplan rules | doc/plan.rst; top-check in `make test` at 0ea1755 |
 | tile outline | 54% starting utilization | 186.072 x 76.68 um | tile-route-4 (6a0627e) |
-| SLVT share | at most 25% of cells | placed: tile 13.9% (5,572 of 40,170), top 0.0% (2 of 30,748), block 12.7% (44,578 of 352,108); not yet counted on final databases (`make slvt-share` in `make signoff`) | `make slvt-share` in `make test` at cd3ec48; tile-route-4 read 13.7% routed |
+| SLVT share | at most 25% of cells | placed: tile 13.7% (5,537 of 40,316), top 0.0% (2 of 31,264), block 12.5% (44,298 of 353,792); not yet counted on final databases (`make slvt-share` in `make signoff`) | `make slvt-share` in `make test` at 0ea1755; tile-route-4 read 13.7% routed |
 | core clock at SS, routed tile | 937 ps, no negative slack | WNS -24.8 ps, 114 of 24,767 endpoints miss (TNS -0.70 ns), after one ECO round (-48.5 ps before it) | signoff on tile-route-10-eco (c3f070b scripts) |
 | hold, routed tile | clean at SS, TT and FF | WNS -15.2 ps at FF in func and shift, 2 endpoints from `scan_in` | signoff on tile-route-10-eco, slack again with the SDCs of 923c1d3 |
 | IR drop, tile | 1% (tile's share of 3%) | 0.88% (6.1 mV), fed at the supply pins on M5 only, SRAMs at 5 mW (estimate) | signoff on tile-route-9, tile-route-10 and tile-route-10-eco |
@@ -80,7 +84,7 @@ timing figure here is an estimate.
 | IR drop, top | 2% (top's share of 3%) | VSS 45.6%, VDD 4.16% (estimate); the VSS rails on the middle channel's edges had no via to M5, fixed in b2691a7's grid, which is not routed yet | signoff on top-route-6 |
 | flat timing, SS and FF | clean (`make flat-timing` fails on a negative WNS since e0f7ef4) | both final netlists with their SPEF: func SS WNS -207.6 ps (TNS -19.34 ns), hold -55.0 ps; func FF WNS +29.0 ps, hold -86.8 ps; shift hold -55.0 ps at SS and -69.1 ps at FF | flat-2, shift from flat-3 (top-route-6 with tile-route-10) |
 | scan shift through every chain | no mismatch | tile: pass, 8,069 registers on tile-route-9's routed netlist; top: pass, 8 chains of 8,780 or 8,781 registers (70,244) on top-route-6's routed netlist with tile-route-10's | `make tile-scan-sim`, `make top-scan-sim` |
-| four-state reset check | no unknown control output | pass, 500 cycles after both resets | `make xcheck` at cd3ec48 |
+| four-state reset check | no unknown control output | pass, 500 cycles after both resets | `make xcheck` at 0ea1755 |
 
 Open items are listed in `signoff/pending`.
 
