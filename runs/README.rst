@@ -218,6 +218,16 @@ so every slack here is an estimate. Areas are die areas.
      - 8 after 30 rounds
      - not routed
      - 134,349 (823.824 x 163.08)
+   * - tile-route-11
+     - 10b2eda in ``make signoff`` (8 threads), from a clean clone
+     - hb_tile
+     - detailed route, round 23 of 25 running at the time of writing
+     - -13.8 (GR); -0.03 (tree)
+     - -0.075 (GR)
+     - -12.6 (GR, FF)
+     - 0
+     - 80 after round 22
+     - 14,268 (186.072 x 76.68)
    * - tile-route-10
      - c3f070b (tile-route-9's scripts)
      - hb_tile

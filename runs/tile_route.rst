@@ -648,3 +648,35 @@ hold is -15.2 ps at FF in both modes, on the two endpoints from
 database's hold repair saw the old 700 ps budget. The sign-off
 configuration's port budgets follow the new SDCs (the ``sdc`` check of
 ``signoff run --early`` on the placed tile passes).
+
+tile-route-11: the tile of 10b2eda in make signoff
+--------------------------------------------------
+
+``make signoff THREADS=8`` in a clean clone of 10b2eda builds the tile with
+the spare entry of the load buffer (256 bits, its lane selected behind the
+register) and the outline fixed at 186.072 x 76.68 um. A first start at
+49e8829, with a 64-bit spare register behind a lane select, was stopped in
+its detailed route: its global routes missed setup by 72.8 ps from
+``ld_lane[0]`` into ``u_offset_fe/spare``, 185 ps of select logic after the
+0.7 ns input budget into a gated clock 78 ps ahead of the port registers.
+
+Synthesis to the global routes took 20 minutes. The tile places 40,316
+cells with 8,326 scan flops, 13.7% SLVT, at 54.7% starting utilization.
+Setup is -0.03 ps after the tree and -13.8 ps on the global routes
+(419,202 um, no overflow), where the worst paths run from ``ld_data`` into
+the load buffer's entries and the spare entry through a hold cell on the
+input (``HB4xp67``, 82 ps at SS), as on tile-route-10. Hold at FF reads
+-12.6 ps after the global route's repair.
+
+The detailed route ran at 8 threads beside the top's trials (top-route-16
+and top-route-17, 3 threads each). Violations after each round::
+
+    rounds 0-11   35,014 13,951 12,943 4,611 2,342 1,538 1,254 965 826 667 419 270
+    rounds 12-22  221 205 188 173 152 157 133 98 81 80 80
+
+Round 23 was still running after 30 minutes when this was written, three
+hours after the route began. After round 20, 69 of the 81 violations lay
+within x = 130 to 145 um and y = 40 to 55 um (shorts, end-of-line
+keep-outs and spacings on M2 to M4), near tile-route-10's markers at
+x = 151 um. The ECO round, the hand-off views, the tile's sign-off and the
+top have not run on this RTL.
