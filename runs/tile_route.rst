@@ -674,8 +674,9 @@ and top-route-17, 3 threads each). Violations after each round::
     rounds 0-11   35,014 13,951 12,943 4,611 2,342 1,538 1,254 965 826 667 419 270
     rounds 12-22  221 205 188 173 152 157 133 98 81 80 80
 
-Round 23 was still running after 30 minutes when this was written, three
-hours after the route began. After round 20, 69 of the 81 violations lay
+Round 23 had passed 10% of its work in its first seconds and was still
+there 55 minutes later, when this was written, three and a half hours
+after the route began. After round 20, 69 of the 81 violations lay
 within x = 130 to 145 um and y = 40 to 55 um (shorts, end-of-line
 keep-outs and spacings on M2 to M4), near tile-route-10's markers at
 x = 151 um. The ECO round, the hand-off views, the tile's sign-off and the
