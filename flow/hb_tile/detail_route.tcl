@@ -7,13 +7,16 @@ set reports $build/reports
 file mkdir $reports
 
 # DETAILED ROUTE
-# The router stops after 24 rounds, as in tile-route-10, whose route and
-# ECO round the hand-off figures come from. Left to its default of 64, the
-# make signoff run at 3a047dd had 12 violations after round 27 and 11 from
-# round 32 to round 43, where it was stopped after five and a half hours;
-# the ECO round reroutes what is left. A trial may stop sooner
-# (DRT_END_ITER), with the violations left in the report.
-set rounds [list -droute_end_iter 24]
+# The router stops after 20 rounds, and the ECO round reroutes what is
+# left. From round 20 on the router works through the guides tile by tile
+# on one thread: in tile-route-11 rounds 20 to 22 took 15 to 19 minutes
+# each and took the violations only from 98 to 80, and round 23 had done
+# a tenth of its work after 55 minutes. Left to its default of 64, the make
+# signoff run at 3a047dd had 12 violations after round 27 and 11 from
+# round 32 to round 43, where it was stopped after five and a half hours.
+# A trial may stop sooner (DRT_END_ITER), with the violations left in the
+# report.
+set rounds [list -droute_end_iter 20]
 if {[info exists ::env(DRT_END_ITER)]} {
     set rounds [list -droute_end_iter $::env(DRT_END_ITER)]
 }
