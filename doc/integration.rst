@@ -12,8 +12,7 @@ Hand-off views
 the LEF abstract, Liberty views at SS, TT and FF (``hb_tile_slow.lib``,
 ``hb_tile_typical.lib``, ``hb_tile_fast.lib``), the GDS, the netlist and the
 SPEF. The views come from the final routed tile with its SPEF and a
-propagated clock, each corner in an openroad session of its own, and the top
-balances its tree to the clock latency they give.
+propagated clock, each corner in an openroad session of its own.
 
 The views are timed with the functional SDC, ``constraints/hb_tile.sdc``,
 which goes with them as ``hb_tile.sdc``. Its ``set_driving_cell`` line is left
@@ -21,8 +20,12 @@ out when the views are written (``hb_tile_views.sdc``), because
 ``write_timing_model`` would add the clock port's driver to every arc. Shift
 mode has no view.
 
-``make signoff`` builds the hand-off and then the block to GDS against it,
-with the tile's GDS merged in. The block itself is delivered as GDS, netlist
+``make signoff`` builds the tile to its global route and writes views of it
+(``make tile-views-global-route``), in the same way, on the global routes'
+parasitics. The block is placed, clocked, repaired and routed against those
+views while the tile's detailed route and ECO round run, and its tree is
+balanced to the clock latency that they give. The block's GDS takes in the
+hand-off GDS, and the block is signed off with the hand-off views. The block itself is delivered as GDS, netlist
 and SPEF (``build/hb_dce/6_final.gds``, ``6_final.v``, ``6_final.spef``) and
 flat timing (``make flat-timing``), which reads the block's and the tile's
 netlists and SPEFs in functional and shift mode at the slow and fast corners.

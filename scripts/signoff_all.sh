@@ -32,21 +32,45 @@ verdict() {
 }
 
 TILE_HANDOFF=build/hb_tile/handoff
+TILE_GR_VIEWS=build/hb_tile/views_global_route
+TOP_TILE_VIEWS=build/top_tile_views
 
-# TILE TO HAND-OFF
-# The top's tree is balanced to the latency that the hand-off views give
-# from the routed and extracted tile. The global-route views gave up to
-# 120 ps more (top-route-5). The levels follow one another also because
-# the tile's ECO round (26 GB at its peak) and the top's detailed route
-# (20 GB) do not fit side by side in this machine's 47 GB.
-step tile_handoff make tile-handoff THREADS="$THREADS"
+# The top runs beside the tile at its own thread count.
+TOP_THREADS=${TOP_THREADS:-4}
 
-# TILE SIGN-OFF AND TOP ROUTE, SIDE BY SIDE
+# TILE TO ITS GLOBAL ROUTE
+# The top is placed, clocked and routed against the views of the tile's
+# global route, whose clock tree paths came within 8 ps of the hand-off
+# views' on tile-route-10 (runs/tile_route.rst). The abstract is the same
+# in both, since the tile's pins are frozen. The top reads a copy of them,
+# so that its make run finds no rule of the tile's to check while the
+# tile's own make run goes on.
+step tile_views_global_route make tile-views-global-route THREADS="$THREADS"
+mkdir -p "$TOP_TILE_VIEWS"
+for view in "$TILE_GR_VIEWS"/*; do
+    cmp -s "$view" "$TOP_TILE_VIEWS/$(basename "$view")" || cp "$view" "$TOP_TILE_VIEWS/"
+done
+
+# TILE TO HAND-OFF AND SIGN-OFF, TOP TO ITS FINAL STAGE, SIDE BY SIDE
+# The tile's ECO round (26 GB at its peak) and the top's detailed route
+# (15 to 18 GB at 3 threads on top-route-17) fit side by side in this
+# machine's 47 GB only with nothing else running, so the tile's sign-off
+# waits for both.
+{
+    step tile_handoff make tile-handoff THREADS="$THREADS"
+} &
+tile_job=$!
+step top_final make top-final THREADS="$TOP_THREADS" TOP_TILE_VIEWS="$TOP_TILE_VIEWS"
+wait "$tile_job"
+
+# TILE SIGN-OFF AND TOP GDS
+# The top's layout takes in the tile's hand-off GDS.
 {
     step tile_signoff signoff run signoff/hb_tile.toml -j 4
     echo "      $(verdict "$OUT/tile_signoff.log")"
 } &
-step top_gds make top-gds THREADS="$THREADS" TOP_TILE_VIEWS="$TILE_HANDOFF"
+step top_gds make top-gds THREADS="$TOP_THREADS" TOP_TILE_VIEWS="$TOP_TILE_VIEWS" \
+    TOP_TILE_GDS="$TILE_HANDOFF/hb_tile.gds"
 wait
 
 # TOP SIGN-OFF
