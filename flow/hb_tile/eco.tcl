@@ -226,9 +226,9 @@ dict for {name boxes} $guides_before {
 utl::report "ECO: wires taken off $reguided more nets whose guides changed"
 
 # DETAILED ROUTE
-# The router stops after 24 rounds, as in the first route and in
-# tile-route-10-eco (3 violations left after round 15). A trial may stop
-# sooner (DRT_END_ITER).
+# The router stops after 24 rounds, as in tile-route-10-eco (3 violations
+# left after round 15). The first route stops after 20, and this round
+# reroutes what it left. A trial may stop sooner (DRT_END_ITER).
 set rounds [list -droute_end_iter 24]
 if {[info exists ::env(DRT_END_ITER)]} {
     set rounds [list -droute_end_iter $::env(DRT_END_ITER)]
