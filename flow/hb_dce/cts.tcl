@@ -317,7 +317,16 @@ set tile_mean 0.0
 foreach pin [get_pins u_tile*/core_clk] {
     set tile_mean [expr {$tile_mean + [clock_arrival $pin max] / 8.0}]
 }
-set target [expr {$tile_mean + $tile_allowance}]
+# The registers are brought 25 ps ahead of the tiles' at SS. The tree's
+# delay from the root to the registers, long wires between large buffers,
+# shrinks less from SS to FF than the tiles' pins and trees do: balanced at
+# SS, the registers were some 60 ps behind the tiles' at FF, and paths from
+# the tiles' outputs into the crossbars' response registers missed hold by
+# up to 43 ps there (top-route-18). With the lead, hold repair at FF finished within its buffer budget
+# (top-cts-3). The lead comes off the 700 ps that the tile's outputs
+# leave the top at SS.
+set register_lead 25.0
+set target [expr {$tile_mean + $tile_allowance - $register_lead}]
 set root_box [$trunk_last getBBox]
 set root_location [list [ord::dbu_to_microns [$root_box xMin]] [ord::dbu_to_microns [$root_box yMin]]]
 set delays 0
@@ -401,6 +410,14 @@ proc clock_pin_to_target {inst pin_name target label} {
     set iterm [$inst findITerm $pin_name]
     $iterm disconnect
     $iterm connect $best_net
+    # A buffer beside the net's driver takes the wire to the pin, which may
+    # lie 60 um away. Hung on the delay chain's last net unbuffered, the
+    # phase register's and the gate's wires slowed the register tree's root
+    # by 35 ps after the registers had been balanced (top-cts-2).
+    set tap_box [[[$best_net getFirstOutput] getInst] getBBox]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$inst getName]/$pin_name] \
+        -location [list [ord::dbu_to_microns [$tap_box xMin]] [ord::dbu_to_microns [$tap_box yMin]]] \
+        -buffer_name ${label}_clock_tap -net_name ${label}_clock_tap
     estimate_parasitics -placement
     set pin [get_pins [$inst getName]/$pin_name]
     set delays 0

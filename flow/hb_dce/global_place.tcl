@@ -21,9 +21,13 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 # cross the strip twice, so both units are fenced into the center column
 # for global placement. The core reset synchronizer joins them, because it
 # reaches every tile in one cycle and the end tiles are half the strip away
-# from the center but all of it from the west edge. The fence reaches 45 um
+# from the center but all of it from the west edge. The fence reaches 55 um
 # either side of the middle channel, which keeps each loop inside a box of
-# about 58 by 90 um.
+# about 70 by 110 um. At 45 um the column's cells, with the tree's hold
+# buffers, covered mostly 55 to 70% of its area and up to 80% after the
+# repair on the global routes, and the router's violations gathered where
+# it was densest (top-route-17). At 55 um they cover mostly 40 to
+# 60%, up to 76%, for 13.7 ps of setup on the global routes (top-route-19).
 #
 # The load path stays out of the fence. It takes the head on its own
 # registers, and its side and spare entries (about 2,000 cells) left 119
@@ -40,7 +44,7 @@ set south_top [lindex [lsort -integer [lmap box $tile_boxes { $box yMax }]] 0]
 set north_bottom [lindex [lsort -integer [lmap box $tile_boxes { $box yMin }]] end]
 set middle [expr {($south_top + $north_bottom) / 2}]
 set halo [ord::microns_to_dbu 1.08]
-set reach [ord::microns_to_dbu 45.0]
+set reach [ord::microns_to_dbu 55.0]
 
 set region [odb::dbRegion_create $block center_column]
 $region setRegionType INCLUSIVE
