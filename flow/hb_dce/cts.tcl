@@ -269,6 +269,8 @@ dict for {group members} $groups {
 }
 repair_clock_nets
 
+source flow/hb_dce/scan_relink.tcl
+
 # Tree buffers and drivers placed over a tile go to the nearest rows.
 detailed_placement -max_displacement {500 150}
 
@@ -410,6 +412,7 @@ proc clock_pin_to_target {inst pin_name target label} {
     set iterm [$inst findITerm $pin_name]
     $iterm disconnect
     $iterm connect $best_net
+    estimate_parasitics -placement
     # A buffer beside the net's driver takes the wire to the pin, which may
     # lie 60 um away. Hung on the delay chain's last net unbuffered, the
     # phase register's and the gate's wires slowed the register tree's root

@@ -60,7 +60,8 @@ TOP_INPUTS_3_4_resize       = $(TOP_BUILD)/3_3_scan_stitch.odb flow/hb_dce/resiz
 TOP_INPUTS_3_5_detail_place = $(TOP_BUILD)/3_4_resize.odb flow/hb_dce/detail_place.tcl flow/hb_dce/off_tiles.tcl $(TOP_COMMON)
 TOP_INPUTS_4_1_trial_route  = $(TOP_PLACED) flow/hb_dce/trial_route.tcl flow/hb_dce/route_over_tiles.tcl $(TOP_COMMON)
 TOP_INPUTS_picture          = $(TOP_PLACED) flow/hb_dce/picture.tcl flow/hb_dce/picture.py $(TOP_COMMON)
-TOP_INPUTS_4_2_cts          = $(TOP_PLACED) flow/hb_dce/cts.tcl flow/hb_dce/clock_tree.tcl flow/hb_dce/off_tiles.tcl $(TOP_COMMON)
+TOP_INPUTS_4_2_cts          = $(TOP_PLACED) flow/hb_dce/cts.tcl flow/hb_dce/clock_tree.tcl flow/hb_dce/off_tiles.tcl \
+                              flow/hb_dce/scan_relink.tcl flow/common/scan_stitch.tcl $(TOP_COMMON)
 TOP_INPUTS_4_3_hold         = $(TOP_BUILD)/4_2_cts.odb flow/hb_dce/hold.tcl $(TOP_TILE_FAST_LIB) $(TOP_COMMON)
 TOP_INPUTS_5_1_global_route = $(TOP_CTS) flow/hb_dce/global_route.tcl flow/hb_dce/route_over_tiles.tcl \
                               flow/hb_dce/clock_tree.tcl $(TOP_COMMON)
