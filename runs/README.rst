@@ -388,6 +388,66 @@ so every slack here is an estimate. Areas are die areas.
      - some congestion left (incremental)
      - 21,414 after the first round (2,318 before)
      - 134,349 (823.824 x 163.08)
+   * - top-route-20
+     - 74848bb in ``make signoff`` (4 threads), against tile-route-12's global-route views
+     - hb_dce
+     - detailed route running at the time of writing
+     - +10.7 (GR after repair); +58.0 (tree)
+     - 0 (GR after repair)
+     - +9.5 (FF, after 5,068 buffers); -30.7 (SS, GR, one endpoint)
+     - 0
+     - not yet
+     - 136,322 (835.92 x 163.08)
+   * - top-cts-4
+     - top-cts-3 with the block chains linked again by clock leaf (adopted), 3 to 4 threads
+     - hb_dce
+     - hold repair
+     - +58.0 (tree)
+     - 0 (tree)
+     - +9.5 (FF, after 5,068 buffers)
+     - not reached
+     - not routed
+     - 136,322 (835.92 x 163.08)
+   * - top-cts-3
+     - top-cts-2 with the registers 25 ps ahead of the tiles (adopted), 2 threads
+     - hb_dce
+     - hold repair
+     - +58.1 (tree)
+     - 0 (tree)
+     - +9.0 (FF, after 7,025 buffers)
+     - not reached
+     - not routed
+     - 136,322 (835.92 x 163.08)
+   * - top-cts-2
+     - top-route-19 with the west-edge sinks on a tap buffer (adopted), 2 threads
+     - hb_dce
+     - hold repair
+     - not recorded
+     - not recorded
+     - -9.8 (FF, buffer budget reached)
+     - not reached
+     - not routed
+     - 136,322 (835.92 x 163.08)
+   * - top-route-19
+     - top-route-18 with the fence 55 um either side of the middle channel (adopted), 2 threads
+     - hb_dce
+     - repaired global route
+     - -0.3 (GR after repair); -86.9 (GR)
+     - -0.0003 (GR after repair)
+     - -20.7 (FF, buffer budget reached)
+     - 0
+     - not routed
+     - 136,322 (835.92 x 163.08)
+   * - top-route-18
+     - 512aa95 in ``make signoff`` (4 threads), against tile-route-12's global-route views
+     - hb_dce
+     - first detailed round, stopped at 60%
+     - +13.4 (GR after repair); +2.7 (GR)
+     - 0 (GR after repair)
+     - -9.5 (FF, buffer budget reached); -13.7 (SS, GR)
+     - 0
+     - 13,978 at 60% of round 0
+     - 136,322 (835.92 x 163.08)
    * - top-route-17
      - RTL of 49e8829, cd3ec48's scripts with a 72 um center column (adopted), against the placed tile's views, 4 threads, detailed route 3 threads
      - hb_dce

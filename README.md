@@ -23,10 +23,11 @@ spare entry (49e8829, with its lane selected behind the register since
 10b2eda), and the register block drops a START performed once the internal
 core reset acts (49e8829). The sign-off figures below come from RTL before
 49e8829. The current RTL has been placed at both levels in the landing
-checks, the top has been routed in trials against the placed tile's views
-(top-route-16 and top-route-17, which widened the center column to
-72 um), and a `make signoff` run from a clean clone has routed the tile
-(tile-route-11).
+checks, and a `make signoff` run from a clean clone routed its tile
+(tile-route-11 and again tile-route-12) and took its top through the global
+routes against the tile's global-route views (top-route-18, then
+top-route-20 with the top changes of 74848bb); the tile's ECO round, the
+sign-offs and the top's detailed route have not finished on this RTL.
 
 Both levels have been taken to GDS once and the sign-off command has run on
 each in both modes: the tile on tile-route-10 and, after one ECO round on
@@ -42,7 +43,14 @@ routes and a second route (in the chain since abfe747), reads setup
 +13.2 ps, hold -6.2 ps at SS and 79 slew misses. Its detailed route had
 2,124 violations after five rounds (top-route-10: 4,767 after five, 2,318
 after eleven), all in the center column and most within 20 um of its west
-edge, beside the inner tile's crossbar pins.
+edge, beside the inner tile's crossbar pins. Against the tile's
+global-route views, top-route-20 (74848bb: the center column's fence
+55 um either side of the middle channel, the registers 25 ps ahead of the
+tiles at SS, scan chains linked again by clock leaf) repairs hold at FF
+with 5,068 buffers to +9.5 ps, where top-route-18 stopped at its buffer
+budget (7,360) with -9.5 ps, and reads setup +10.7 ps after the repair on
+its global routes, with one hold miss at SS (-30.7 ps, `axi_phase` into
+the divider's phase register).
 
 An ECO round on the extracted wires of the routed top (`make top-eco`,
 `flow/hb_dce/eco.tcl`) stays in the tree outside the chain and CI. It ran
@@ -50,12 +58,14 @@ at 3f9677a on top-route-10, and its detailed route found 21,414 violations
 after one round (top-eco-1).
 
 Every miss is listed with its figure in `signoff/pending`. `make signoff`
-builds the tile to its hand-off views, then the block against them, runs
-`signoff` on both and the project's own checks, and has not yet run to its
-end. The chain needs about seventeen hours (the tile's detailed route took
-4.3 hours at 9 threads, its ECO round about three, the top's detailed route
-about seven on top-route-10), and a stop ends the stage that is running
-while finished stages are kept. The picture shows top-route-6's wires on M2
+builds the tile to its global route and writes views of it, then builds the
+block against those views while the tile's detailed route, ECO round and
+hand-off views run, signs off both levels (the block with the hand-off
+views and GDS) and runs the project's own checks. It has not yet run to its
+end: its longest stage is the top's detailed route (302 minutes for ten
+rounds at 7 threads on top-route-6, and at 4 threads beside the tile's
+stages), and a stop ends the stage that is running while finished stages
+are kept. The picture shows top-route-6's wires on M2
 to M7 over the eight tiles, with the crossbars in the center column.
 
 ## Targets and results
