@@ -218,10 +218,20 @@ so every slack here is an estimate. Areas are die areas.
      - 8 after 30 rounds
      - not routed
      - 134,349 (823.824 x 163.08)
+   * - tile-route-12
+     - 512aa95 in ``make signoff`` (8 threads), tile-route-11's clone, its stages through the global route kept
+     - hb_tile
+     - detailed route of rounds 0 to 20; ECO round running at the time of writing
+     - -13.8 (GR); -0.03 (tree)
+     - -0.075 (GR)
+     - -12.6 (GR, FF)
+     - 0
+     - 81 after round 20
+     - 14,268 (186.072 x 76.68)
    * - tile-route-11
      - 10b2eda in ``make signoff`` (8 threads), from a clean clone
      - hb_tile
-     - detailed route, round 23 of 25 running at the time of writing
+     - detailed route, stopped in round 23 of 25 when the run was stopped
      - -13.8 (GR); -0.03 (tree)
      - -0.075 (GR)
      - -12.6 (GR, FF)

@@ -681,3 +681,37 @@ within x = 130 to 145 um and y = 40 to 55 um (shorts, end-of-line
 keep-outs and spacings on M2 to M4), near tile-route-10's markers at
 x = 151 um. The ECO round, the hand-off views, the tile's sign-off and the
 top have not run on this RTL.
+
+tile-route-12: tile-route-11 again, to 20 rounds, in the new chain
+------------------------------------------------------------------
+
+tile-route-11's run was stopped with the session, in round 23 of its
+detailed route. ``make signoff THREADS=8`` was started again in the same
+clone at 512aa95: the tile's stages through the global route were kept
+(their inputs had not changed), the views of its global route were written
+for the top (``make tile-views-global-route``, 85 s), and the detailed
+route ran again with d5d0db6's ``detail_route.tcl``, whose
+``-droute_end_iter 20`` runs rounds 0 to 20 (its comment counts them as
+20). At 8 threads, beside the top's stages at 4, it repeated
+tile-route-11's rounds exactly::
+
+    rounds 0-11   35,014 13,951 12,943 4,611 2,342 1,538 1,254 965 826 667 419 270
+    rounds 12-20  221 205 188 173 152 157 133 98 81
+
+Round 20, the first that works through the guides tile by tile, took
+19 minutes on one thread for 17 violations; the route took 2 h 30 min in
+all (peak 17.2 GB). The views of the global route give a clock tree path on
+``core_clk`` of 288.1 to 395.0 ps at SS and 183.6 to 268.0 ps at FF.
+
+The 81 violations stand where tile-route-11's did, in ``u_reorder`` at
+x = 130 to 145 um, y = 40 to 55 um, on M2 to M4. The nets in them are the
+reorder's read multiplexers (``AO21x1`` and ``OA211x2`` cells with 8 to 11
+loads on their select nets), stacked at x = 140 to 141 um under the M5
+strap pair at x = 140.2 to 140.5 um, whose via stacks to M2 stand on every
+row. That 5 um bin holds 468 signal pins, the most in the tile (most bins
+of ``u_reorder`` hold 300 to 420), and the bins beside it hold ten of the
+sixteen reorder slots' clock gates (x = 143 to 147 um, y = 48 to 52 um) with their
+first tree buffers, since each slot's 64 registers spread over the whole
+reorder array (55 by 30 um) and their centroids coincide. Cell area there
+is 56 to 60%, below the tile's densest bins (up to 77%). The ECO round
+reroutes what is left.
