@@ -226,18 +226,24 @@ dict for {name boxes} $guides_before {
 utl::report "ECO: wires taken off $reguided more nets whose guides changed"
 
 # DETAILED ROUTE
-# The router stops after 24 rounds, as in tile-route-10-eco (3 violations
-# left after round 15). The first route stops after 20, and this round
-# reroutes what it left. A trial may stop sooner (DRT_END_ITER).
-set rounds [list -droute_end_iter 24]
+# The router stops after round 20, as the first route does: tile-route-10-eco
+# had 3 violations left from round 15 on, and from round 20 on the router
+# works through the guides tile by tile on one thread. A trial may stop
+# sooner (DRT_END_ITER).
+set rounds [list -droute_end_iter 20]
 if {[info exists ::env(DRT_END_ITER)]} {
     set rounds [list -droute_end_iter $::env(DRT_END_ITER)]
 }
 # The route can stop on a pin without an access point (DRT-1231): a net
 # that lost its wires needs new access to all its pins, and the wires of
-# nets that kept theirs can cover every access point of one of them
-# (tile-route-8, a scan-enable pin). The wires then come off every signal
-# net and the route starts again on the guides, as a full detailed route.
+# nets that kept theirs can cover every access point of one of them (a
+# scan-enable pin on tile-route-8, two on tile-route-12). The net of each
+# pin that the error names loses its wires too, and the route starts again;
+# after eight such starts, or when a pin fails again, the wires come off
+# every signal net and the route runs on the guides, as a full detailed
+# route. On tile-route-12 that full
+# route was the first fallback, and it had 17,557 violations at 60% of its
+# first round.
 set stage_log $build/logs/5_3_eco.log
 if {[info exists ::env(STAGE_LOG)]} { set stage_log $::env(STAGE_LOG) }
 proc eco_detailed_route {} {
@@ -246,25 +252,52 @@ proc eco_detailed_route {} {
         -output_drc $reports/eco_route_drc.rpt -output_maze $build/logs/5_3_maze.log \
         -drc_report_iter_step 5 -verbose 1 {*}$rounds
 }
-if {[catch eco_detailed_route message]} {
-    # The error names its pin only in the log.
-    set pin ""
+# The error names its pin only in the log.
+proc pins_without_access {stage_log} {
+    set pins {}
     if {[file exists $stage_log]} {
         set log [open $stage_log]
         foreach line [split [read $log] \n] {
-            regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+            if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+                lappend pins $pin
+            }
         }
         close $log
     }
-    if {$pin eq ""} { utl::error FLW 42 "ECO detailed route: $message" }
-    set cleared 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
+    return [lsort -unique $pins]
+}
+set cleared_pins {}
+set starts 0
+while {[catch eco_detailed_route message]} {
+    incr starts
+    set new_pins {}
+    foreach pin [pins_without_access $stage_log] {
+        if {[lsearch -exact $cleared_pins $pin] < 0} { lappend new_pins $pin }
     }
-    utl::warn FLW 44 "ECO detailed route: no access point on $pin; wires taken off all $cleared signal nets, routing again on the guides"
-    eco_detailed_route
+    if {![llength [pins_without_access $stage_log]]} { utl::error FLW 42 "ECO detailed route: $message" }
+    if {$starts > 8 || ![llength $new_pins]} {
+        set cleared 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+        utl::warn FLW 44 "ECO detailed route: pins without access point after $starts starts;\
+            wires taken off all $cleared signal nets, routing again on the guides"
+        eco_detailed_route
+        break
+    }
+    foreach pin $new_pins {
+        lappend cleared_pins $pin
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} { utl::error FLW 45 "ECO detailed route: no instance for $pin." }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { utl::error FLW 46 "ECO detailed route: no net on $pin." }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        utl::warn FLW 47 "ECO detailed route: no access point on $pin; wires taken off [$net getName]"
+    }
 }
 if {![design_is_routed -verbose]} {
     utl::error FLW 41 "Unrouted nets remain after the ECO's detailed route."
