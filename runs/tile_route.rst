@@ -715,3 +715,18 @@ first tree buffers, since each slot's 64 registers spread over the whole
 reorder array (55 by 30 um) and their centroids coincide. Cell area there
 is 56 to 60%, below the tile's densest bins (up to 77%). The ECO round
 reroutes what is left.
+
+The ECO round on tile-route-12 (dff213c's ``eco.tcl``, 8 threads) repaired
+on the extracted wires: 59 cells resized, setup not fully repaired
+(RSZ-0062), no delay cell on an input swapped, 214 hold buffers for 472
+endpoints (RSZ-0064, not all within margin); 478 cells changed and 843
+nets lost their wires. Its detailed route then stopped on two pins without
+an access point (DRT-1231), the scan-enable pins of
+``u_offset_fe/entry[0].data[213]`` and of a reorder corner register, and
+the round's fallback took the wires off all 42,738 signal nets: the full
+route had 17,557 violations at 60% of its first round. It was stopped
+there. Since d459743 the ECO round takes the wires off the named pins'
+nets alone and starts the route again (here ``net325_tree_0_12`` and
+``net325_tree_0_287``, two branches of the scan enable's tree), and its
+router stops after round 20. Started again so, the route passed the point
+of the first stop and had 2,616 violations at 30% of its first round.
