@@ -50,7 +50,8 @@ tiles at SS, scan chains linked again by clock leaf) repairs hold at FF
 with 5,068 buffers to +9.5 ps, where top-route-18 stopped at its buffer
 budget (7,360) with -9.5 ps, and reads setup +10.7 ps after the repair on
 its global routes, with one hold miss at SS (-30.7 ps, `axi_phase` into
-the divider's phase register).
+the divider's phase register), which a hold repair at SS on the first
+global routes mends since d459743 (+19.4 ps on gr-repair-5).
 
 An ECO round on the extracted wires of the routed top (`make top-eco`,
 `flow/hb_dce/eco.tcl`) stays in the tree outside the chain and CI. It ran
