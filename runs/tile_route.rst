@@ -728,5 +728,25 @@ route had 17,557 violations at 60% of its first round. It was stopped
 there. Since d459743 the ECO round takes the wires off the named pins'
 nets alone and starts the route again (here ``net325_tree_0_12`` and
 ``net325_tree_0_287``, two branches of the scan enable's tree), and its
-router stops after round 20. Started again so, the route passed the point
-of the first stop and had 2,616 violations at 30% of its first round.
+router stops after round 20. Started again so (d459743, 8 threads), the
+repair on the extracted wires began from setup -42.5 ps at SS (TNS
+-1.15 ns) and hold -17.8 ps at FF, and made the same edits. Its route then
+stopped on scan-enable pins without access point three times: in the
+first round of its first start (the same two pins), in the first round of
+its second and in the fifth round of its third (9,840, 3,740, 3,561 and
+3,159 violations after rounds 0 to 3), each time on other branches of the
+scan enable's tree (``net325_tree_0_12`` and ``_287``, then ``_284``, then
+``_411``), and started again after taking those nets' wires off. The
+fourth start ran to round 10::
+
+    rounds 0-10   10,241 4,160 3,896 3,568 3,426 3,351 3,312 3,298 3,253 3,245 3,212
+
+At round 10 the 3,212 violations spread over the tile (1,715 of them at
+x = 130 to 160 um in ``u_reorder``, 326 at x = 180 um beside the banks'
+read data, the rest from x = 10 um on), most of them shorts and end-of-line
+keep-outs on M4 and M2, against tile-route-10-eco's 2,637 after its first
+round and 44 after its sixth. The round was stopped there, and the tile is
+finished from the detailed route without it (``TILE_FINISH_FROM =
+5_2_detail_route``, an option of ``flow/hb_tile/route.mk``). Why the round
+rerouted 843 nets where tile-route-10-eco rerouted 351, and why its route
+does not converge, is not known yet.
