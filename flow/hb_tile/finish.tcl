@@ -45,6 +45,20 @@ foreach inst [$block getInsts] {
 }
 utl::report "$renamed instances renamed apart from their nets."
 
+# A cell or net that repair cloned is named from the original's full path,
+# such as clone_1_u_bank_side/bank\[0\].u_gate/u_icg on tile-route-12, and
+# the SPEF reader takes the slash for a hierarchy divider and misses the
+# name. Those slashes become underscores.
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    if {[regexp {^clone} $name] && [string first / $name] >= 0} {
+        $object rename [string map {/ _} $name]
+        incr renamed
+    }
+}
+utl::report "$renamed cloned cells and nets renamed without slashes."
+
 # FINAL DATABASE
 # The DEF goes to the results folder of the platform flow, whose KLayout
 # technology file finds its LEFs relative to that folder.
