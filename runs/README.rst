@@ -401,12 +401,12 @@ so every slack here is an estimate. Areas are die areas.
    * - top-route-20
      - 74848bb in ``make signoff`` (4 threads), against tile-route-12's global-route views
      - hb_dce
-     - detailed route running at the time of writing
+     - detailed route, two of ten rounds at the time of writing
      - +10.7 (GR after repair); +58.0 (tree)
      - 0 (GR after repair)
      - +9.5 (FF, after 5,068 buffers); -30.7 (SS, GR, one endpoint)
      - 0
-     - not yet
+     - 8,609 after round 1 (25,550 after round 0)
      - 136,322 (835.92 x 163.08)
    * - top-cts-4
      - top-cts-3 with the block chains linked again by clock leaf (adopted), 3 to 4 threads
