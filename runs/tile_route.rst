@@ -750,3 +750,13 @@ finished from the detailed route without it (``TILE_FINISH_FROM =
 5_2_detail_route``, an option of ``flow/hb_tile/route.mk``). Why the round
 rerouted 843 nets where tile-route-10-eco rerouted 351, and why its route
 does not converge, is not known yet.
+
+tile-route-12 finished from its detailed route: the final stage
+(3fed4ed's ``finish.tcl``; d459743's stopped on 99 SPEF names of a clock
+gate that repair had cloned, ``clone_1_u_bank_side/bank[0].u_gate/u_icg``,
+whose slashes the reader took for hierarchy), the GDS and the hand-off
+views, one corner a session (``make tile-handoff TILE_FINISH_FROM=5_2_detail_route``).
+On the final extracted wires: setup -42.48 ps at SS (TNS -1.15 ns), hold
+-17.81 ps at FF (TNS -0.18 ns), 81 router violations. The final database
+has 43,367 cells other than taps, fillers and decaps, 5,731 of them SLVT
+(13.2%).
