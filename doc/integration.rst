@@ -23,7 +23,7 @@ mode has no view.
 ``make signoff`` builds the tile to its global route and writes views of it
 (``make tile-views-global-route``), in the same way, on the global routes'
 parasitics. The block is placed, clocked, repaired and routed against those
-views while the tile's detailed route and ECO round run, and its tree is
+views while the tile's detailed route runs, and its tree is
 balanced to the clock latency that they give. The block's GDS takes in the
 hand-off GDS, and the block is signed off with the hand-off views. The block itself is delivered as GDS, netlist
 and SPEF (``build/hb_dce/6_final.gds``, ``6_final.v``, ``6_final.spef``) and

@@ -52,26 +52,22 @@ for view in "$TILE_GR_VIEWS"/*; do
 done
 
 # TILE TO HAND-OFF AND SIGN-OFF, TOP TO ITS FINAL STAGE, SIDE BY SIDE
-# The tile's ECO round (26 GB at its peak) and the top's detailed route
+# The tile's detailed route (17 GB at its peak at 8 threads) and the top's
 # (15 to 18 GB at 3 threads on top-route-17) fit side by side in this
-# machine's 47 GB only with nothing else running, so the tile's sign-off
-# waits for both.
+# machine's 47 GB. The tile's sign-off follows its hand-off.
 {
     step tile_handoff make tile-handoff THREADS="$THREADS"
+    step tile_signoff signoff run signoff/hb_tile.toml -j 4
+    echo "      $(verdict "$OUT/tile_signoff.log")"
 } &
 tile_job=$!
 step top_final make top-final THREADS="$TOP_THREADS" TOP_TILE_VIEWS="$TOP_TILE_VIEWS"
 wait "$tile_job"
 
-# TILE SIGN-OFF AND TOP GDS
+# TOP GDS
 # The top's layout takes in the tile's hand-off GDS.
-{
-    step tile_signoff signoff run signoff/hb_tile.toml -j 4
-    echo "      $(verdict "$OUT/tile_signoff.log")"
-} &
 step top_gds make top-gds THREADS="$TOP_THREADS" TOP_TILE_VIEWS="$TOP_TILE_VIEWS" \
     TOP_TILE_GDS="$TILE_HANDOFF/hb_tile.gds"
-wait
 
 # TOP SIGN-OFF
 step top_signoff signoff run signoff/hb_dce.toml -D tile_views="$TILE_HANDOFF" -j "$THREADS"

@@ -30,9 +30,12 @@ TILE_INPUTS_5_1_global_route = $(TILE_CTS) flow/hb_tile/global_route.tcl $(TILE_
 TILE_INPUTS_5_2_detail_route = $(TILE_BUILD)/5_1_global_route.odb flow/hb_tile/detail_route.tcl $(TILE_COMMON)
 TILE_INPUTS_5_3_eco          = $(TILE_ROUTED) flow/hb_tile/eco.tcl flow/hb_tile/extract.tcl flow/common/clock_balance.tcl $(TILE_COMMON)
 TILE_INPUTS_5_4_eco          = $(TILE_ECO) flow/hb_tile/eco.tcl flow/hb_tile/extract.tcl flow/common/clock_balance.tcl $(TILE_COMMON)
-# A run may leave the ECO round out (TILE_FINISH_FROM=5_2_detail_route) or
-# add a second one (make tile-eco2, then TILE_FINISH_FROM=5_4_eco).
-TILE_FINISH_FROM ?= 5_3_eco
+# The final stage starts from the detailed route. The ECO round stays a
+# step of its own (make tile-eco, then TILE_FINISH_FROM=5_3_eco, or a second
+# one with make tile-eco2 and TILE_FINISH_FROM=5_4_eco): on tile-route-12 its
+# route had 3,212 violations after ten rounds, where the detailed route had
+# left 81 (runs/tile_route.rst).
+TILE_FINISH_FROM ?= 5_2_detail_route
 TILE_INPUTS_6_final          = $(TILE_BUILD)/$(TILE_FINISH_FROM).odb flow/hb_tile/finish.tcl $(TILE_COMMON)
 TILE_INPUTS_views_gr         = $(TILE_BUILD)/5_1_global_route.odb flow/hb_tile/views.tcl flow/hb_tile/settings.tcl constraints/hb_tile.sdc
 TILE_INPUTS_views_routed     = $(TILE_ROUTED) flow/hb_tile/views.tcl flow/hb_tile/settings.tcl constraints/hb_tile.sdc

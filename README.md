@@ -60,8 +60,8 @@ after one round (top-eco-1).
 
 Every miss is listed with its figure in `signoff/pending`. `make signoff`
 builds the tile to its global route and writes views of it, then builds the
-block against those views while the tile's detailed route, ECO round and
-hand-off views run, signs off both levels (the block with the hand-off
+block against those views while the tile's detailed route and hand-off
+views run, signs off both levels (the block with the hand-off
 views and GDS) and runs the project's own checks. It has not yet run to its
 end: its longest stage is the top's detailed route (302 minutes for ten
 rounds at 7 threads on top-route-6, and at 4 threads beside the tile's
