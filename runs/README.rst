@@ -219,14 +219,14 @@ so every slack here is an estimate. Areas are die areas.
      - not routed
      - 134,349 (823.824 x 163.08)
    * - tile-route-12
-     - 512aa95 in ``make signoff`` (8 threads), tile-route-11's clone, its stages through the global route kept
+     - 512aa95 in ``make signoff`` (8 threads), tile-route-11's clone, its stages through the global route kept; finished from the detailed route with 3fed4ed's final stage (ECO round stopped)
      - hb_tile
-     - detailed route of rounds 0 to 20; ECO round running at the time of writing
-     - -13.8 (GR); -0.03 (tree)
-     - -0.075 (GR)
-     - -12.6 (GR, FF)
+     - GDS, hand-off views, sign-off (FAIL: electrical, record; open: routing, drc, lvs, slack, clocks)
+     - -36.9 (sign-off); -42.5 (final, extracted); -13.8 (GR)
+     - -6.36 (sign-off)
+     - -8.2 (FF, sign-off, 2 endpoints)
      - 0
-     - 81 after round 20
+     - 81 router violations; 37 shorts, 24 deck markers, 16 LVS shorts at x = 133 to 147 um
      - 14,268 (186.072 x 76.68)
    * - tile-route-11
      - 10b2eda in ``make signoff`` (8 threads), from a clean clone

@@ -10,10 +10,10 @@ hb_tile,core_area_um2,14164.3
 hb_tile,die_area_um2,14268
 hb_tile,excepted_endpoints,0
 hb_tile,exceptions,1
-hb_tile,hold_slack_ns,-0.017747
+hb_tile,hold_slack_ns,-0.008221
 hb_tile,period_ns,0.937
 hb_tile,power_mw,38.7882
-hb_tile,setup_slack_ns,-0.024769
-hb_tile,synth_cells,38058
-hb_tile,timed_endpoints,41782
-hb_tile,wire_length_um,347232
+hb_tile,setup_slack_ns,-0.036902
+hb_tile,synth_cells,38695
+hb_tile,timed_endpoints,43073
+hb_tile,wire_length_um,355653

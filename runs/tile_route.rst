@@ -760,3 +760,36 @@ On the final extracted wires: setup -42.48 ps at SS (TNS -1.15 ns), hold
 -17.81 ps at FF (TNS -0.18 ns), 81 router violations. The final database
 has 43,367 cells other than taps, fillers and decaps, 5,731 of them SLVT
 (13.2%).
+
+Sign-off of tile-route-12 (``signoff run signoff/hb_tile.toml -j 8`` in the
+``make signoff`` clone, 24 minutes; summary in
+``runs/tile_route_12_signoff.txt``): SIGNOFF FAIL, 20 groups passed, among
+them gatesim (20 of 20), bench, coverage, mutants, equivalence, crossings,
+sdc, and ir (0.55% on VDD and 0.86% on VSS against 1%, fed at the M5 supply
+pins only, an estimate with the SRAMs at 5 mW). The clone has no lock
+folder beside it, so the lock group was not compared there; ``make test``
+compares it.
+
+- slack: setup -36.9 ps at SS on 523 of 25,542 endpoints (-6.36 ns in
+  all), the worst from ``u_interp``'s accumulator to its product sums;
+  output setup -16.8 ps on ``bank_rdata[40]``; hold -8.2 ps at FF in both
+  modes on 2 endpoints (a scan link into the load buffer's entry).
+- electrical: 19 pins over the 320 ps slew limit at SS (worst 332.4 ps, in
+  ``u_reorder``).
+- clocks: one register, ``u_bank_side/bank[0].read_taken``, with 136.1 ps
+  of clock slew at TT (limit 60) and 65.3 ps of port skew at SS (limit
+  46.9 ps); it hangs on a clone of the bank's clock gate
+  (``clone_1_u_bank_side/bank[0].u_gate/u_icg``), which existed before the
+  tree stage, which built it a tree of its own (61 sinks).
+- routing, drc, lvs: the router's violations in ``u_reorder`` at x = 133 to
+  147 um, y = 40 to 55 um (37 shorts in the routing check, 24 deck markers
+  of M4 bends and spacing, 16 LVS shorts).
+- record: timed endpoints and wire length moved beyond 2% of the recorded
+  figures (tile-route-10-eco's). The slack, parasitics, size, routing,
+  constrained and exceptions groups were run again with ``--record``, and
+  ``runs/signoff.csv`` holds tile-route-12's figures since.
+
+Against tile-route-10-eco, the last tile signed off before the mended RTL
+(setup -24.8 ps, hold -15.2 ps, 3 router markers), this tile has had no
+ECO round: the extracted final stage read -42.5 ps where the sign-off reads
+-36.9 ps.
