@@ -23,11 +23,15 @@ spare entry (49e8829, with its lane selected behind the register since
 10b2eda), and the register block drops a START performed once the internal
 core reset acts (49e8829). The sign-off figures below come from RTL before
 49e8829. The current RTL has been placed at both levels in the landing
-checks, and a `make signoff` run from a clean clone routed its tile
-(tile-route-11 and again tile-route-12) and took its top through the global
-routes against the tile's global-route views (top-route-18, then
-top-route-20 with the top changes of 74848bb); the tile's ECO round, the
-sign-offs and the top's detailed route have not finished on this RTL.
+checks. A `make signoff` run from a clean clone took its tile to GDS,
+hand-off views and sign-off (tile-route-12: SIGNOFF FAIL, setup -36.9 ps at
+SS, hold -8.2 ps at FF, 81 router violations in one place of `u_reorder`,
+one register on a cloned clock gate; its ECO round did not converge and
+was left out), and its top through the global routes against the tile's
+global-route views (top-route-18, then top-route-20 with the top changes
+of 74848bb; 8,609 router violations after two rounds of its detailed
+route, which had not ended). The top's sign-off and flat timing have not
+run on this RTL.
 
 Both levels have been taken to GDS once and the sign-off command has run on
 each in both modes: the tile on tile-route-10 and, after one ECO round on
@@ -83,14 +87,14 @@ timing figure here is an estimate.
 | coverage | 90% lines and branches | hb_dce 100% and 99.75% (405 of 406: the tile's spare entry path, which the top never drives); hb_tile 100% and 100% with the tile port bench (99.6% with the block bench alone) | signoff coverage at 0ea1755 |
 | mutants caught | 26 of 30, 14 of 20 in control | hb_dce 93% and 85%, hb_tile 97% and 80% | signoff mutants at 0ea1755 |
 | tile size | about 24,000 cells | 38,061 cells at synthesis, 8,069 flops; 42,632 placed | tile-route-4 (6a0627e) |
-| gate-level runs, routed tile | every bench run passes | 20 of 20 (synthesized and routed netlists, four starts each), so the bench's bounds (at least 5 samples/cycle, a 7-cycle round trip) hold on the routed tile's netlist, simulated without cell delays | signoff gatesim on tile-route-4 and on tile-route-9 |
+| gate-level runs, routed tile | every bench run passes | 20 of 20 (synthesized and routed netlists, four starts each), so the bench's bounds (at least 5 samples/cycle, a 7-cycle round trip) hold on the routed tile's netlist, simulated without cell delays | signoff gatesim on tile-route-4, tile-route-9 and tile-route-12 |
 | block outline | strip about 5:1, channels at most 10 um | 835.92 x 163.08 um, 5.13:1, from the frozen tile and a 72 um center column; `make top-check` holds the placed block to its floorplan rules | doc/plan.rst; top-check in `make test` at 0ea1755 |
 | tile outline | 54% starting utilization | 186.072 x 76.68 um | tile-route-4 (6a0627e) |
-| SLVT share | at most 25% of cells | placed: tile 13.7% (5,537 of 40,316), top 0.0% (2 of 31,264), block 12.5% (44,298 of 353,792); not yet counted on final databases (`make slvt-share` in `make signoff`) | `make slvt-share` in `make test` at 0ea1755; tile-route-4 read 13.7% routed |
-| core clock at SS, routed tile | 937 ps, no negative slack | WNS -24.8 ps, 114 of 24,767 endpoints miss (TNS -0.70 ns), after one ECO round (-48.5 ps before it) | signoff on tile-route-10-eco (c3f070b scripts) |
-| hold, routed tile | clean at SS, TT and FF | WNS -15.2 ps at FF in func and shift, 2 endpoints from `scan_in` | signoff on tile-route-10-eco, slack again with the SDCs of 923c1d3 |
-| IR drop, tile | 1% (tile's share of 3%) | 0.88% (6.1 mV), fed at the supply pins on M5 only, SRAMs at 5 mW (estimate) | signoff on tile-route-9, tile-route-10 and tile-route-10-eco |
-| routing, DRC and LVS, tile | clean | 3 router markers after the ECO round, 2 deck markers in the 36 windows drawn, 2 LVS shorts, all at one place in `u_reorder` (x = 151 um) | signoff on tile-route-10-eco |
+| SLVT share | at most 25% of cells | placed: tile 13.7% (5,537 of 40,316), top 0.0% (2 of 31,264), block 12.5% (44,298 of 353,792); final tile of tile-route-12 13.2% (5,731 of 43,367 cells other than taps, fillers and decaps, a count outside `make slvt-share`, which needs the top's final database too) | `make slvt-share` in `make test` at 0ea1755; tile-route-4 read 13.7% routed |
+| core clock at SS, routed tile | 937 ps, no negative slack | WNS -36.9 ps, 523 of 25,542 endpoints miss (TNS -6.36 ns), no ECO round; tile-route-10-eco (RTL before 49e8829, one ECO round): -24.8 ps | signoff on tile-route-12 (3fed4ed scripts); tile-route-10-eco (c3f070b scripts) |
+| hold, routed tile | clean at SS, TT and FF | WNS -8.2 ps at FF in func and shift, 2 endpoints (a scan link into the load buffer) | signoff on tile-route-12 |
+| IR drop, tile | 1% (tile's share of 3%) | 0.86% (6.0 mV) on VSS, 0.55% on VDD, fed at the supply pins on M5 only, SRAMs at 5 mW (estimate) | signoff on tile-route-12; tile-route-9, -10 and -10-eco read 0.88% |
+| routing, DRC and LVS, tile | clean | 81 router violations (37 shorts in the routing check), 24 deck markers (M4 bends and spacing), 16 LVS shorts, all at x = 133 to 147 um, y = 40 to 55 um in `u_reorder` | signoff on tile-route-12 |
 | top, routed | every target | detailed route of 10 rounds with 468 router markers, fill, GDS with the routed tile merged (the SRAM cell empty); sign-off in both modes: setup -207.6 ps at SS (s_axi_araddr to the read data), hold -65.2 ps at FF, 458 slew misses, port-register skew 59.7 ps, 39 LVS shorts; gatesim 20 of 20 on the synthesized and routed netlists. Routed again with the stage saved before extraction (6 rounds): 82 DRC markers in the windows drawn where there were 34,966, no wire missing from the GDS, 71 LVS shorts at 1,337 router markers. Built against the tile's hand-off views and routed in 11 rounds (2,318 router markers): setup -128.65 ps at SS on 51 endpoints of the load path, hold -44.4 ps at SS and -67.1 ps at FF, 531 slew misses, port skew over only on the phase register (timing groups only) | top-route-6 (c3f070b), sign-off configuration of 05d6e64; top-route-6b (21b77b0's stage); top-route-10 (f120eaf scripts, 30fe0f6's global route), configuration of 6423971 |
 | IR drop, top | 2% (top's share of 3%) | VSS 45.6%, VDD 4.16% (estimate); the VSS rails on the middle channel's edges had no via to M5, fixed in b2691a7's grid, which is not routed yet | signoff on top-route-6 |
 | flat timing, SS and FF | clean (`make flat-timing` fails on a negative WNS since e0f7ef4) | both final netlists with their SPEF: func SS WNS -207.6 ps (TNS -19.34 ns), hold -55.0 ps; func FF WNS +29.0 ps, hold -86.8 ps; shift hold -55.0 ps at SS and -69.1 ps at FF | flat-2, shift from flat-3 (top-route-6 with tile-route-10) |
