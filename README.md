@@ -60,7 +60,12 @@ global routes mends since d459743 (+19.4 ps on gr-repair-5).
 An ECO round on the extracted wires of the routed top (`make top-eco`,
 `flow/hb_dce/eco.tcl`) stays in the tree outside the chain and CI. It ran
 at 3f9677a on top-route-10, and its detailed route found 21,414 violations
-after one round (top-eco-1).
+after one round (top-eco-1). The tile's ECO round (`make tile-eco`, then
+`make tile-handoff TILE_FINISH_FROM=5_3_eco`; `flow/hb_tile/eco.tcl`) left
+the chain at 918189c. It runs at d459743: on tile-route-12 its route stood
+at 3,212 violations after ten rounds, where the detailed route had left 81,
+and it was stopped; on tile-route-10 (c3f070b) it had taken setup from
+-48.5 to -24.8 ps.
 
 Every miss is listed with its figure in `signoff/pending`. `make signoff`
 builds the tile to its global route and writes views of it, then builds the
