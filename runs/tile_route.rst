@@ -753,7 +753,7 @@ does not converge, is not known yet.
 
 tile-route-12 finished from its detailed route: the final stage
 (3fed4ed's ``finish.tcl``; d459743's stopped on 99 SPEF names of a clock
-gate that repair had cloned, ``clone_1_u_bank_side/bank[0].u_gate/u_icg``,
+gate that the tree stage had cloned, ``clone_1_u_bank_side/bank[0].u_gate/u_icg``,
 whose slashes the reader took for hierarchy), the GDS and the hand-off
 views, one corner a session (``make tile-handoff TILE_FINISH_FROM=5_2_detail_route``).
 On the final extracted wires: setup -42.48 ps at SS (TNS -1.15 ns), hold
@@ -779,8 +779,9 @@ compares it.
 - clocks: one register, ``u_bank_side/bank[0].read_taken``, with 136.1 ps
   of clock slew at TT (limit 60) and 65.3 ps of port skew at SS (limit
   46.9 ps); it hangs on a clone of the bank's clock gate
-  (``clone_1_u_bank_side/bank[0].u_gate/u_icg``), which existed before the
-  tree stage, which built it a tree of its own (61 sinks).
+  (``clone_1_u_bank_side/bank[0].u_gate/u_icg``). The clone is made in
+  the tree stage: its net is among the clock nets that the tree builder
+  lists first (61 sinks), and no earlier database holds it.
 - routing, drc, lvs: the router's violations in ``u_reorder`` at x = 133 to
   147 um, y = 40 to 55 um (37 shorts in the routing check, 24 deck markers
   of M4 bends and spacing, 16 LVS shorts).

@@ -45,8 +45,9 @@ foreach inst [$block getInsts] {
 }
 utl::report "$renamed instances renamed apart from their nets."
 
-# A cell or net that repair cloned is named from the original's full path,
-# such as clone_1_u_bank_side/bank\[0\].u_gate/u_icg on tile-route-12, and
+# A cell or net that the flow cloned is named from the original's full path,
+# such as the clock gate clone_1_u_bank_side/bank\[0\].u_gate/u_icg that the
+# tree stage made on tile-route-12, and
 # the SPEF reader takes the slash for a hierarchy divider and misses the
 # name. Those slashes become underscores.
 set renamed 0
