@@ -54,8 +54,11 @@ tiles at SS, scan chains linked again by clock leaf) repairs hold at FF
 with 5,068 buffers to +9.5 ps, where top-route-18 stopped at its buffer
 budget (7,360) with -9.5 ps, and reads setup +10.7 ps after the repair on
 its global routes, with one hold miss at SS (-30.7 ps, `axi_phase` into
-the divider's phase register), which a hold repair at SS on the first
-global routes mends since d459743 (+19.4 ps on gr-repair-5).
+the divider's phase register). A hold repair at SS on the first global
+routes mended it on gr-repair-5 (+19.4 ps, d459743's repair stage), and was
+taken out of the chain again, so that top-route-20's detailed route, built
+without it, stays the chain's result; after four rounds that route had
+540 violations (top-route-6: 2,072).
 
 An ECO round on the extracted wires of the routed top (`make top-eco`,
 `flow/hb_dce/eco.tcl`) stays in the tree outside the chain and CI. It ran
