@@ -401,12 +401,12 @@ so every slack here is an estimate. Areas are die areas.
    * - top-route-20
      - 74848bb in ``make signoff`` (4 threads), against tile-route-12's global-route views
      - hb_dce
-     - detailed route, two of ten rounds at the time of writing
-     - +10.7 (GR after repair); +58.0 (tree)
-     - 0 (GR after repair)
-     - +9.5 (FF, after 5,068 buffers); -30.7 (SS, GR, one endpoint)
+     - detailed route of ten rounds, fill, final stage; timing groups of the sign-off and flat timing with tile-route-12
+     - -26.9 (sign-off timing, hand-off views); -298.8 (flat, SS); +10.7 (GR after repair)
+     - -0.08 (sign-off timing)
+     - -40.7 (FF, sign-off timing, 1,412 endpoints); -53.9 (flat, FF)
      - 0
-     - 8,609 after round 1 (25,550 after round 0)
+     - 38 after round 9
      - 136,322 (835.92 x 163.08)
    * - top-cts-4
      - top-cts-3 with the block chains linked again by clock leaf (adopted), 3 to 4 threads
