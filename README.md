@@ -27,11 +27,15 @@ checks. A `make signoff` run from a clean clone took its tile to GDS,
 hand-off views and sign-off (tile-route-12: SIGNOFF FAIL, setup -36.9 ps at
 SS, hold -8.2 ps at FF, 81 router violations in one place of `u_reorder`,
 one register on a cloned clock gate; its ECO round did not converge and
-was left out), and its top through the global routes against the tile's
-global-route views (top-route-18, then top-route-20 with the top changes
-of 74848bb; 8,609 router violations after two rounds of its detailed
-route, which had not ended). The top's sign-off and flat timing have not
-run on this RTL.
+was left out), and its top against the tile's global-route views through
+ten rounds of detailed routing to 38 router violations and its final stage
+(top-route-20, with the top changes of 74848bb). Against the hand-off
+views, the sign-off command's timing groups read setup -26.9 ps at SS and
+hold -40.7 ps at FF into the tiles' `xrsp_data` inputs, and flat timing
+on both final netlists reads setup -298.8 ps and hold -52.0 ps at SS: the
+top's register tree, balanced on estimated wires, reaches its registers
+some 160 ps earlier once extracted. The top's full sign-off has not run on
+this RTL.
 
 Both levels have been taken to GDS once and the sign-off command has run on
 each in both modes: the tile on tile-route-10 and, after one ECO round on
