@@ -293,10 +293,19 @@ the largest plain channel under 10 um, 9.624 um, a center column of at
 least 72 um (72.264 um on the grid) and a middle channel of 9.72 um. The
 block is then 4 x 186.072 + 2 x 9.624 + 72.264 = 835.8 um long,
 835.92 um on the grid, and 2 x 76.68 + 9.72 = 163.08 um high. The die is
-835.92 x 163.08 um (136,322 um2), 5.13 : 1. The column's cells would fit
-in 60 um, which gave a 823.824 um die until top-route-17. The extra 12 um
-leave room between the crossbars' cells and the inner tiles' pins, where
-the detailed route's violations gathered (``runs/top_route.rst``).
+835.92 x 163.08 um (136,322 um2), 5.13 : 1.
+
+This is not the outline that was frozen. At the RTL freeze the center
+column was 60.168 um, the width its cells need, and the die 823.824 x
+163.08 um (5.05 : 1). Every detailed route at that outline left its
+violations in the center column, most within 20 um of its west edge
+beside the inner tiles' crossbar pins: 2,318 after eleven rounds on
+top-route-10 and 2,124 after five on top-route-13. The column was widened
+by 12.096 um from top-route-17 on, to leave room between the crossbars'
+cells and those pins, and top-route-20 then routed to 38 violations in ten
+rounds (``runs/top_route.rst``). The block therefore misses the
+requirement that its outline stays as fixed at the RTL freeze, and
+``signoff/pending`` lists it.
 
 SRAMs. In each tile the three SRAMs stand unrotated (R0 or MY) along the edge
 away from the middle channel, flush with it, with their M4 pin edge facing
@@ -407,7 +416,9 @@ response, and the response registers lost their clock gates. At the freeze
 the bench gives 5.27 samples per cycle and a round trip of 7 cycles on RTL,
 coverage is 100% of lines and branches at both levels, and the mutant
 scores are 90% and 85% (``hb_dce``) and 97% and 80% (``hb_tile``). The tile
-and block outlines above follow from this RTL's synthesis and stay fixed. A later RTL change
+outline above follows from this RTL's synthesis and stays fixed. The block
+outline frozen with it, 823.824 x 163.08 um, was later widened by the
+center column (see Block size). A later RTL change
 needs a reason from a report, a review or a failing test, and is recorded
 here with it.
 

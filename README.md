@@ -100,7 +100,7 @@ timing figure here is an estimate.
 | mutants caught | 26 of 30, 14 of 20 in control | hb_dce 93% and 85%, hb_tile 97% and 80% | signoff mutants at 0ea1755 |
 | tile size | about 24,000 cells | 38,061 cells at synthesis, 8,069 flops; 42,632 placed | tile-route-4 (6a0627e) |
 | gate-level runs, routed tile | every bench run passes | 20 of 20 (synthesized and routed netlists, four starts each), so the bench's bounds (at least 5 samples/cycle, a 7-cycle round trip) hold on the routed tile's netlist, simulated without cell delays | signoff gatesim on tile-route-4, tile-route-9 and tile-route-12 |
-| block outline | strip about 5:1, channels at most 10 um | 835.92 x 163.08 um, 5.13:1, from the frozen tile and a 72 um center column; `make top-check` holds the placed block to its floorplan rules | doc/plan.rst; top-check in `make test` at 0ea1755 |
+| block outline | strip about 5:1 with channels at most 10 um, fixed at RTL freeze | missed: 835.92 x 163.08 um (5.13:1) against the 823.824 x 163.08 um (5.05:1) frozen at 6a0627e, since the center column was widened from 60.168 to 72.264 um for the router; channels 9.624 um; `make top-check` holds the placed block to its floorplan rules | doc/plan.rst; top-check in `make test` at 0ea1755; `signoff/pending` |
 | tile outline | 54% starting utilization | 186.072 x 76.68 um | tile-route-4 (6a0627e) |
 | SLVT share | at most 25% of cells | placed: tile 13.7% (5,537 of 40,316), top 0.0% (2 of 31,264), block 12.5% (44,298 of 353,792); final tile of tile-route-12 13.2% (5,731 of 43,367 cells other than taps, fillers and decaps, a count outside `make slvt-share`, which needs the top's final database too) | `make slvt-share` in `make test` at 0ea1755; tile-route-4 read 13.7% routed |
 | core clock at SS, routed tile | 937 ps, no negative slack | WNS -36.9 ps, 523 of 25,542 endpoints miss (TNS -6.36 ns), no ECO round; tile-route-10-eco (RTL before 49e8829, one ECO round): -24.8 ps | signoff on tile-route-12 (3fed4ed scripts); tile-route-10-eco (c3f070b scripts) |
