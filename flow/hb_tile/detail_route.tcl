@@ -7,8 +7,8 @@ set reports $build/reports
 file mkdir $reports
 
 # DETAILED ROUTE
-# The router stops after 20 rounds, and the ECO round reroutes what is
-# left. From round 20 on the router works through the guides tile by tile
+# The router stops after round 20, its 21st, since rounds count from 0.
+# The final stage takes the route as it stands then. From round 20 on the router works through the guides tile by tile
 # on one thread: in tile-route-11 rounds 20 to 22 took 15 to 19 minutes
 # each and took the violations only from 98 to 80, and round 23 had done
 # a tenth of its work after 55 minutes. Left to its default of 64, the make

@@ -15,6 +15,32 @@ build_fanout_trees $fanout_tree_threshold [[ord::get_db] findMaster $fanout_tree
 # repair runs in the detailed placement stage.
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 
+# PORT BUFFERS AT THEIR PINS
+# A port and its buffer form a two-pin net, so the placer can put the
+# buffer anywhere between the pin and the logic at the same wire length.
+# On tile-route-12 three bank_rdata buffers stood 156 um from their pins,
+# behind 6 kohm of wire inside the tile, and the bank read path took 700 ps
+# in flat timing. Each buffer is moved onto its pin, and detailed placement
+# legalizes it there.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
+    set pin [$bterm getBBox]
+    set master [$inst getMaster]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    incr moved
+}
+utl::report "$moved port buffers moved onto their pins."
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
