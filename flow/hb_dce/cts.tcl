@@ -328,7 +328,16 @@ foreach pin [get_pins u_tile*/core_clk] {
 # (top-cts-3). The lead comes off the 700 ps that the tile's outputs
 # leave the top at SS.
 set register_lead 25.0
-set target [expr {$tile_mean + $tile_allowance - $register_lead}]
+# Once routed and extracted, the registers come nearer the tiles' pins
+# than here and on the global routes: top-route-20 had them 323.5 ps behind
+# the pins at this stage, 318.4 ps on its global routes and 248.2 ps once
+# extracted, where the trunk's wires along the middle channel had a third
+# more capacitance than estimated. Hold into the tiles' xrsp_data, met on
+# the estimates, then missed by 40.7 ps at FF. The target allows for those
+# 75 ps, and for 15 ps more because flat timing read that hold 13 ps worse
+# than the tile's views.
+set routing_shift 90.0
+set target [expr {$tile_mean + $tile_allowance - $register_lead + $routing_shift}]
 set root_box [$trunk_last getBBox]
 set root_location [list [ord::dbu_to_microns [$root_box xMin]] [ord::dbu_to_microns [$root_box yMin]]]
 set delays 0

@@ -17,6 +17,12 @@ file mkdir $build/reports
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -sequence "sizeup,swap,buffer"
+# Hold at SS again: the phase register's input, repaired on placement
+# estimates ahead of the first route (global_route.tcl), missed by 30.7 ps
+# on top-route-20's routes, and a repair here mended it (gr-repair-5).
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 1 -verbose} message]} {
+    utl::warn FLW 72 "Hold repair at SS on the global routes stopped: $message"
+}
 source flow/hb_dce/off_tiles.tcl
 move_cells_off_tiles
 detailed_placement -max_displacement {500 150}
