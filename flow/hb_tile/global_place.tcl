@@ -41,6 +41,54 @@ foreach bterm [$block getBTerms] {
 }
 utl::report "$moved port buffers moved onto their pins."
 
+# OUTPUT REGISTERS AT THEIR PORTS
+# Every output is driven by a register, through at most a few inverters or
+# buffers that drive nothing else. The placer put three of bank[0]'s
+# sixty-four read data registers beside the SRAM at the west end, 156 um
+# from their pins, which missed the output budget and led the tree builder
+# to clone their clock gate for them (tile-route-12). Such a register and
+# its chain are moved beside the port buffer when they stand more than
+# 20 um from it.
+proc sole_load {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    return [expr {$loads == 1 && ![llength [$net getBTerms]]}]
+}
+
+proc output_register_chain {port_buffer} {
+    set chain {}
+    set net [[$port_buffer findITerm A] getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL" && [sole_load $net]} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL"} break
+        lappend chain $driver
+        set master [$driver getMaster]
+        if {[$master isSequential]} { return $chain }
+        if {![regexp {^(INV|BUF)} [$master getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    return {}
+}
+
+set limit [ord::microns_to_dbu 20.0]
+set pulled 0
+foreach inst [$block getInsts] {
+    if {![regexp {^output[0-9]+$} [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    foreach cell [output_register_chain $inst] {
+        lassign [$cell getLocation] cell_x cell_y
+        if {abs($cell_x - $x) + abs($cell_y - $y) <= $limit} continue
+        $cell setLocation $x $y
+        incr pulled
+    }
+}
+utl::report "$pulled output register and chain cells moved beside their port buffers."
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
