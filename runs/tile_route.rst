@@ -794,3 +794,33 @@ Against tile-route-10-eco, the last tile signed off before the mended RTL
 (setup -24.8 ps, hold -15.2 ps, 3 router markers), this tile has had no
 ECO round: the extracted final stage read -42.5 ps where the sign-off reads
 -36.9 ps.
+
+tile-route-13 and tile-route-14: port buffers and output registers
+------------------------------------------------------------------
+
+Flat timing of top-route-20 with tile-route-12 read -298.8 ps at SS from
+``u_tile0/u_bank_side/bank[0].data[40]`` into a crossbar's response
+register. The tile's port buffer ``output654`` (``BUFx6f``) stood at
+x = 30 um, 156 um from its pin, so it drove 41.7 fF and 6.05 kohm of wire
+inside the tile and then the top's 59.9 fF and 3.05 kohm, and the stage
+after it took 698 ps. Against the tile's hand-off view the top read 201 ps
+there, so the view's output arc did not carry that resistance. A probe of
+tile-route-12's databases found the same for ``bank_rdata[20]`` and
+``[28]``, and 8 of 836 port buffers more than 50 um from their pins
+after global placement, which left them there. A port and its buffer form
+a two-pin net, so the placer can put the buffer anywhere between the pin
+and the logic at the same wire length.
+
+tile-route-13 (6b42534) moved every port buffer onto its pin after global
+placement. After detailed placement no port buffer stood more than 2.3 um
+from its pin. On the global routes setup was -27.5 ps, now on those three
+outputs: the registers themselves (``bank[0].data[20]``, ``[28]`` and
+``[40]``) stood beside the SRAM at x = 28 um, and their inverters drove the
+156 um wire. They were the only three of the bank's 64 read data
+registers there, and the tree builder again cloned the bank's clock gate,
+61 registers on the clone and these three on the original, as on
+tile-route-12. The run was stopped after its global route.
+
+tile-route-14 (23d0c6a) also moves each output register and its chain of
+inverters or buffers beside its port buffer when it stands more than
+20 um away: 6 cells, those three registers and their inverters.
