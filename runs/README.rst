@@ -218,6 +218,26 @@ so every slack here is an estimate. Areas are die areas.
      - 8 after 30 rounds
      - not routed
      - 134,349 (823.824 x 163.08)
+   * - tile-route-14
+     - 23d0c6a in ``make signoff`` (8 threads): port buffers on their pins, output registers beside them; finished from the detailed route
+     - hb_tile
+     - GDS, hand-off views, sign-off (FAIL: electrical, on a pending row without a miss; open: routing, drc, lvs, slack, clocks)
+     - -31.8 (sign-off, 51 endpoints); -31.8 (final, extracted); -3.1 (GR)
+     - -0.55 (sign-off)
+     - -23.9 (SS, sign-off, 87 endpoints), -17.4 (FF)
+     - 0
+     - 195 router violations; 56 deck markers, 23 LVS shorts, nearly all at x = 140 to 150 um
+     - 14,268 (186.072 x 76.68)
+   * - tile-route-13
+     - 6b42534 in ``make signoff`` (8 threads): port buffers on their pins
+     - hb_tile
+     - global route, then stopped
+     - -27.5 (GR, bank_rdata[20]); -6.6 (tree)
+     - -0.079 (GR)
+     - +0.9 (GR)
+     - 0
+     - not routed
+     - 14,268 (186.072 x 76.68)
    * - tile-route-12
      - 512aa95 in ``make signoff`` (8 threads), tile-route-11's clone, its stages through the global route kept; finished from the detailed route with 3fed4ed's final stage (ECO round stopped)
      - hb_tile

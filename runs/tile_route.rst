@@ -824,3 +824,50 @@ tile-route-12. The run was stopped after its global route.
 tile-route-14 (23d0c6a) also moves each output register and its chain of
 inverters or buffers beside its port buffer when it stands more than
 20 um away: 6 cells, those three registers and their inverters.
+
+tile-route-14 ran in ``make signoff`` (23d0c6a, 8 threads; the top beside
+it at 7). After detailed placement every port buffer stood within 2.3 um
+of its pin. The tree builder cloned no clock gate.
+
+    ==============================  ================  ================
+    figure                          tile-route-12     tile-route-14
+    ==============================  ================  ================
+    setup, global routes (SS)       -13.8 ps          -3.1 ps
+    hold, global routes             -12.6 ps          +2.6 ps
+    router violations, round 20     81                194
+    setup, sign-off (SS)            -36.9 ps, 523     -31.8 ps, 51
+    hold, sign-off                  -8.2 ps (FF), 2   -23.9 ps (SS), 87
+    pins over the slew limit        19                0
+    ==============================  ================  ================
+
+The detailed route took 155 minutes, from 35,014 violations after round 0
+to 179 after round 16, 718 after round 17 and 194 after round 20. After
+round 15, 128 of its 191 violations lay at x = 140 to 150 um, y = 40 to
+55 um in ``u_reorder``, the spot of tile-route-12's. The M5 strap pairs
+there stand every 2.16 um across the whole logic area, and the placed
+cell density in that spot (54 to 62% in 10 um squares) is that of the
+rest of ``u_reorder``, so neither explains it; the cause is still open.
+
+Sign-off (``signoff run signoff/hb_tile.toml -j 4``, 37 minutes, beside
+the top's route): SIGNOFF FAIL, 21 groups passed, the record group among
+them (within 2% of tile-route-12's figures).
+
+- electrical failed only on its pending row, which no longer matches a
+  miss: no pin is over the slew limit.
+- slack: setup -31.8 ps at SS on 51 of 25,540 endpoints (-0.55 ns),
+  ``u_interp``'s accumulator to its product sums; hold -23.9 ps at SS,
+  -16.4 ps at TT and -17.4 ps at FF on 87, 64 and 115 endpoints, from
+  ``ld_data`` into the load buffer's spare entry. The inputs' hold counts
+  from a reference register (``u_tap_class/slot[5].position[6]``, clocked
+  at 348.4 ps early at SS) plus the 20 ps credit, and the spare entry's
+  gated branch is clocked at 407.5 ps late.
+- clocks: ``u_bank_side/bank[0].read_taken`` has 157.9 ps of clock slew at
+  TT and 66.0 ps of port skew at SS. The tree builder hung it on a leaf
+  buffer 41 um away, in the row above the bank SRAMs, with three
+  registers at x = 27 um; it stood at the same place before the tree.
+- routing, drc, lvs: 195 router violations, 56 deck markers beyond a stock
+  block's (M4 bends and spacings, V3 spacings) and 23 LVS shorts, nearly
+  all in the spot above.
+
+The final extracted stage read setup -31.8 ps at SS and hold +0.3 ps; the
+design area is 9,027 um2 (64%).
