@@ -418,6 +418,26 @@ so every slack here is an estimate. Areas are die areas.
      - some congestion left (incremental)
      - 21,414 after the first round (2,318 before)
      - 134,349 (823.824 x 163.08)
+   * - flat-4
+     - 23d0c6a, top-route-21 with tile-route-14
+     - hb_dce
+     - flat timing in sta, both modes, SS and FF
+     - -54.8 (func, SS)
+     - -4.26 (func, SS)
+     - -10.1 (SS), -27.3 (FF)
+     - n/a
+     - n/a
+     - 136,322 (835.92 x 163.08)
+   * - top-route-21
+     - 23d0c6a in ``make signoff`` (7 threads), against tile-route-14's global-route views: the register tree 90 ps later, hold at SS repaired on the global routes
+     - hb_dce
+     - detailed route of ten rounds, fill, final stage, GDS, sign-off (FAIL: levels, record; open: routing, ir, drc, lvs, slack, clocks, electrical)
+     - -55.9 (sign-off, 22 endpoints); -49.0 (final, extracted); -15.3 (GR after repair)
+     - -0.31 (sign-off)
+     - met (SS), -7.6 (TT), -20.5 (FF, 65 endpoints)
+     - 0
+     - 64 router violations; 85 deck markers in 286 of 1,428 windows, 15 LVS shorts
+     - 136,322 (835.92 x 163.08)
    * - top-route-20
      - 74848bb in ``make signoff`` (4 threads), against tile-route-12's global-route views
      - hb_dce

@@ -47,10 +47,12 @@ top-route-21 (`runs/`). Neither level signs off.
   figures moved from the recorded ones. Hold into the tiles, which missed
   by up to 40.7 ps on 1,412 endpoints on top-route-20, is met at SS and
   missed on only a few endpoints at TT and FF.
-- The project's own checks (scan shift, four-state reset, SLVT share,
-  flat timing) were still running on this run's netlists when these
-  figures were written; the rows below name the runs their figures come
-  from.
+- Flat timing on both final netlists and SPEFs (flat-4) fails: setup
+  -54.8 ps at SS on a scan input into a tile, hold -10.1 ps at SS and
+  -27.3 ps at FF, the worst from the crossbars' response registers into
+  the tiles' reorder registers (flat timing of top-route-20 with
+  tile-route-12: -298.8 ps and -53.9 ps). The SLVT share is 13.6% in the
+  tile, 0.7% in the top and 12.2% in the block (limit 25%).
 
 `make signoff` builds the tile to its global route and writes views of it,
 then builds the block against those views while the tile is routed in
@@ -90,14 +92,14 @@ timing figure here is an estimate.
 | gate-level runs, routed tile | every bench run passes | 20 of 20 (synthesized and routed netlists, four starts each), so the bench's bounds (at least 5 samples/cycle, a 7-cycle round trip) hold on the routed tile's netlist, simulated without cell delays | signoff gatesim on tile-route-14; the block's netlists 20 of 20 on top-route-21 |
 | block outline | strip about 5:1 with channels at most 10 um, fixed at RTL freeze | missed: 835.92 x 163.08 um (5.13:1) against the 823.824 x 163.08 um (5.05:1) frozen at 6a0627e, since the center column was widened from 60.168 to 72.264 um for the router; channels 9.624 um; `make top-check` holds the placed block to its floorplan rules | doc/plan.rst; top-check in `make test` at 0ea1755; `signoff/pending` |
 | tile outline | 54% starting utilization | 186.072 x 76.68 um | tile-route-4 (6a0627e) |
-| SLVT share | at most 25% of cells | placed: tile 13.7% (5,537 of 40,316), top 0.0% (2 of 31,264), block 12.5% (44,298 of 353,792); final tile of tile-route-12 13.2% (5,731 of 43,367 cells other than taps, fillers and decaps, a count outside `make slvt-share`, which needs the top's final database too) | `make slvt-share` in `make test` at 0ea1755; tile-route-4 read 13.7% routed |
+| SLVT share | at most 25% of cells | final databases: tile 13.6% (5,883 of 43,264), top 0.7% (286 of 40,533), block 12.2% (47,350 of 386,645) | `make slvt-share` on tile-route-14 and top-route-21 (23d0c6a) |
 | core clock at SS, routed tile | 937 ps, no negative slack | WNS -31.8 ps, 51 of 25,540 endpoints miss (TNS -0.55 ns), from `u_interp`'s accumulator to its product sums, no ECO round | signoff on tile-route-14 (23d0c6a) |
 | hold, routed tile | clean at SS, TT and FF | WNS -23.9 ps at SS, -16.4 ps at TT, -17.4 ps at FF in func and shift (87, 64 and 115 endpoints, `ld_data` into the load buffer's spare entry) | signoff on tile-route-14 |
 | IR drop, tile | 1% (tile's share of 3%) | 0.90% (6.3 mV), fed at the supply pins on M5 only, SRAMs at 5 mW (estimate) | signoff on tile-route-14 |
 | routing, DRC and LVS, tile | clean | 195 router violations, 56 deck markers (M4 bends and spacings, V3 spacings), 23 LVS shorts, nearly all at x = 140 to 150 um, y = 40 to 55 um in `u_reorder` | signoff on tile-route-14 |
 | top, routed | every target | detailed route of ten rounds with 64 router violations, fill, GDS with the routed tile merged (the SRAM cell empty); sign-off in both modes against the tile's hand-off views: setup -55.9 ps at SS (22 endpoints), hold met at SS, -7.6 ps at TT and -20.5 ps at FF (4 and 65 endpoints), 502 slew misses at SS, port skew 67.5 ps at FF on the phase register, 85 deck markers beyond a stock block's in 286 of 1,428 windows, 15 LVS shorts; gatesim 20 of 20 on the synthesized and routed netlists | signoff on top-route-21 (23d0c6a) with tile-route-14 |
 | IR drop, top | 2% (top's share of 3%) | VDD 2.21% (15.5 mV), VSS within the limit, fed over the M9 pin shapes (estimate) | signoff on top-route-21 |
-| flat timing, SS and FF | clean (`make flat-timing` fails on a negative WNS since e0f7ef4) | both final netlists with their SPEF: func SS WNS -207.6 ps (TNS -19.34 ns), hold -55.0 ps; func FF WNS +29.0 ps, hold -86.8 ps; shift hold -55.0 ps at SS and -69.1 ps at FF | flat-2, shift from flat-3 (top-route-6 with tile-route-10) |
+| flat timing, SS and FF | clean (`make flat-timing` fails on a negative WNS) | both final netlists with their SPEF: func SS WNS -54.8 ps (TNS -4.26 ns, a scan input into a tile), hold -10.1 ps; func FF WNS +210.5 ps, hold -27.3 ps (crossbar response registers into the tiles' reorder registers); shift hold -10.1 ps at SS and -27.3 ps at FF | flat-4 (top-route-21 with tile-route-14, 23d0c6a) |
 | scan shift through every chain | no mismatch | tile: pass, 8,069 registers on tile-route-9's routed netlist; top: pass, 8 chains of 8,780 or 8,781 registers (70,244) on top-route-6's routed netlist with tile-route-10's | `make tile-scan-sim`, `make top-scan-sim` |
 | four-state reset check | no unknown control output | pass, 500 cycles after both resets | `make xcheck` at 0ea1755 |
 
