@@ -52,7 +52,9 @@ top-route-21 (`runs/`). Neither level signs off.
   -27.3 ps at FF, the worst from the crossbars' response registers into
   the tiles' reorder registers (flat timing of top-route-20 with
   tile-route-12: -298.8 ps and -53.9 ps). The SLVT share is 13.6% in the
-  tile, 0.7% in the top and 12.2% in the block (limit 25%).
+  tile, 0.7% in the top and 12.2% in the block (limit 25%), and the scan
+  shift simulation passes at both levels, as does the four-state reset
+  check.
 
 `make signoff` builds the tile to its global route and writes views of it,
 then builds the block against those views while the tile is routed in
@@ -100,8 +102,8 @@ timing figure here is an estimate.
 | top, routed | every target | detailed route of ten rounds with 64 router violations, fill, GDS with the routed tile merged (the SRAM cell empty); sign-off in both modes against the tile's hand-off views: setup -55.9 ps at SS (22 endpoints), hold met at SS, -7.6 ps at TT and -20.5 ps at FF (4 and 65 endpoints), 502 slew misses at SS, port skew 67.5 ps at FF on the phase register, 85 deck markers beyond a stock block's in 286 of 1,428 windows, 15 LVS shorts; gatesim 20 of 20 on the synthesized and routed netlists | signoff on top-route-21 (23d0c6a) with tile-route-14 |
 | IR drop, top | 2% (top's share of 3%) | VDD 2.21% (15.5 mV), VSS within the limit, fed over the M9 pin shapes (estimate) | signoff on top-route-21 |
 | flat timing, SS and FF | clean (`make flat-timing` fails on a negative WNS) | both final netlists with their SPEF: func SS WNS -54.8 ps (TNS -4.26 ns, a scan input into a tile), hold -10.1 ps; func FF WNS +210.5 ps, hold -27.3 ps (crossbar response registers into the tiles' reorder registers); shift hold -10.1 ps at SS and -27.3 ps at FF | flat-4 (top-route-21 with tile-route-14, 23d0c6a) |
-| scan shift through every chain | no mismatch | tile: pass, 8,069 registers on tile-route-9's routed netlist; top: pass, 8 chains of 8,780 or 8,781 registers (70,244) on top-route-6's routed netlist with tile-route-10's | `make tile-scan-sim`, `make top-scan-sim` |
-| four-state reset check | no unknown control output | pass, 500 cycles after both resets | `make xcheck` at 0ea1755 |
+| scan shift through every chain | no mismatch | tile: pass, 8,326 registers in one chain; block: pass, 8 chains of 9,105 registers (72,838) through the top and the tiles | `make tile-scan-sim`, `make top-scan-sim` on tile-route-14's and top-route-21's routed netlists (23d0c6a) |
+| four-state reset check | no unknown control output | pass, 500 cycles after both resets | `make xcheck` in the make signoff run at 23d0c6a |
 
 Open items are listed in `signoff/pending`.
 
