@@ -33,9 +33,9 @@ top-route-21 (`runs/`). Neither level signs off.
 - Tile: SIGNOFF FAIL. Setup -31.8 ps at SS on 51 endpoints, hold
   -23.9 ps into the load buffer's spare entry, one register on a far clock
   leaf, and 195 router violations, nearly all in one spot of `u_reorder`
-  with the deck's markers and LVS shorts there. Its electrical group
-  failed only on a pending row that no longer had a miss, and that row is
-  gone.
+  with the deck's markers and LVS shorts there. No pin is over the slew
+  limit; the electrical group failed on this run only on its pending row,
+  which listed a miss that is gone and has been removed.
 - Block: SIGNOFF FAIL, against tile-route-14's hand-off views. Setup
   -55.9 ps at SS on 22 endpoints (scan inputs into the tiles, then the
   load path's west clock-gate enable), hold met at SS and missed by
@@ -44,7 +44,8 @@ top-route-21 (`runs/`). Neither level signs off.
   phase register at FF, and 64 router violations in one spot of the center
   column with 85 deck markers and 15 LVS shorts. Its levels group fails
   because the tile does not sign off, and its record group because the
-  figures moved from the recorded ones. Hold into the tiles, which missed
+  figures moved from the recorded ones, which `runs/signoff.csv` now
+  holds. Hold into the tiles, which missed
   by up to 40.7 ps on 1,412 endpoints on top-route-20, is met at SS and
   missed on only a few endpoints at TT and FF.
 - Flat timing on both final netlists and SPEFs (flat-4) fails: setup
