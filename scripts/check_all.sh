@@ -15,7 +15,7 @@ mkdir -p "$OUT"
 rm -f "$OUT"/*.status
 CHECKS=(lock model_tests dce_bench tile_bench xcheck xcheck_rejects_bad tile_place tile_early
         tile_port_bench flat_timing_rejects_bad tile_floorplan_rejects_bad top_place top_floorplan
-        top_floorplan_rejects_bad slvt_share slvt_share_rejects_bad top_early)
+        top_floorplan_rejects_bad slvt_share slvt_share_rejects_bad top_early metal_space_rejects_bad)
 
 check() {
     local name=$1
@@ -45,6 +45,7 @@ signoff_check() {
 # SPECIFICATION AND MODEL
 check lock signoff lock
 check model_tests python3 -m unittest discover model
+check metal_space_rejects_bad make metal-space-bad
 
 # FUNCTION
 {

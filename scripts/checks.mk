@@ -1,7 +1,7 @@
 CHECKS_BUILD ?= build/verif
 CHECKS_PYTHON ?= python3
 
-.PHONY: tile-scan-sim top-scan-sim tile-scan-sim-bad xcheck xcheck-bad flat-timing flat-timing-bad flat-timing-judge-bad slvt-share slvt-share-bad checks-placed-views tile-port-bench
+.PHONY: tile-scan-sim top-scan-sim tile-scan-sim-bad xcheck xcheck-bad flat-timing flat-timing-bad flat-timing-judge-bad slvt-share slvt-share-bad checks-placed-views tile-port-bench metal-space metal-space-bad
 
 # SCAN SHIFT SIMULATION
 TILE_SCAN_NETLIST ?= build/hb_tile/6_final.v
@@ -180,3 +180,43 @@ tile-port-bench:
 	    echo "tile-port-bench $$test: $$verdict (exit $$code)"; \
 	    [ $$code -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
+
+# METAL SPACING
+# scripts/metal_space.drc on each level's whole GDS. Both levels run, also
+# after one has failed, and each prints its verdict.
+METAL_SPACE_TILE_GDS ?= build/hb_tile/6_final.gds
+METAL_SPACE_TOP_GDS  ?= build/hb_dce/6_final.gds
+METAL_SPACE_THREADS  ?= 4
+METAL_SPACE_OUT       = $(CHECKS_BUILD)/metal_space
+METAL_SPACE = klayout -b -r scripts/metal_space.drc -rd threads=$(METAL_SPACE_THREADS)
+
+metal-space:
+	@mkdir -p $(METAL_SPACE_OUT)
+	status=0; \
+	for level in hb_tile hb_dce; do \
+	    gds=$(METAL_SPACE_TILE_GDS); [ $$level = hb_dce ] && gds=$(METAL_SPACE_TOP_GDS); \
+	    $(METAL_SPACE) -rd input=$$gds -rd top=$$level -rd report=$(METAL_SPACE_OUT)/$$level.lyrdb \
+	        > $(METAL_SPACE_OUT)/$$level.log 2>&1; \
+	    grep -E "^(METAL SPACE|  M[0-9])" $(METAL_SPACE_OUT)/$$level.log | sed "s/^/$$level: /"; \
+	    grep -q "^METAL SPACE PASS" $(METAL_SPACE_OUT)/$$level.log || { status=1; tail -5 $(METAL_SPACE_OUT)/$$level.log; }; \
+	done; exit $$status
+
+# The check must pass on shapes at the least spacing, and fail on an M2 line
+# end 15 nm from a wire's side, on two M3 line ends 16 nm apart, and on a
+# layout without M5.
+METAL_SPACE_CASES = $(CHECKS_BUILD)/metal_space_cases
+metal-space-bad:
+	rm -rf $(METAL_SPACE_CASES)
+	@mkdir -p $(METAL_SPACE_CASES)
+	klayout -b -r tests/cases/metal_space_cases.py -rd out=$(METAL_SPACE_CASES)
+	$(METAL_SPACE) -rd input=$(METAL_SPACE_CASES)/good.gds -rd report=$(METAL_SPACE_CASES)/good.lyrdb \
+	    > $(METAL_SPACE_CASES)/good.log 2>&1
+	grep -x "METAL SPACE PASS" $(METAL_SPACE_CASES)/good.log
+	$(METAL_SPACE) -rd input=$(METAL_SPACE_CASES)/bad.gds -rd report=$(METAL_SPACE_CASES)/bad.lyrdb \
+	    > $(METAL_SPACE_CASES)/bad.log 2>&1
+	grep -x "  M2 at (0.209, 2.062) um: 15.0 nm" $(METAL_SPACE_CASES)/bad.log
+	grep -x "  M3 at (0.308, 5.009) um: 16.0 nm" $(METAL_SPACE_CASES)/bad.log
+	grep -x "METAL SPACE FAIL M2 1, M3 1" $(METAL_SPACE_CASES)/bad.log
+	$(METAL_SPACE) -rd input=$(METAL_SPACE_CASES)/no_m5.gds -rd report=$(METAL_SPACE_CASES)/no_m5.lyrdb \
+	    > $(METAL_SPACE_CASES)/no_m5.log 2>&1
+	grep -x "METAL SPACE FAIL M5 empty" $(METAL_SPACE_CASES)/no_m5.log

@@ -78,6 +78,7 @@ step tile_scan_sim make tile-scan-sim
 step top_scan_sim make top-scan-sim
 step xcheck make xcheck
 step slvt_share make slvt-share
+step metal_space make metal-space
 step flat_timing make -j 2 flat-timing
 
 echo
