@@ -92,9 +92,31 @@ proc global_route_over_tiles {args} {
 
 # Signals stay on M2 to M7, with the layer adjustments and rounds that
 # global_route.tcl gives its reasons for.
+#
+# The center column's vertical layers fill up along both of its sides,
+# beside the tiles' east and west pins, most where the middle channel's
+# wires come in: on top-route-21's global route (same placement), M3 stood
+# at 91 to 99% of its raw tracks at x = 385 to 395 um, y = 75 to 85 um in
+# 5 um squares, with M5 at 72 to 82% and M7 at 56 to 88%, and the detailed
+# router left all its violations there (runs/top_route.rst); the middle of
+# the column held M7 at 0 to 10%. Capacity of M3, M5 and M7 along both
+# sides is cut further, so that vertical wires move into the middle of the
+# column. A cut over x = 383 to 400 um alone took that spot to 68 to 75% on
+# M3 and moved the peak to the next column of squares (x = 400 um: M3 up to
+# 93%, M7 up to 73%), so the west cut reaches to x = 410 um.
+set center_column_cuts {
+    {383 60 410 100} {M3 0.3 M5 0.2 M7 0.2}
+    {426 60 452 100} {M3 0.3 M5 0.2 M7 0.2}
+}
 proc route_block {congestion_report} {
+    global center_column_cuts
     set_global_routing_layer_adjustment M2-M5 0.15
     set_global_routing_layer_adjustment M6-M7 0.05
+    foreach {region cuts} $center_column_cuts {
+        foreach {layer cut} $cuts {
+            set_global_routing_region_adjustment $region -layer $layer -adjustment $cut
+        }
+    }
     global_route_over_tiles -verbose -allow_congestion -congestion_iterations 30 \
         -critical_nets_percentage 5 -resistance_aware \
         -congestion_report_file $congestion_report
