@@ -99,14 +99,17 @@ proc global_route_over_tiles {args} {
 # at 91 to 99% of its raw tracks at x = 385 to 395 um, y = 75 to 85 um in
 # 5 um squares, with M5 at 72 to 82% and M7 at 56 to 88%, and the detailed
 # router left all its violations there (runs/top_route.rst); the middle of
-# the column held M7 at 0 to 10%. Capacity of M3, M5 and M7 along both
-# sides is cut further, so that vertical wires move into the middle of the
-# column. A cut over x = 383 to 400 um alone took that spot to 68 to 75% on
-# M3 and moved the peak to the next column of squares (x = 400 um: M3 up to
-# 93%, M7 up to 73%), so the west cut reaches to x = 410 um.
+# the column held M7 at 0 to 10%. Capacity of M3, M5 and M7 along the west
+# side, and of M3 and M7 along the east side, is cut further, so that
+# vertical wires move into the middle of the column. Tried on the same
+# hold stage (11 minutes, no overflow): M3 68 to 75%, M5 59 to 70% and M7
+# 43 to 68% in that spot, and the next column of squares east of the cut
+# (x = 400 um) up to 93%, 84% and 73%, where it held 90%, 65% and 22%. A
+# cut reaching to x = 410 um had not ended its route after 21 minutes, in
+# its 27th round against overflow.
 set center_column_cuts {
-    {383 60 410 100} {M3 0.3 M5 0.2 M7 0.2}
-    {426 60 452 100} {M3 0.3 M5 0.2 M7 0.2}
+    {383 62 400 98} {M3 0.3 M5 0.2 M7 0.2}
+    {436 62 452 98} {M3 0.2 M7 0.2}
 }
 proc route_block {congestion_report} {
     global center_column_cuts
