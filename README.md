@@ -135,11 +135,12 @@ fills.
 
 | command | what it does |
 |---|---|
-| `make test` | the checks of every landing (CI), in three lanes side by side: lock, model tests, bench, coverage and mutants at both levels, tile port bench, four-state reset check, the flat timing judgement's bad cases, tile through placement with its floorplan check and early sign-off, top through placement with its floorplan check and early sign-off, SLVT share on the placed databases, and each own check's bad input |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, scan shift simulation, four-state check, SLVT share and flat timing (hours, outside CI) |
+| `make test` | the checks of every landing (CI), in three lanes side by side: lock, model tests, bench, coverage and mutants at both levels, tile port bench, four-state reset check, the flat timing judgement's bad cases, tile through placement with its floorplan check and early sign-off, top through placement with its floorplan check and early sign-off, SLVT share on the placed databases, and each own check's bad input (the metal spacing check's on generated layouts) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, scan shift simulation, four-state check, SLVT share, metal spacing and flat timing (hours, outside CI) |
 | `make tile-handoff` | the tile to GDS and its hand-off views: LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF and SDC |
 | `make top-place`, `make top-picture` | the top through detailed placement, and its picture |
 | `make tile-scan-sim`, `make top-scan-sim`, `make xcheck`, `make flat-timing`, `make slvt-share` | the project's own checks on the final netlists and databases |
+| `make metal-space` | every gap of M1 to M9 on each level's whole final GDS against the layer's least spacing in the kit's rule manual (`scripts/metal_space.drc`), where the sign-off's deck misses some gaps at short edges and reads a share of the windows |
 | `make tile-check`, `make top-check`, `make tile-port-bench` | floorplan checks of the placed tile and block, the tile's own port bench |
 | `make bench`, `make model` | the testbench through `signoff`; the Murphi models |
 
