@@ -59,18 +59,19 @@ RULES.each do |name, layer, space_nm|
   end
   gaps = metal.space(space_nm.nm, euclidian).flatten
   gaps.output("#{name}.space", "#{name}: gap under #{space_nm} nm between two edges of any length")
-  count = gaps.data.size
+  # A gap between shapes of two cells of the hierarchy can come as two
+  # edge pairs with one center; places count once.
+  places = {}
+  gaps.data.each do |pair|
+    box = pair.bbox
+    places[[box.left + box.right, box.bottom + box.top]] ||= pair.distance
+  end
+  count = places.size
   puts "METAL SPACE #{name}: #{count} gaps under #{space_nm} nm"
   if count > 0
     failed << "#{name} #{count}"
-    shown = 0
-    gaps.data.each do |pair|
-      break if shown >= list_count
-      box = pair.bbox
-      x = (box.left + box.right) / 2.0 * dbu
-      y = (box.bottom + box.top) / 2.0 * dbu
-      puts format("  %s at (%.3f, %.3f) um: %.1f nm", name, x, y, pair.distance * dbu * 1000.0)
-      shown += 1
+    places.first(list_count).each do |(x2, y2), distance|
+      puts format("  %s at (%.3f, %.3f) um: %.1f nm", name, x2 / 2.0 * dbu, y2 / 2.0 * dbu, distance * dbu * 1000.0)
     end
   end
 end
