@@ -218,6 +218,16 @@ so every slack here is an estimate. Areas are die areas.
      - 8 after 30 rounds
      - not routed
      - 134,349 (823.824 x 163.08)
+   * - tile-route-15
+     - e4810ff (8 threads), from tile-route-14's clock tree stage rebuilt at dadfe6f: the global route's capacity cut in the u_reorder spot; finished from the detailed route
+     - hb_tile
+     - GDS, hand-off views, sign-off (FAIL: drc, on a pending row without a miss; electrical; record; open: routing, lvs, slack, clocks)
+     - -29.1 (sign-off, 43 endpoints); -29.1 (final, extracted); -1.4 (GR)
+     - -0.44 (sign-off)
+     - -21.0 (SS, sign-off, 254 endpoints), -18.2 (FF)
+     - 0
+     - 5 router violations, all at the supply via stacks; no deck marker in 36 of 152 windows; 1 LVS short; 2 M3 gaps in ``make metal-space``
+     - 14,268 (186.072 x 76.68)
    * - tile-route-14
      - 23d0c6a in ``make signoff`` (8 threads): port buffers on their pins, output registers beside them; finished from the detailed route
      - hb_tile

@@ -871,3 +871,80 @@ them (within 2% of tile-route-12's figures).
 
 The final extracted stage read setup -31.8 ps at SS and hold +0.3 ps; the
 design area is 9,027 um2 (64%).
+
+tile-route-15: the u_reorder spot's capacity cut on the global route
+--------------------------------------------------------------------
+
+tile-route-15 (built at e4810ff, 8 threads, from the clock tree stage of
+tile-route-14's flow, rebuilt from synthesis at dadfe6f) cuts the global
+route's capacity at x = 125 to 170 um, y = 35 to 60 um by a further 30% on
+M2 and M3 and 20% on M4 (8da93db, ``flow/hb_tile/global_route.tcl``).
+Counting the guides in 5 um squares against the raw tracks of each layer,
+the global route of that rebuild without the cut filled M2, M3 and M4 together there up to
+274% (77 to 102%, 55 to 93% and 53 to 90%), where no square outside held
+more than 241%, and M5 carried 6% of the tile's wiring. A trial route of
+the clock tree stage with the cut took the spot to 57 to 79%, 45 to 73%
+and 42 to 80%, M5 to 13.5% and the wire 3.5% longer; a cut on the whole
+tile (M2 and M3 by 0.2, M4 by 0.1) took the spot only to 82 to 98% on M2.
+
+The global route overflowed nowhere, with 434,825 um of wire (419,582
+without the cut) and M5 at 12.7%; setup -1.4 ps and hold +2.8 ps after its
+repairs (tile-route-14: -3.1 ps and +2.6 ps). Its guides hold at most 80%,
+75% and 82% of M2, M3 and M4 in the spot; the squares at x = 120 to
+130 um, y = 60 um rose to 263 to 272%, and those at x = 135 um, y = 15 to
+25 um hold 245 to 260%.
+
+The detailed route (21 rounds, 180 minutes, peak 17.3 GB) went::
+
+    round       0       1       2      3      4      5    6    7    8    9
+    violations  33,387  12,379  10,828  3,879  2,030  1,419  960  779  588  451
+
+    round       10   11   12   13   14   15   16 to 20
+    violations  276  138  112  66   33   27   5
+
+After round 5 the violations stood no longer in the spot but beside it:
+352 of 1,419 at x = 120 to 130 um, y = 60 to 70 um, where the trial route
+had M4 at 93 to 102%, and 266 at x = 140 to 150 um, y = 20 to 30 um. The
+five left after round 20 all touch the supply grid's via stacks under the
+M5 straps:
+
+- M3 spacing between a VDD via pad and ``scan_en_gates`` at x = 140.42 um,
+  y = 13.50 um (5 nm);
+- M3 spacing between the VSS via pad of a strap over the bank SRAMs' column
+  (the pad spans x = 47.557 to 48.043 um) and ``net187``, which runs on
+  the next M3 track 17 nm from the pad's end, at x = 48.05 um, y = 0.81 um;
+- three M4 shorts between the via stacks' M4 pads and ``net325_tree_2_1``
+  or ``net5030`` at x = 138.3 and 140.3 um, y = 18.1 to 19.5 um.
+
+A repair that took the wires off the 191 nets at those five places and
+routed them again alone, with every other net's wires kept (the router
+routes only the nets that have guides), had 1,505 violations at 60% of its
+first round and was stopped; it is not in the flow.
+
+``make metal-space`` on the tile's GDS (2 minutes 45 seconds at 2
+threads) finds the two M3 gaps above and no other gap under the least
+spacing of M1 to M5.
+
+Sign-off (``signoff run signoff/hb_tile.toml -j 4``, 52 minutes, beside
+the top's detailed route; excerpt in ``runs/tile_route_15_signoff.txt``):
+SIGNOFF FAIL, 20 groups passed.
+
+- routing: the five router violations above; lvs: one short, which joins
+  VDD and VSS through ``net325_tree_2_1`` and ``net5030`` at the three M4
+  shorts.
+- drc: the deck found no marker beyond a stock block's in its 36 of 152
+  windows, so the group failed only on its pending row, which is removed.
+  The deck does not count the M3 gap at x = 48.05 um, since the via pad's
+  end is a 34 nm edge; ``make metal-space`` does.
+- electrical: 63 pins over the slew limit at SS (worst 439.6 ps at
+  ``u_reorder/_31204_/A``, x = 143.7 um, y = 44.6 um, inside the cut), 13 at
+  TT and 3 at FF; tile-route-14 had none.
+- slack: setup -29.1 ps at SS on 43 endpoints (``u_interp``'s accumulator
+  to its product sums) and -10.6 ps at ``smp_valid``; hold -21.0 ps at SS
+  on 254 endpoints, from ``xreq_credit[2]`` into
+  ``u_reorder/queue[2].credit_return`` and other port inputs of
+  ``u_reorder``.
+- clocks: ``u_bank_side/bank[0].read_taken`` on the far leaf again, 125.0 ps
+  of clock slew at TT and 67.8 ps of port skew at SS.
+- record: the wire length, 367,620 um, is 3.4% over the 355,650 um in
+  ``runs/signoff.csv``; the file was not renewed.

@@ -95,7 +95,8 @@ proc global_route_over_tiles {args} {
 #
 # The center column's vertical layers fill up along both of its sides,
 # beside the tiles' east and west pins, most where the middle channel's
-# wires come in: on top-route-21's global route (same placement), M3 stood
+# wires come in: on the global route without these cuts (top-route-21's
+# flow, rebuilt at dadfe6f), M3 stood
 # at 91 to 99% of its raw tracks at x = 385 to 395 um, y = 75 to 85 um in
 # 5 um squares, with M5 at 72 to 82% and M7 at 56 to 88%, and the detailed
 # router left all its violations there (runs/top_route.rst); the middle of

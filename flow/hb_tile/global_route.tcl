@@ -26,16 +26,17 @@ set_global_routing_layer_adjustment M2 0.10
 set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M4 0.0
 set_global_routing_layer_adjustment M5 0.0
-# The guides of tile-route-14's global route (same placement and tree)
-# fill M2, M3 and M4 together at x = 125 to 170 um, y = 35 to 60 um in
-# u_reorder: 77 to 102%, 55 to 93% and 53 to 90% of their raw tracks in
-# 5 um squares, up to 274% over the three layers, where no square outside
-# holds more than 241%. The detailed router left its violations there on
-# every route from tile-route-11 on. Capacity there is cut further, so
-# that the route takes wires around the spot and up to M5, which carried
-# 6% of the wiring. Tried on the same tree stage: 57 to 79%, 45 to 73% and
-# 42 to 80% there, up to 260% in a square beside it (x = 120 um, y = 60 um,
-# M4 at 93%), M5 at 13.5% and 3.5% more wire.
+# Without the cut below, the global route's guides (tile-route-14's flow,
+# rebuilt at dadfe6f) fill M2, M3 and M4 together at x = 125 to 170 um,
+# y = 35 to 60 um in u_reorder: 77 to 102%, 55 to 93% and 53 to 90% of
+# their raw tracks in 5 um squares, up to 274% over the three layers, where
+# no square outside holds more than 241%, and M5 carries 6% of the wiring.
+# The detailed router left its violations there on every route from
+# tile-route-11 to tile-route-14. The cut makes the route take wires around
+# the spot and up to M5. With it (tile-route-15) the spot holds at most 80%,
+# 75% and 82%, M5 12.7%, and the detailed route left five violations, all
+# at the supply grid's via stacks and none in the spot (runs/tile_route.rst);
+# the squares beside it at x = 120 to 130 um, y = 60 um rose to 272%.
 foreach {layer cut} {M2 0.3 M3 0.3 M4 0.2} {
     set_global_routing_region_adjustment {125 35 170 60} -layer $layer -adjustment $cut
 }

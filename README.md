@@ -24,18 +24,24 @@ spare entry (49e8829, with its lane selected behind the register since
 core reset acts (49e8829). The block's outline, 835.92 x 163.08 um, is
 wider than the 823.824 um frozen with the RTL (`signoff/pending`).
 
-The layout figures below come from one `make signoff` run at 23d0c6a in
-its own checkout, with 8 threads for the tile and 7 for the top, which
-rebuilt every stage whose inputs had changed (the tile from its global
-placement on, the block from its synthesis on): tile-route-14 and
-top-route-21 (`runs/`). Neither level signs off.
+The tile's layout figures below come from tile-route-15, built stage by
+stage at e4810ff in its own checkout with 8 threads, from its clock tree
+stage on (the stages before it rebuilt from synthesis at dadfe6f, whose
+flow to that stage is tile-route-14's). The block's come from one
+`make signoff` run at 23d0c6a (7 threads for the top): top-route-21,
+against tile-route-14 (`runs/`). Neither level signs off.
 
-- Tile: SIGNOFF FAIL. Setup -31.8 ps at SS on 51 endpoints, hold
-  -23.9 ps into the load buffer's spare entry, one register on a far clock
-  leaf, and 195 router violations, nearly all in one spot of `u_reorder`
-  with the deck's markers and LVS shorts there. No pin is over the slew
-  limit; the electrical group failed on this run only on its pending row,
-  which listed a miss that is gone and has been removed.
+- Tile: SIGNOFF FAIL. The global route now has less capacity in the spot
+  of `u_reorder` where every earlier detailed route left its violations,
+  and the detailed route left 5 (tile-route-14: 195), all where signal
+  wires meet the supply grid's via stacks: two M3 gaps under 18 nm, which
+  `make metal-space` finds on the whole GDS too, and three M4 shorts to
+  the supplies, which LVS sees as one short between VDD and VSS. The
+  sign-off's deck found no marker in its windows (it misses gaps at short
+  edges and reads 36 of the 152 windows; `signoff/pending`). Setup -29.1 ps at SS on
+  43 endpoints, hold -21.0 ps from port inputs into `u_reorder`, 63 pins
+  over the slew limit at SS inside the cut spot (tile-route-14: none), and
+  one register on a far clock leaf.
 - Block: SIGNOFF FAIL, against tile-route-14's hand-off views. Setup
   -55.9 ps at SS on 22 endpoints (scan inputs into the tiles, then the
   load path's west clock-gate enable), hold met at SS and missed by
@@ -92,14 +98,14 @@ timing figure here is an estimate.
 | coverage | 90% lines and branches | hb_dce 100% and 99.75% (405 of 406: the tile's spare entry path, which the top never drives); hb_tile 100% and 100% with the tile port bench (99.6% with the block bench alone) | signoff coverage at 0ea1755 |
 | mutants caught | 26 of 30, 14 of 20 in control | hb_dce 93% and 85%, hb_tile 97% and 80% | signoff mutants at 0ea1755 |
 | tile size | about 24,000 cells | 38,695 cells at synthesis, 8,326 flops; 43,264 placed | tile-route-14 (23d0c6a) |
-| gate-level runs, routed tile | every bench run passes | 20 of 20 (synthesized and routed netlists, four starts each), so the bench's bounds (at least 5 samples/cycle, a 7-cycle round trip) hold on the routed tile's netlist, simulated without cell delays | signoff gatesim on tile-route-14; the block's netlists 20 of 20 on top-route-21 |
+| gate-level runs, routed tile | every bench run passes | 20 of 20 (synthesized and routed netlists, four starts each), so the bench's bounds (at least 5 samples/cycle, a 7-cycle round trip) hold on the routed tile's netlist, simulated without cell delays | signoff gatesim on tile-route-15; the block's netlists 20 of 20 on top-route-21 |
 | block outline | strip about 5:1 with channels at most 10 um, fixed at RTL freeze | missed: 835.92 x 163.08 um (5.13:1) against the 823.824 x 163.08 um (5.05:1) frozen at 6a0627e, since the center column was widened from 60.168 to 72.264 um for the router; channels 9.624 um; `make top-check` holds the placed block to its floorplan rules | doc/plan.rst; top-check in `make test` at 0ea1755; `signoff/pending` |
 | tile outline | 54% starting utilization | 186.072 x 76.68 um | tile-route-4 (6a0627e) |
 | SLVT share | at most 25% of cells | final databases: tile 13.6% (5,883 of 43,264), top 0.7% (286 of 40,533), block 12.2% (47,350 of 386,645) | `make slvt-share` on tile-route-14 and top-route-21 (23d0c6a) |
-| core clock at SS, routed tile | 937 ps, no negative slack | WNS -31.8 ps, 51 of 25,540 endpoints miss (TNS -0.55 ns), from `u_interp`'s accumulator to its product sums, no ECO round | signoff on tile-route-14 (23d0c6a) |
-| hold, routed tile | clean at SS, TT and FF | WNS -23.9 ps at SS, -16.4 ps at TT, -17.4 ps at FF in func and shift (87, 64 and 115 endpoints, `ld_data` into the load buffer's spare entry) | signoff on tile-route-14 |
-| IR drop, tile | 1% (tile's share of 3%) | 0.90% (6.3 mV), fed at the supply pins on M5 only, SRAMs at 5 mW (estimate) | signoff on tile-route-14 |
-| routing, DRC and LVS, tile | clean | 195 router violations, 56 deck markers (M4 bends and spacings, V3 spacings), 23 LVS shorts, nearly all at x = 140 to 150 um, y = 40 to 55 um in `u_reorder` | signoff on tile-route-14 |
+| core clock at SS, routed tile | 937 ps, no negative slack | WNS -29.1 ps, 43 of 25,540 endpoints miss (TNS -0.44 ns), from `u_interp`'s accumulator to its product sums, and -10.6 ps at `smp_valid`; no ECO round | signoff on tile-route-15 (e4810ff) |
+| hold, routed tile | clean at SS, TT and FF | WNS -21.0 ps at SS, -18.8 ps at TT, -18.2 ps at FF in func and shift (254, 171 and 244 endpoints, port inputs such as `xreq_credit[2]` into `u_reorder`) | signoff on tile-route-15 |
+| IR drop, tile | 1% (tile's share of 3%) | 0.89% (6.2 mV), fed at the supply pins on M5 only, SRAMs at 5 mW (estimate) | signoff on tile-route-15 |
+| routing, DRC and LVS, tile | clean | 5 router violations at the supply via stacks (2 M3 spacings, 3 M4 shorts to the supplies), no deck marker in 36 of 152 windows, 1 LVS short (VDD to VSS through two signal nets); `make metal-space`: 2 M3 gaps under 18 nm (5 and 17 nm) on the whole GDS | signoff and `make metal-space` on tile-route-15 (e4810ff) |
 | top, routed | every target | detailed route of ten rounds with 64 router violations, fill, GDS with the routed tile merged (the SRAM cell empty); sign-off in both modes against the tile's hand-off views: setup -55.9 ps at SS (22 endpoints), hold met at SS, -7.6 ps at TT and -20.5 ps at FF (4 and 65 endpoints), 502 slew misses at SS, port skew 67.5 ps at FF on the phase register, 85 deck markers beyond a stock block's in 286 of 1,428 windows, 15 LVS shorts; gatesim 20 of 20 on the synthesized and routed netlists | signoff on top-route-21 (23d0c6a) with tile-route-14 |
 | IR drop, top | 2% (top's share of 3%) | VDD 2.21% (15.5 mV), VSS within the limit, fed over the M9 pin shapes (estimate) | signoff on top-route-21 |
 | flat timing, SS and FF | clean (`make flat-timing` fails on a negative WNS) | both final netlists with their SPEF: func SS WNS -54.8 ps (TNS -4.26 ns, a scan input into a tile), hold -10.1 ps; func FF WNS +210.5 ps, hold -27.3 ps (crossbar response registers into the tiles' reorder registers); shift hold -10.1 ps at SS and -27.3 ps at FF | flat-4 (top-route-21 with tile-route-14, 23d0c6a) |
