@@ -438,6 +438,16 @@ so every slack here is an estimate. Areas are die areas.
      - n/a
      - n/a
      - 136,322 (835.92 x 163.08)
+   * - top-route-22
+     - e4810ff (7 threads), top-route-21's flow rebuilt at dadfe6f against the global-route views of tile-route-14's flow: the global route's capacity cut along the center column's sides
+     - hb_dce
+     - detailed route (no violation after round 9), fill, final stage, GDS with tile-route-15's
+     - -57.2 (final, extracted); -17.5 (GR after repair)
+     - -0.37 (final)
+     - +5.4 (final); -8.7 (GR after repair, SS)
+     - 0
+     - 0 router violations; 16 M3 gaps in ``make metal-space``, all in the tiles' GDS
+     - 136,322 (835.92 x 163.08)
    * - top-route-21
      - 23d0c6a in ``make signoff`` (7 threads), against tile-route-14's global-route views: the register tree 90 ps later, hold at SS repaired on the global routes
      - hb_dce
