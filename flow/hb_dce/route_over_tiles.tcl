@@ -107,7 +107,9 @@ proc global_route_over_tiles {args} {
 # 43 to 68% in that spot, and the next column of squares east of the cut
 # (x = 400 um) up to 93%, 84% and 73%, where it held 90%, 65% and 22%. A
 # cut reaching to x = 410 um had not ended its route after 21 minutes, in
-# its 27th round against overflow.
+# its 27th round against overflow. With these cuts (top-route-22) the
+# detailed route's violations stood east of the west cut, at x = 400 to
+# 410 um, and none was left after round 9.
 set center_column_cuts {
     {383 62 400 98} {M3 0.3 M5 0.2 M7 0.2}
     {436 62 452 98} {M3 0.2 M7 0.2}

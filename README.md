@@ -29,7 +29,12 @@ stage at e4810ff in its own checkout with 8 threads, from its clock tree
 stage on (the stages before it rebuilt from synthesis at dadfe6f, whose
 flow to that stage is tile-route-14's). The block's come from one
 `make signoff` run at 23d0c6a (7 threads for the top): top-route-21,
-against tile-route-14 (`runs/`). Neither level signs off.
+against tile-route-14 (`runs/`). Neither level signs off. top-route-22
+(e4810ff), whose global route has less capacity along the center
+column's sides, finished its detailed route with no violation, where
+top-route-21 left 64, and `make metal-space` finds on its GDS only the
+tile's two M3 gaps in each of the eight tiles; its sign-off is not yet
+recorded.
 
 - Tile: SIGNOFF FAIL. The global route now has less capacity in the spot
   of `u_reorder` where every earlier detailed route left its violations,
