@@ -86,7 +86,7 @@ tile-route-12 its route stood at 3,212 violations after ten rounds, where
 the detailed route had left 81.
 
 Every miss is listed with its figure in `signoff/pending`. The picture
-shows top-route-21's wires on M2 to M7 over the eight tiles, with the
+shows top-route-22's wires on M2 to M7 over the eight tiles, with the
 crossbars in the center column.
 
 ## Targets and results
