@@ -24,17 +24,13 @@ spare entry (49e8829, with its lane selected behind the register since
 core reset acts (49e8829). The block's outline, 835.92 x 163.08 um, is
 wider than the 823.824 um frozen with the RTL (`signoff/pending`).
 
-The tile's layout figures below come from tile-route-15, built stage by
-stage at e4810ff in its own checkout with 8 threads, from its clock tree
-stage on (the stages before it rebuilt from synthesis at dadfe6f, whose
-flow to that stage is tile-route-14's). The block's come from one
-`make signoff` run at 23d0c6a (7 threads for the top): top-route-21,
-against tile-route-14 (`runs/`). Neither level signs off. top-route-22
-(e4810ff), whose global route has less capacity along the center
-column's sides, finished its detailed route with no violation, where
-top-route-21 left 64, and `make metal-space` finds on its GDS only the
-tile's two M3 gaps in each of the eight tiles; its sign-off is not yet
-recorded.
+The layout figures below come from tile-route-15 and top-route-22, built
+stage by stage at e4810ff in their own checkout, side by side, with 8
+threads for the tile and 7 for the top. Both were rebuilt from synthesis
+at dadfe6f up to the stage that changed (the tile's global route, the
+top's global route against the global-route views of tile-route-14's
+flow), and the block was signed off with tile-route-15's hand-off views
+and GDS (`runs/`). Neither level signs off.
 
 - Tile: SIGNOFF FAIL. The global route now has less capacity in the spot
   of `u_reorder` where every earlier detailed route left its violations,
@@ -47,19 +43,21 @@ recorded.
   43 endpoints, hold -21.0 ps from port inputs into `u_reorder`, 63 pins
   over the slew limit at SS inside the cut spot (tile-route-14: none), and
   one register on a far clock leaf.
-- Block: SIGNOFF FAIL, against tile-route-14's hand-off views. Setup
-  -55.9 ps at SS on 22 endpoints (scan inputs into the tiles, then the
-  load path's west clock-gate enable), hold met at SS and missed by
-  20.5 ps at FF on 65 endpoints (scan links inside the load path), 502
-  slew misses at SS, VDD drop 2.21% against 2%, port skew over on the
-  phase register at FF, and 64 router violations in one spot of the center
-  column with 85 deck markers and 15 LVS shorts. Its levels group fails
-  because the tile does not sign off, and its record group because the
-  figures moved from the recorded ones, which `runs/signoff.csv` now
-  holds. Hold into the tiles, which missed
-  by up to 40.7 ps on 1,412 endpoints on top-route-20, is met at SS and
-  missed on only a few endpoints at TT and FF.
-- Flat timing on both final netlists and SPEFs (flat-4) fails: setup
+- Block (top-route-22): the global route now has less capacity along the
+  center column's sides, and the detailed route ended with no violation
+  (top-route-21: 64). `make metal-space` finds on the block's GDS only the
+  tile's two M3 gaps in each of the eight tiles, and LVS one short between
+  VDD and VSS; each tile's GDS joins the two at its M4 shorts. The rest of
+  its sign-off:
+  setup -52.5 ps at SS on 31 endpoints in the load path, hold met at SS and
+  missed by 25.8 ps at FF on 232 endpoints into the tiles' `xrsp_data`,
+  603 slew misses at SS, VDD drop 2.09% against 2%, and port skew over on
+  one crossbar response register at SS and the phase register at FF.
+- Flat timing, the SLVT share and the scan shift simulation were not run
+  on tile-route-15 and top-route-22; their figures here and in the table
+  come from the `make signoff` run at 23d0c6a (tile-route-14 and
+  top-route-21). Flat timing on both final netlists and SPEFs (flat-4)
+  fails: setup
   -54.8 ps at SS on a scan input into a tile, hold -10.1 ps at SS and
   -27.3 ps at FF, the worst from the crossbars' response registers into
   the tiles' reorder registers (flat timing of top-route-20 with
@@ -103,7 +101,7 @@ timing figure here is an estimate.
 | coverage | 90% lines and branches | hb_dce 100% and 99.75% (405 of 406: the tile's spare entry path, which the top never drives); hb_tile 100% and 100% with the tile port bench (99.6% with the block bench alone) | signoff coverage at 0ea1755 |
 | mutants caught | 26 of 30, 14 of 20 in control | hb_dce 93% and 85%, hb_tile 97% and 80% | signoff mutants at 0ea1755 |
 | tile size | about 24,000 cells | 38,695 cells at synthesis, 8,326 flops; 43,264 placed | tile-route-14 (23d0c6a) |
-| gate-level runs, routed tile | every bench run passes | 20 of 20 (synthesized and routed netlists, four starts each), so the bench's bounds (at least 5 samples/cycle, a 7-cycle round trip) hold on the routed tile's netlist, simulated without cell delays | signoff gatesim on tile-route-15; the block's netlists 20 of 20 on top-route-21 |
+| gate-level runs, routed tile | every bench run passes | 20 of 20 (synthesized and routed netlists, four starts each), so the bench's bounds (at least 5 samples/cycle, a 7-cycle round trip) hold on the routed tile's netlist, simulated without cell delays | signoff gatesim on tile-route-15; the block's netlists 20 of 20 on top-route-22 |
 | block outline | strip about 5:1 with channels at most 10 um, fixed at RTL freeze | missed: 835.92 x 163.08 um (5.13:1) against the 823.824 x 163.08 um (5.05:1) frozen at 6a0627e, since the center column was widened from 60.168 to 72.264 um for the router; channels 9.624 um; `make top-check` holds the placed block to its floorplan rules | doc/plan.rst; top-check in `make test` at 0ea1755; `signoff/pending` |
 | tile outline | 54% starting utilization | 186.072 x 76.68 um | tile-route-4 (6a0627e) |
 | SLVT share | at most 25% of cells | final databases: tile 13.6% (5,883 of 43,264), top 0.7% (286 of 40,533), block 12.2% (47,350 of 386,645) | `make slvt-share` on tile-route-14 and top-route-21 (23d0c6a) |
@@ -111,8 +109,8 @@ timing figure here is an estimate.
 | hold, routed tile | clean at SS, TT and FF | WNS -21.0 ps at SS, -18.8 ps at TT, -18.2 ps at FF in func and shift (254, 171 and 244 endpoints, port inputs such as `xreq_credit[2]` into `u_reorder`) | signoff on tile-route-15 |
 | IR drop, tile | 1% (tile's share of 3%) | 0.89% (6.2 mV), fed at the supply pins on M5 only, SRAMs at 5 mW (estimate) | signoff on tile-route-15 |
 | routing, DRC and LVS, tile | clean | 5 router violations at the supply via stacks (2 M3 spacings, 3 M4 shorts to the supplies), no deck marker in 36 of 152 windows, 1 LVS short (VDD to VSS through two signal nets); `make metal-space`: 2 M3 gaps under 18 nm (5 and 17 nm) on the whole GDS | signoff and `make metal-space` on tile-route-15 (e4810ff) |
-| top, routed | every target | detailed route of ten rounds with 64 router violations, fill, GDS with the routed tile merged (the SRAM cell empty); sign-off in both modes against the tile's hand-off views: setup -55.9 ps at SS (22 endpoints), hold met at SS, -7.6 ps at TT and -20.5 ps at FF (4 and 65 endpoints), 502 slew misses at SS, port skew 67.5 ps at FF on the phase register, 85 deck markers beyond a stock block's in 286 of 1,428 windows, 15 LVS shorts; gatesim 20 of 20 on the synthesized and routed netlists | signoff on top-route-21 (23d0c6a) with tile-route-14 |
-| IR drop, top | 2% (top's share of 3%) | VDD 2.21% (15.5 mV), VSS within the limit, fed over the M9 pin shapes (estimate) | signoff on top-route-21 |
+| top, routed | every target | detailed route with no violation after round 9, fill, GDS with the routed tile merged (the SRAM cell empty); `make metal-space`: 16 M3 gaps under 18 nm, the tile's two in each tile, none in the top's wiring; sign-off in both modes against tile-route-15's hand-off views: setup -52.5 ps at SS (31 endpoints), hold met at SS, -13.2 ps at TT and -25.8 ps at FF (17 and 232 endpoints), 603 slew misses at SS, port skew 48.6 ps at SS and 67.0 ps at FF, 1 LVS short (VDD to VSS); the deck's windows had not all been read when this was written; gatesim 20 of 20 on the synthesized and routed netlists | signoff and `make metal-space` on top-route-22 (e4810ff) with tile-route-15 |
+| IR drop, top | 2% (top's share of 3%) | VDD 2.09% (14.6 mV), VSS within the limit, fed over the M9 pin shapes (estimate) | signoff on top-route-22 |
 | flat timing, SS and FF | clean (`make flat-timing` fails on a negative WNS) | both final netlists with their SPEF: func SS WNS -54.8 ps (TNS -4.26 ns, a scan input into a tile), hold -10.1 ps; func FF WNS +210.5 ps, hold -27.3 ps (crossbar response registers into the tiles' reorder registers); shift hold -10.1 ps at SS and -27.3 ps at FF | flat-4 (top-route-21 with tile-route-14, 23d0c6a) |
 | scan shift through every chain | no mismatch | tile: pass, 8,326 registers in one chain; block: pass, 8 chains of 9,105 registers (72,838) through the top and the tiles | `make tile-scan-sim`, `make top-scan-sim` on tile-route-14's and top-route-21's routed netlists (23d0c6a) |
 | four-state reset check | no unknown control output | pass, 500 cycles after both resets | `make xcheck` in the make signoff run at 23d0c6a |
