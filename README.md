@@ -69,10 +69,12 @@ and GDS (`runs/`). Neither level signs off.
 `make signoff` builds the tile to its global route and writes views of it,
 then builds the block against those views while the tile is routed in
 detail, finished and signed off. The block is then signed off with the
-tile's hand-off views and GDS, and the project's own checks run. On this
-run the tile took 177 minutes to its hand-off views, 155 of them in its
+tile's hand-off views and GDS, and the project's own checks run. On the
+run at 23d0c6a the tile took 177 minutes to its hand-off views, 155 of them in its
 detailed route, and 37 more to its sign-off. The top took 181 minutes to
 its final stage, 145 of them in its detailed route, and its sign-off 62.
+Side by side at e4810ff, tile-route-15's detailed route took 180 minutes
+and top-route-22's 231.
 
 ECO rounds stay in the tree outside the chain and CI, since neither
 converged on its last trial and the layout is finished from the detailed
