@@ -14,7 +14,14 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# The M2 rails reach the M5 straps through via stacks whose M3 and M4 pads
+# stand on the routing tracks (-ongrid). An M3 pad then spans whole tracks,
+# so that the wire on the next track is either a full track away or not
+# usable at all, and an M4 pad, 24 nm tall, takes one M4 track. Centred on
+# the rails and straps instead, the pads stood up to 24 nm off the M4
+# tracks, where each took two, and tile-route-15's router left wires 5 and
+# 17 nm from the ends of M3 pads on the next track.
+add_pdn_connect -grid core -layers {M2 M5} -ongrid {M3 M4}
 
 # M5 STRAPS
 # Each SRAM draws about 5 mW from its M4 rails, so the straps over the SRAM
