@@ -14,7 +14,8 @@
 #   klayout -b -r scripts/metal_space.drc -rd input=X.gds -rd report=X.lyrdb \
 #       [-rd top=CELL] [-rd threads=N] [-rd required=M1,M2] [-rd list=20]
 #
-# The sign-off command runs it too, as an own deck ($top_cell for top).
+# The sign-off command runs it too, as an own deck ($top_cell for top,
+# one report item for each place).
 #
 # It prints one line per layer, up to `list` places per broken layer, and
 # last "METAL SPACE PASS" or "METAL SPACE FAIL ...". A layer named in
@@ -58,14 +59,18 @@ RULES.each do |name, layer, space_nm|
     next
   end
   gaps = metal.space(space_nm.nm, euclidian).flatten
-  gaps.output("#{name}.space", "#{name}: gap under #{space_nm} nm between two edges of any length")
   # A gap between shapes of two cells of the hierarchy can come as two
-  # edge pairs with one center; places count once.
+  # edge pairs with one center; places count once, in the report too.
   places = {}
+  unique = RBA::EdgePairs::new
   gaps.data.each do |pair|
     box = pair.bbox
-    places[[box.left + box.right, box.bottom + box.top]] ||= pair.distance
+    key = [box.left + box.right, box.bottom + box.top]
+    next if places.key?(key)
+    places[key] = pair.distance
+    unique.insert(pair)
   end
+  DRC::DRCLayer::new(self, unique).output("#{name}.space", "#{name}: gap under #{space_nm} nm between two edges of any length")
   count = places.size
   puts "METAL SPACE #{name}: #{count} gaps under #{space_nm} nm"
   if count > 0

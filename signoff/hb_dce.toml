@@ -13,6 +13,13 @@ synth = "$top_build/1_synth.v"
 odb = "$top_build/6_final.odb"
 gds = "$top_build/6_final.gds"
 
+# DECKS
+# The flow's deck reads a share of the windows and misses gaps at short
+# edges; the own deck measures every metal gap on the whole GDS, the
+# tiles' included.
+[decks]
+own = ["scripts/metal_space.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hb_dce.sdc"]

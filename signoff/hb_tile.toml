@@ -9,6 +9,12 @@ synth = "$tile_build/1_synth.v"
 odb = "$tile_build/6_final.odb"
 gds = "$tile_build/6_final.gds"
 
+# DECKS
+# The flow's deck reads a share of the windows and misses gaps at short
+# edges; the own deck measures every metal gap on the whole GDS.
+[decks]
+own = ["scripts/metal_space.drc"]
+
 # IR DROP
 # The supply pins stand only where the top's via stacks land, so the drop
 # along the M5 straps is part of this analysis.

@@ -151,7 +151,7 @@ fills.
 | `make tile-handoff` | the tile to GDS and its hand-off views: LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF and SDC |
 | `make top-place`, `make top-picture` | the top through detailed placement, and its picture |
 | `make tile-scan-sim`, `make top-scan-sim`, `make xcheck`, `make flat-timing`, `make slvt-share` | the project's own checks on the final netlists and databases |
-| `make metal-space` | every gap of M1 to M9 on each level's whole final GDS against the layer's least spacing in the kit's rule manual (`scripts/metal_space.drc`), where the sign-off's deck misses some gaps at short edges and reads a share of the windows |
+| `make metal-space` | every gap of M1 to M9 on each level's whole final GDS against the layer's least spacing in the kit's rule manual (`scripts/metal_space.drc`), where the flow's deck misses some gaps at short edges and reads a share of the windows; the sign-off runs the same script as an own deck (`[decks] own`), one item `own/metal_space/Mn.space` for each layer with a gap |
 | `make tile-check`, `make top-check`, `make tile-port-bench` | floorplan checks of the placed tile and block, the tile's own port bench |
 | `make bench`, `make model` | the testbench through `signoff`; the Murphi models |
 
