@@ -111,7 +111,7 @@ timing figure here is an estimate.
 | hold, routed tile | clean at SS, TT and FF | WNS -21.0 ps at SS, -18.8 ps at TT, -18.2 ps at FF in func and shift (254, 171 and 244 endpoints, port inputs such as `xreq_credit[2]` into `u_reorder`) | signoff on tile-route-15 |
 | IR drop, tile | 1% (tile's share of 3%) | 0.89% (6.2 mV), fed at the supply pins on M5 only, SRAMs at 5 mW (estimate) | signoff on tile-route-15 |
 | routing, DRC and LVS, tile | clean | 5 router violations at the supply via stacks (2 M3 spacings, 3 M4 shorts to the supplies), no deck marker in 36 of 152 windows, 1 LVS short (VDD to VSS through two signal nets); `make metal-space`: 2 M3 gaps under 18 nm (5 and 17 nm) on the whole GDS | signoff and `make metal-space` on tile-route-15 (e4810ff) |
-| top, routed | every target | detailed route with no violation after round 9, fill, GDS with the routed tile merged (the SRAM cell empty); `make metal-space`: 16 M3 gaps under 18 nm, the tile's two in each tile, none in the top's wiring; sign-off in both modes against tile-route-15's hand-off views: setup -52.5 ps at SS (31 endpoints), hold met at SS, -13.2 ps at TT and -25.8 ps at FF (17 and 232 endpoints), 603 slew misses at SS, port skew 48.6 ps at SS and 67.0 ps at FF, 1 LVS short (VDD to VSS); the deck's windows had not all been read when this was written; gatesim 20 of 20 on the synthesized and routed netlists | signoff and `make metal-space` on top-route-22 (e4810ff) with tile-route-15 |
+| top, routed | every target | detailed route with no violation after round 9, fill, GDS with the routed tile merged (the SRAM cell empty); `make metal-space`: 16 M3 gaps under 18 nm, the tile's two in each tile, none in the top's wiring; sign-off in both modes against tile-route-15's hand-off views: setup -52.5 ps at SS (31 endpoints), hold met at SS, -13.2 ps at TT and -25.8 ps at FF (17 and 232 endpoints), 603 slew misses at SS, port skew 48.6 ps at SS and 67.0 ps at FF, 1 LVS short (VDD to VSS); the deck's 286 of 1,428 windows: 6 M4 bends in `u_tile6` at tile-route-15's M4 shorts; gatesim 20 of 20 on the synthesized and routed netlists | signoff and `make metal-space` on top-route-22 (e4810ff) with tile-route-15 |
 | IR drop, top | 2% (top's share of 3%) | VDD 2.09% (14.6 mV), VSS within the limit, fed over the M9 pin shapes (estimate) | signoff on top-route-22 |
 | flat timing, SS and FF | clean (`make flat-timing` fails on a negative WNS) | both final netlists with their SPEF: func SS WNS -54.8 ps (TNS -4.26 ns, a scan input into a tile), hold -10.1 ps; func FF WNS +210.5 ps, hold -27.3 ps (crossbar response registers into the tiles' reorder registers); shift hold -10.1 ps at SS and -27.3 ps at FF | flat-4 (top-route-21 with tile-route-14, 23d0c6a) |
 | scan shift through every chain | no mismatch | tile: pass, 8,326 registers in one chain; block: pass, 8 chains of 9,105 registers (72,838) through the top and the tiles | `make tile-scan-sim`, `make top-scan-sim` on tile-route-14's and top-route-21's routed netlists (23d0c6a) |
