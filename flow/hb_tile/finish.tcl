@@ -9,8 +9,9 @@ foreach file $::env(SLOW_LIB_FILES) { read_liberty -corner slow $file }
 foreach file $::env(FAST_LIB_FILES) { read_liberty -corner fast $file }
 foreach file [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] { read_liberty -corner typical $file }
 
-# The final stage starts from the ECO round (5_3_eco), or, where a run
-# leaves the ECO out, from the detailed route: FINISH_FROM.
+# The final stage starts from the stage that FINISH_FROM names: make's
+# default is the detailed route with its supply via stacks trimmed
+# (5_3_via_trim); without FINISH_FROM, the ECO round (5_3_eco).
 set finish_from 5_3_eco
 if {[info exists ::env(FINISH_FROM)]} { set finish_from $::env(FINISH_FROM) }
 utl::report "Final stage from $finish_from"

@@ -1,5 +1,6 @@
 TILE_CTS     = $(TILE_BUILD)/4_1_cts.odb
 TILE_ROUTED  = $(TILE_BUILD)/5_2_detail_route.odb
+TILE_TRIMMED = $(TILE_BUILD)/5_3_via_trim.odb
 TILE_ECO     = $(TILE_BUILD)/5_3_eco.odb
 TILE_ECO2    = $(TILE_BUILD)/5_4_eco.odb
 TILE_FINAL   = $(TILE_BUILD)/6_final.odb
@@ -10,10 +11,11 @@ TILE_HANDOFF = $(addprefix $(TILE_BUILD)/handoff/,hb_tile.lef hb_tile_slow.lib h
 TILE_VIEWS_ROUTED = $(addprefix $(TILE_BUILD)/views_routed/,hb_tile.lef hb_tile_slow.lib hb_tile_fast.lib hb_tile_typical.lib)
 TILE_VIEWS_GR     = $(addprefix $(TILE_BUILD)/views_global_route/,hb_tile.lef hb_tile_slow.lib hb_tile_fast.lib hb_tile_typical.lib)
 
-.PHONY: tile-cts tile-route tile-eco tile-eco2 tile-final tile-gds tile-handoff tile-views-routed tile-views-global-route
+.PHONY: tile-cts tile-route tile-via-trim tile-eco tile-eco2 tile-final tile-gds tile-handoff tile-views-routed tile-views-global-route
 
 tile-cts: $(TILE_CTS)
 tile-route: $(TILE_ROUTED)
+tile-via-trim: $(TILE_TRIMMED)
 tile-eco: $(TILE_ECO)
 tile-eco2: $(TILE_ECO2)
 tile-final: $(TILE_FINAL)
@@ -28,14 +30,16 @@ TILE_INPUTS_4_1_cts          = $(TILE_PLACED) flow/hb_tile/cts.tcl flow/common/f
                                $(TILE_COMMON)
 TILE_INPUTS_5_1_global_route = $(TILE_CTS) flow/hb_tile/global_route.tcl $(TILE_COMMON)
 TILE_INPUTS_5_2_detail_route = $(TILE_BUILD)/5_1_global_route.odb flow/hb_tile/detail_route.tcl $(TILE_COMMON)
+TILE_INPUTS_5_3_via_trim     = $(TILE_ROUTED) flow/hb_tile/via_trim.tcl $(TILE_COMMON)
 TILE_INPUTS_5_3_eco          = $(TILE_ROUTED) flow/hb_tile/eco.tcl flow/hb_tile/extract.tcl flow/common/clock_balance.tcl $(TILE_COMMON)
 TILE_INPUTS_5_4_eco          = $(TILE_ECO) flow/hb_tile/eco.tcl flow/hb_tile/extract.tcl flow/common/clock_balance.tcl $(TILE_COMMON)
-# The final stage starts from the detailed route. The ECO round stays a
-# step of its own (make tile-eco, then TILE_FINISH_FROM=5_3_eco, or a second
-# one with make tile-eco2 and TILE_FINISH_FROM=5_4_eco): on tile-route-12 its
-# route had 3,212 violations after ten rounds, where the detailed route had
-# left 81 (runs/tile_route.rst).
-TILE_FINISH_FROM ?= 5_2_detail_route
+# The final stage starts from the detailed route with the supply via
+# stacks at its last violations taken out (via_trim.tcl). The ECO round
+# stays a step of its own (make tile-eco, then TILE_FINISH_FROM=5_3_eco, or
+# a second one with make tile-eco2 and TILE_FINISH_FROM=5_4_eco): on
+# tile-route-12 its route had 3,212 violations after ten rounds, where the
+# detailed route had left 81 (runs/tile_route.rst).
+TILE_FINISH_FROM ?= 5_3_via_trim
 TILE_INPUTS_6_final          = $(TILE_BUILD)/$(TILE_FINISH_FROM).odb flow/hb_tile/finish.tcl $(TILE_COMMON)
 TILE_INPUTS_views_gr         = $(TILE_BUILD)/5_1_global_route.odb flow/hb_tile/views.tcl flow/hb_tile/settings.tcl constraints/hb_tile.sdc
 TILE_INPUTS_views_routed     = $(TILE_ROUTED) flow/hb_tile/views.tcl flow/hb_tile/settings.tcl constraints/hb_tile.sdc
@@ -50,6 +54,10 @@ $(TILE_BUILD)/5_1_global_route.odb: $(TILE_BUILD)/hash/5_1_global_route.sha1
 
 $(TILE_ROUTED): $(TILE_BUILD)/hash/5_2_detail_route.sha1
 	$(call tile_stage,detail_route,,5_2_detail_route)
+
+# SUPPLY VIA STACKS AT THE ROUTER'S LAST VIOLATIONS
+$(TILE_TRIMMED): $(TILE_BUILD)/hash/5_3_via_trim.sha1
+	$(call tile_stage,via_trim,,5_3_via_trim)
 
 # ECO ON THE ROUTED DATABASE
 # Extraction runs in a session of its own (extract.tcl). A second round
