@@ -218,6 +218,16 @@ so every slack here is an estimate. Areas are die areas.
      - 8 after 30 rounds
      - not routed
      - 134,349 (823.824 x 163.08)
+   * - tile-route-16
+     - 3725c85 (8 threads), from tile-route-15's power grid stage: the supply via stacks' M3 and M4 pads on the routing tracks; ffde49d: the stacks at the router's last violations trimmed (5_3_via_trim), final stage from there
+     - hb_tile
+     - GDS, hand-off views, sign-off (FAIL: routing and lvs, on pending rows without a miss; record; open: slack, clocks, electrical)
+     - -44.0 (sign-off, 226 endpoints); -44.0 (final, extracted); -0.9 (GR)
+     - -2.29 (sign-off)
+     - -1.8 (FF, sign-off, 9 endpoints), met at SS and TT; -11.1 (GR)
+     - 0
+     - 3 router violations (M4 shorts with supply via pads), whose 3 stacks the trim takes out; routing, LVS and DRC clean in the sign-off (own deck on the whole GDS, the flow's deck in 36 of 152 windows); ``make metal-space`` passes
+     - 14,268 (186.072 x 76.68)
    * - tile-route-15
      - e4810ff (8 threads), from tile-route-14's clock tree stage rebuilt at dadfe6f: the global route's capacity cut in the u_reorder spot; finished from the detailed route
      - hb_tile
@@ -673,9 +683,9 @@ ci-1 is the landing check (``make test``) run on a clean clone of the
 commit named.
 
 Pictures: ``hb_tile_placed.png`` (tile-place-3, ``make tile-picture``),
-``hb_tile_routed.png`` (tile-route-9, ``make tile-routed-picture``),
+``hb_tile_routed.png`` (tile-route-16, ``make tile-routed-picture``),
 ``hb_dce_placed.png`` (top-place-2, ``make top-picture``) and
-``hb_dce_routed.png`` (top-route-6, ``flow/hb_dce/picture.py`` called as
+``hb_dce_routed.png`` (top-route-22, ``flow/hb_dce/picture.py`` called as
 ``make top-routed-picture`` does).
 
 tile-route-4 is timed by the sign-off command on extracted wires at SS, TT

@@ -24,25 +24,26 @@ spare entry (49e8829, with its lane selected behind the register since
 core reset acts (49e8829). The block's outline, 835.92 x 163.08 um, is
 wider than the 823.824 um frozen with the RTL (`signoff/pending`).
 
-The layout figures below come from tile-route-15 and top-route-22, built
-stage by stage at e4810ff in their own checkout, side by side, with 8
-threads for the tile and 7 for the top. Both were rebuilt from synthesis
-at dadfe6f up to the stage that changed (the tile's global route, the
-top's global route against the global-route views of tile-route-14's
-flow), and the block was signed off with tile-route-15's hand-off views
-and GDS (`runs/`). Neither level signs off.
+The tile's layout figures below come from tile-route-16, rebuilt from
+the power grid stage at 3725c85 in its own checkout with 8 threads and
+finished at ffde49d through the via trim stage. The block's come from
+top-route-22, built at e4810ff with 7 threads against the global-route
+views of tile-route-14's flow (rebuilt from synthesis at dadfe6f); its
+GDS was merged again with tile-route-16's, whose LEF is the same as the
+one the block was routed against, and the block was signed off with
+tile-route-16's hand-off views (`runs/`). Neither level signs off.
 
-- Tile: SIGNOFF FAIL. The global route now has less capacity in the spot
-  of `u_reorder` where every earlier detailed route left its violations,
-  and the detailed route left 5 (tile-route-14: 195), all where signal
-  wires meet the supply grid's via stacks: two M3 gaps under 18 nm, which
-  `make metal-space` finds on the whole GDS too, and three M4 shorts to
-  the supplies, which LVS sees as one short between VDD and VSS. The
-  sign-off's deck found no marker in its windows (it misses gaps at short
-  edges and reads 36 of the 152 windows; `signoff/pending`). Setup -29.1 ps at SS on
-  43 endpoints, hold -21.0 ps from port inputs into `u_reorder`, 63 pins
-  over the slew limit at SS inside the cut spot (tile-route-14: none), and
-  one register on a far clock leaf.
+- Tile (tile-route-16): SIGNOFF FAIL. The supply grid's via stacks now
+  have their M3 and M4 pads on the routing tracks, and the detailed route
+  left 3 violations, M4 shorts with stacks' pads, whose three stacks the
+  via trim stage takes out. Routing, LVS and DRC are clean: the sign-off
+  runs `scripts/metal_space.drc` as an own deck on the whole GDS, beside
+  the flow's deck, which misses gaps at short edges and reads 36 of the
+  152 windows (`signoff/pending`). Setup -44.0 ps at SS on 226 endpoints,
+  hold -1.8 ps at FF on 9, 79 pins over the slew limit at SS in
+  `u_reorder`, port skew 0.5 ps over on three registers and one register
+  on a far clock leaf; the wire is 3.7% longer than `runs/signoff.csv`
+  records.
 - Block (top-route-22): the global route now has less capacity along the
   center column's sides, and the detailed route ended with no violation
   (top-route-21: 64). `make metal-space` finds on the block's GDS only the
@@ -103,14 +104,14 @@ timing figure here is an estimate.
 | coverage | 90% lines and branches | hb_dce 100% and 99.75% (405 of 406: the tile's spare entry path, which the top never drives); hb_tile 100% and 100% with the tile port bench (99.6% with the block bench alone) | signoff coverage at 0ea1755 |
 | mutants caught | 26 of 30, 14 of 20 in control | hb_dce 93% and 85%, hb_tile 97% and 80% | signoff mutants at 0ea1755 |
 | tile size | about 24,000 cells | 38,695 cells at synthesis, 8,326 flops; 43,264 placed | tile-route-14 (23d0c6a) |
-| gate-level runs, routed tile | every bench run passes | 20 of 20 (synthesized and routed netlists, four starts each), so the bench's bounds (at least 5 samples/cycle, a 7-cycle round trip) hold on the routed tile's netlist, simulated without cell delays | signoff gatesim on tile-route-15; the block's netlists 20 of 20 on top-route-22 |
+| gate-level runs, routed tile | every bench run passes | 20 of 20 (synthesized and routed netlists, four starts each), so the bench's bounds (at least 5 samples/cycle, a 7-cycle round trip) hold on the routed tile's netlist, simulated without cell delays | signoff gatesim on tile-route-16 (ffde49d); the block's netlists 20 of 20 on top-route-22 with tile-route-16 |
 | block outline | strip about 5:1 with channels at most 10 um, fixed at RTL freeze | missed: 835.92 x 163.08 um (5.13:1) against the 823.824 x 163.08 um (5.05:1) frozen at 6a0627e, since the center column was widened from 60.168 to 72.264 um for the router; channels 9.624 um; `make top-check` holds the placed block to its floorplan rules | doc/plan.rst; top-check in `make test` at 0ea1755; `signoff/pending` |
 | tile outline | 54% starting utilization | 186.072 x 76.68 um | tile-route-4 (6a0627e) |
 | SLVT share | at most 25% of cells | final databases: tile 13.6% (5,883 of 43,264), top 0.7% (286 of 40,533), block 12.2% (47,350 of 386,645) | `make slvt-share` on tile-route-14 and top-route-21 (23d0c6a) |
-| core clock at SS, routed tile | 937 ps, no negative slack | WNS -29.1 ps, 43 of 25,540 endpoints miss (TNS -0.44 ns), from `u_interp`'s accumulator to its product sums, and -10.6 ps at `smp_valid`; no ECO round | signoff on tile-route-15 (e4810ff) |
-| hold, routed tile | clean at SS, TT and FF | WNS -21.0 ps at SS, -18.8 ps at TT, -18.2 ps at FF in func and shift (254, 171 and 244 endpoints, port inputs such as `xreq_credit[2]` into `u_reorder`) | signoff on tile-route-15 |
-| IR drop, tile | 1% (tile's share of 3%) | 0.89% (6.2 mV), fed at the supply pins on M5 only, SRAMs at 5 mW (estimate) | signoff on tile-route-15 |
-| routing, DRC and LVS, tile | clean | 5 router violations at the supply via stacks (2 M3 spacings, 3 M4 shorts to the supplies), no deck marker in 36 of 152 windows, 1 LVS short (VDD to VSS through two signal nets); `make metal-space`: 2 M3 gaps under 18 nm (5 and 17 nm) on the whole GDS | signoff and `make metal-space` on tile-route-15 (e4810ff) |
+| core clock at SS, routed tile | 937 ps, no negative slack | WNS -44.0 ps, 226 of 25,540 endpoints miss (TNS -2.29 ns), from `u_reorder/lane_rest[34]` to `u_interp`'s row sums; no ECO round | signoff on tile-route-16 (ffde49d) |
+| hold, routed tile | clean at SS, TT and FF | met at SS and TT; WNS -1.8 ps at FF in func and shift (9 endpoints, `u_interp/row_m[5]` to `acc_m[5]`) | signoff on tile-route-16 |
+| IR drop, tile | 1% (tile's share of 3%) | 0.88% (6.1 mV, VSS), fed at the supply pins on M5 only, SRAMs at 5 mW (estimate) | signoff on tile-route-16 |
+| routing, DRC and LVS, tile | clean | met: routing and LVS clean; DRC clean in the own deck on the whole GDS (every metal gap, `scripts/metal_space.drc`) and in the flow's deck on 36 of 152 windows; the detailed route left 3 M4 shorts with supply via pads, whose stacks the via trim stage takes out | signoff and `make metal-space` on tile-route-16 (ffde49d) |
 | top, routed | every target | detailed route with no violation after round 9, fill, GDS with the routed tile merged (the SRAM cell empty); `make metal-space`: 16 M3 gaps under 18 nm, the tile's two in each tile, none in the top's wiring; sign-off in both modes against tile-route-15's hand-off views: setup -52.5 ps at SS (31 endpoints), hold met at SS, -13.2 ps at TT and -25.8 ps at FF (17 and 232 endpoints), 603 slew misses at SS, port skew 48.6 ps at SS and 67.0 ps at FF, 1 LVS short (VDD to VSS); the deck's 286 of 1,428 windows: 6 M4 bends in `u_tile6` at tile-route-15's M4 shorts; gatesim 20 of 20 on the synthesized and routed netlists | signoff and `make metal-space` on top-route-22 (e4810ff) with tile-route-15 |
 | IR drop, top | 2% (top's share of 3%) | VDD 2.09% (14.6 mV), VSS within the limit, fed over the M9 pin shapes (estimate) | signoff on top-route-22 |
 | flat timing, SS and FF | clean (`make flat-timing` fails on a negative WNS) | both final netlists with their SPEF: func SS WNS -54.8 ps (TNS -4.26 ns, a scan input into a tile), hold -10.1 ps; func FF WNS +210.5 ps, hold -27.3 ps (crossbar response registers into the tiles' reorder registers); shift hold -10.1 ps at SS and -27.3 ps at FF | flat-4 (top-route-21 with tile-route-14, 23d0c6a) |
