@@ -448,6 +448,16 @@ so every slack here is an estimate. Areas are die areas.
      - n/a
      - n/a
      - 136,322 (835.92 x 163.08)
+   * - top-route-22 with tile-route-16
+     - top-route-22's database (e4810ff), GDS merged again with tile-route-16's (ffde49d)
+     - hb_dce
+     - GDS, sign-off with tile-route-16's hand-off views (FAIL: drc and lvs, on pending rows without a miss; levels; record, on a power figure read while the tile's report was empty; open: ir, slack, clocks, electrical)
+     - -52.5 (sign-off, 31 endpoints)
+     - -0.33 (sign-off)
+     - met (SS), -8.7 (TT), -22.7 (FF, 500 endpoints)
+     - 0
+     - routing, DRC and LVS clean (own deck on the whole GDS; the flow's deck in 286 of 1,428 windows)
+     - 136,322 (835.92 x 163.08)
    * - top-route-22
      - e4810ff (7 threads), top-route-21's flow rebuilt at dadfe6f against the global-route views of tile-route-14's flow: the global route's capacity cut along the center column's sides
      - hb_dce

@@ -44,18 +44,15 @@ tile-route-16's hand-off views (`runs/`). Neither level signs off.
   `u_reorder`, port skew 0.5 ps over on three registers and one register
   on a far clock leaf; the wire is 3.7% longer than `runs/signoff.csv`
   records.
-- Block (top-route-22): the global route now has less capacity along the
-  center column's sides, and the detailed route ended with no violation
-  (top-route-21: 64). `make metal-space` finds on the block's GDS only the
-  tile's two M3 gaps in each of the eight tiles, and LVS one short between
-  VDD and VSS; each tile's GDS joins the two at its M4 shorts. The rest of
-  its sign-off:
-  setup -52.5 ps at SS on 31 endpoints in the load path, hold met at SS and
-  missed by 25.8 ps at FF on 232 endpoints into the tiles' `xrsp_data`,
-  603 slew misses at SS, VDD drop 2.09% against 2%, and port skew over on
-  one crossbar response register at SS and the phase register at FF.
+- Block (top-route-22 with tile-route-16's GDS and views): SIGNOFF FAIL.
+  Routing, LVS and DRC are clean: no gap on the whole GDS in the own deck,
+  no marker in the flow's deck on 286 of 1,428 windows. Setup -52.5 ps at
+  SS on 31 endpoints in the load path, hold met at SS and missed by
+  22.7 ps at FF on 500 endpoints, 603 slew misses at SS, VDD drop 2.09%
+  against 2%, port skew over on one crossbar response register at SS and
+  the phase register at FF; levels fails while the tile does not sign off.
 - Flat timing, the SLVT share and the scan shift simulation were not run
-  on tile-route-15 and top-route-22; their figures here and in the table
+  on tile-route-16 and top-route-22; their figures here and in the table
   come from the `make signoff` run at 23d0c6a (tile-route-14 and
   top-route-21). Flat timing on both final netlists and SPEFs (flat-4)
   fails: setup
@@ -75,7 +72,7 @@ run at 23d0c6a the tile took 177 minutes to its hand-off views, 155 of them in i
 detailed route, and 37 more to its sign-off. The top took 181 minutes to
 its final stage, 145 of them in its detailed route, and its sign-off 62.
 Side by side at e4810ff, tile-route-15's detailed route took 180 minutes
-and top-route-22's 231.
+and top-route-22's 231; tile-route-16's, beside the block's DRC only, 153.
 
 ECO rounds stay in the tree outside the chain and CI, since neither
 converged on its last trial and the layout is finished from the detailed
@@ -112,8 +109,8 @@ timing figure here is an estimate.
 | hold, routed tile | clean at SS, TT and FF | met at SS and TT; WNS -1.8 ps at FF in func and shift (9 endpoints, `u_interp/row_m[5]` to `acc_m[5]`) | signoff on tile-route-16 |
 | IR drop, tile | 1% (tile's share of 3%) | 0.88% (6.1 mV, VSS), fed at the supply pins on M5 only, SRAMs at 5 mW (estimate) | signoff on tile-route-16 |
 | routing, DRC and LVS, tile | clean | met: routing and LVS clean; DRC clean in the own deck on the whole GDS (every metal gap, `scripts/metal_space.drc`) and in the flow's deck on 36 of 152 windows; the detailed route left 3 M4 shorts with supply via pads, whose stacks the via trim stage takes out | signoff and `make metal-space` on tile-route-16 (ffde49d) |
-| top, routed | every target | detailed route with no violation after round 9, fill, GDS with the routed tile merged (the SRAM cell empty); `make metal-space`: 16 M3 gaps under 18 nm, the tile's two in each tile, none in the top's wiring; sign-off in both modes against tile-route-15's hand-off views: setup -52.5 ps at SS (31 endpoints), hold met at SS, -13.2 ps at TT and -25.8 ps at FF (17 and 232 endpoints), 603 slew misses at SS, port skew 48.6 ps at SS and 67.0 ps at FF, 1 LVS short (VDD to VSS); the deck's 286 of 1,428 windows: 6 M4 bends in `u_tile6` at tile-route-15's M4 shorts; gatesim 20 of 20 on the synthesized and routed netlists | signoff and `make metal-space` on top-route-22 (e4810ff) with tile-route-15 |
-| IR drop, top | 2% (top's share of 3%) | VDD 2.09% (14.6 mV), VSS within the limit, fed over the M9 pin shapes (estimate) | signoff on top-route-22 |
+| top, routed | every target | detailed route with no violation after round 9, fill, GDS with the routed tile merged (the SRAM cell empty); routing, DRC (own deck on the whole GDS, the flow's deck on 286 of 1,428 windows) and LVS clean; sign-off in both modes against tile-route-16's hand-off views: setup -52.5 ps at SS (31 endpoints), hold met at SS, -8.7 ps at TT and -22.7 ps at FF (37 and 500 endpoints), 603 slew misses at SS, port skew 48.6 ps at SS and 67.0 ps at FF; gatesim 20 of 20 on the synthesized and routed netlists | signoff on top-route-22 (e4810ff) with tile-route-16 (ffde49d) |
+| IR drop, top | 2% (top's share of 3%) | VDD 2.09% (14.6 mV), VSS within the limit, fed over the M9 pin shapes (estimate) | signoff on top-route-22 with tile-route-16 (`--only power,ir`, after the tile's sign-off) |
 | flat timing, SS and FF | clean (`make flat-timing` fails on a negative WNS) | both final netlists with their SPEF: func SS WNS -54.8 ps (TNS -4.26 ns, a scan input into a tile), hold -10.1 ps; func FF WNS +210.5 ps, hold -27.3 ps (crossbar response registers into the tiles' reorder registers); shift hold -10.1 ps at SS and -27.3 ps at FF | flat-4 (top-route-21 with tile-route-14, 23d0c6a) |
 | scan shift through every chain | no mismatch | tile: pass, 8,326 registers in one chain; block: pass, 8 chains of 9,105 registers (72,838) through the top and the tiles | `make tile-scan-sim`, `make top-scan-sim` on tile-route-14's and top-route-21's routed netlists (23d0c6a) |
 | four-state reset check | no unknown control output | pass, 500 cycles after both resets | `make xcheck` in the make signoff run at 23d0c6a |
